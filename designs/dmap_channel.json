@@ -62,7 +62,6 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
-      "+test=control",
       "+test=network"
     ]
   },

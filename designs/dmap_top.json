@@ -71,7 +71,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=control",
       "+test=network"
     ]
   },

@@ -30,6 +30,16 @@ output_pct = [0, 50]
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# the bench runs the partition inside the top, whose event memories it needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# activity for power: the workload run between its warm-up and its end
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # crossings, as in the specification's crossing table
 [[crossing]]
 scheme = "synchroniser"

@@ -51,6 +51,12 @@ lef = "build/dmap_channel/views/dmap_channel.lef"
 gds = "build/dmap_channel/final.gds"
 lib = { slow = "build/dmap_channel/views/dmap_channel_slow.lib", typical = "build/dmap_channel/views/dmap_channel_typ.lib", fast = "build/dmap_channel/views/dmap_channel_fast.lib" }
 
+# activity for power: the workload run between its warm-up and its end
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # crossings, as in the specification's crossing table
 [[crossing]]
 scheme = "synchroniser"

@@ -40,6 +40,17 @@ module ahb_master (
   int errors = 0;
   int transfers = 0;
 
+  // slave outputs are taken at the falling edge, away from the edge that changes them
+  logic ready = 1;
+  logic resp = 0;
+  logic [31:0] rdata = '0;
+
+  always @(negedge ahb_clk) begin
+    ready = hready;
+    resp = hresp;
+    rdata = hrdata;
+  end
+
   initial begin
     hsel_i = 0;
     haddr_i = '0;
@@ -84,10 +95,10 @@ module ahb_master (
     waits = 0;
     forever begin
       @(posedge ahb_clk);
-      if (!hready) begin
+      if (!ready) begin
         waits++;
         if (data_item >= 0) begin
-          if (hresp) error_first = 1;
+          if (resp) error_first = 1;
           else if (error_first) fail("hresp fell before the end of an ERROR response");
         end
         if (waits > LIMIT) begin
@@ -98,11 +109,11 @@ module ahb_master (
         continue;
       end
       if (data_item >= 0) begin
-        item_rdata[data_item] = hrdata;
-        item_error[data_item] = hresp;
+        item_rdata[data_item] = rdata;
+        item_error[data_item] = resp;
         item_waits[data_item] = waits;
-        if (hresp && !error_first) fail($sformatf("one-cycle ERROR response at %03h", item_addr[data_item]));
-        if (!hresp && error_first) fail($sformatf("ERROR response at %03h ended with OKAY", item_addr[data_item]));
+        if (resp && !error_first) fail($sformatf("one-cycle ERROR response at %03h", item_addr[data_item]));
+        if (!resp && error_first) fail($sformatf("ERROR response at %03h ended with OKAY", item_addr[data_item]));
         transfers++;
         if (data_item == count - 1) begin
           return;

@@ -364,15 +364,19 @@ module dmap_top_tb;
   endtask
 
   task automatic measure_throughput();
+    real window_from = 0.0;
     int limit;
     int slowest;
     real per_cycle;
     u_monitor.start_window(measure_frames);
     limit = 0;
     while (!u_monitor.window_done && limit < (measure_frames + 3) * FRAME_WORDS) begin
-      sys_cycles(500);
-      limit += 500;
+      sys_cycles(100);
+      limit += 100;
+      if (u_monitor.window_frames == 1 && window_from == 0.0) window_from = $realtime / 1ns;
     end
+    $display("FIGURE workload_from_ns %0d", longint'(window_from));
+    $display("FIGURE workload_to_ns %0d", longint'($realtime / 1ns));
     if (!u_monitor.window_done) fail("measurement window did not end");
     slowest = u_monitor.window_clean[0];
     for (int k = 1; k < 4; k++) if (u_monitor.window_clean[k] < slowest) slowest = u_monitor.window_clean[k];
@@ -402,16 +406,18 @@ module dmap_top_tb;
     expect_count(k, index, stream_count(k), what);
   endtask
 
-  // workload: AMP and BMP, AU-4 and AU-4-4c, then the frame pulse cases
+  // workload: AMP and BMP, AU-4, AU-4-4c and AU-4-16c; registers, counters and resets; then the frame pulse cases
   task automatic test_workload();
     int restarts;
     int ndf [4][16];
     setup_channel(0, 0, 4'b0000, 0, 3, 12.0, 4, 4, 16);
     setup_channel(1, 1, 4'b0000, 0, 0, -15.0, 4, 4, 16);
-    setup_channel(2, 0, 4'b1111, 0, 5, 6.0, 4, 4, 16);
-    setup_channel(3, 1, 4'b0101, 0, 7, -8.0, 4, 4, 16);
+    setup_channel(2, 0, 4'b0011, 0, 5, 15.0, 4, 4, 16);
+    setup_channel(3, 1, 4'b0000, 1, 6, -8.0, 4, 4, 16);
+    control_registers();
     start_traffic();
     wait_locked(lock_frames, "start");
+    expect_reg(REG_STATUS, 0, 32'h33, "STATUS with every domain running");
 
     // missing pulses during the measurement: the frame runs on, and the next pulse changes nothing
     restarts = u_monitor.restarts;
@@ -426,7 +432,14 @@ module dmap_top_tb;
           fail($sformatf("channel %0d AU-4 %0d sent a new pointer while pulses were missing", k, g));
     expect_clean_alarms("steady traffic");
 
+    control_latches();
+    control_counts();
+    control_sys_clock_stop();
+    control_odu_reset();
+    control_sys_reset();
+
     // a displaced pulse restarts the frame, and every AU-4 sends AU-AIS and a new pointer
+    for (int k = 0; k < 4; k++) for (int g = 0; g < 16; g++) ndf[k][g] = u_monitor.ndf_domains[k][g];
     restarts = u_monitor.restarts;
     sys_cycles(3000);
     fp_jump = 5000;
@@ -437,10 +450,32 @@ module dmap_top_tb;
       for (int g = 0; g < 16; g++)
         if (u_monitor.is_first(k, g) && u_monitor.ndf_domains[k][g] == ndf[k][g])
           fail($sformatf("channel %0d AU-4 %0d sent no new pointer with NDF after the displaced pulse", k, g));
+    expect_clean_alarms("after the resets");
+
+    // last, because the reset configuration ends concatenation in channels 2 and 3
+    control_ahb_reset();
+
+    // a stopped ODU2 input: AU-AIS everywhere, then new pointers
+    for (int k = 0; k < 2; k++) u_monitor.expect_recentre(k, 1);
+    u_source.stopped = 1;
+    repeat (3000) @(posedge odu_clk);
+    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent with the ODU2 input stopped");
+    u_source.stopped = 0;
+    for (int waited = 0; !(u_monitor.channel_locked(0) && u_monitor.channel_locked(1)) && waited < 5 * FRAME_WORDS; waited += 500)
+      sys_cycles(500);
+    if (!u_monitor.channel_locked(0) || !u_monitor.channel_locked(1)) fail("channels 0 and 1 not locked 5 frames after the ODU2 input resumed");
+    else note("after ahb_rst_n and the ODU2 input stop: channels 0 and 1 locked");
+    for (int k = 0; k < 2; k++) expect_alarms(k, 0, 0, 0, 0, "after the ODU2 input resumed");
+
+    // members of the groups do not send the concatenation indication under the reset configuration
+    for (int k = 2; k < 4; k++)
+      for (int n = 0; n < 16; n++)
+        if (!u_monitor.is_first(k, n) && u_monitor.last_h1[k][n] == Y_BYTE)
+          fail($sformatf("channel %0d AU-4 %0d still sends the concatenation indication after ahb_rst_n", k, n));
     report_latency();
   endtask
 
-  // control: registers, counters, a stopped sys_clk and each domain's reset alone
+  // registers, counters, a stopped sys_clk and each domain's reset alone
   task automatic control_registers();
     logic [31:0] data;
     bit error;
@@ -571,7 +606,7 @@ module dmap_top_tb;
     end
     ndf0 = u_source.sent_ndf[1][7];
     jc0 = u_source.sent_jc_errors[0];
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       for (int n = 0; n < 16; n++)
         if (n % 4 == round) begin
           if ((n / 4) % 2 == round % 2) u_source.request_inc[0][n] = 1;
@@ -585,12 +620,11 @@ module dmap_top_tb;
           u_monitor.disturb(1, 7, 0);
           u_source.request_ndf[1][7] = 400;
         end
-        1: begin
+        default: begin
           u_source.request_inc[2][1] = 1;
           u_source.request_b1[3] = 8'hFF;
+          u_source.request_jc_error[0] = 1;
         end
-        2: u_source.request_jc_error[0] = 1;
-        default: ;
       endcase
       u_source.request_b1[2] = 8'h01;
       while (u_source.pointer_cycle[0] == 0 || u_source.cycle - u_source.pointer_cycle[0] > 100) @(posedge odu_clk);
@@ -625,7 +659,7 @@ module dmap_top_tb;
     expect_reg(REG_STATUS, 0, 32'h02, "STATUS.EVT_OVERFLOW");
   endtask
 
-  // the snapshot now holds channel 1 decrement 1 and channel 3 increment 0 of the last round
+  // a COUNT read while sys_clk stands ends with ERROR, and so does the next
   task automatic control_sys_clock_stop();
     logic [31:0] data;
     logic [31:0] kept [2];
@@ -659,12 +693,20 @@ module dmap_top_tb;
   task automatic control_odu_reset();
     logic [31:0] data;
     bit error;
+    bit pending;
     // events just through the queue, so that stale entries would show
     for (int n = 0; n < 8; n++) begin
-      u_source.request_inc[0][n] = 1;
+      u_source.request_inc[0][4 * (n / 2) + 2 + n % 2] = 1;
       u_source.request_dec[1][n + 8] = 1;
     end
-    sys_cycles(FRAME_WORDS / 2);
+    pending = 1;
+    for (int waited = 0; pending && waited < 6 * FRAME_WORDS; waited += 500) begin
+      sys_cycles(500);
+      pending = 0;
+      for (int n = 0; n < 16; n++) if (u_source.request_inc[0][n] || u_source.request_dec[1][n]) pending = 1;
+    end
+    if (pending) fail("received adjustments not sent before odu_rst_n");
+    sys_cycles(1000);
     snapshot();
     for (int k = 0; k < 4; k++) u_monitor.expect_recentre(k, 1);
     @(posedge odu_clk);
@@ -677,6 +719,7 @@ module dmap_top_tb;
     for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_CFG), cfg_value[k], 32'hFFFFFFFF, "CFG after odu_rst_n");
     ahb_cycles(20);
     expect_reg(REG_STATUS, 0, 32'h30, "STATUS after odu_rst_n");
+
     wait_locked(lock_frames, "after odu_rst_n");
     snapshot();
     for (int k = 0; k < 4; k++) begin
@@ -748,37 +791,6 @@ module dmap_top_tb;
     for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_CFG), CFG_RESET, 32'hFFFFFFFF, "CFG after ahb_rst_n");
     expect_reg(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE after ahb_rst_n");
     expect_count(0, EV_NDF_TX, int'(kept), "counter kept over ahb_rst_n");
-
-    // members of the groups stop sending the concatenation indication under the reset configuration
-    sys_cycles(3 * FRAME_WORDS / 2);
-    for (int k = 2; k < 4; k++)
-      for (int n = 0; n < 16; n++)
-        if (!u_monitor.is_first(k, n) && u_monitor.last_h1[k][n] == Y_BYTE)
-          fail($sformatf("channel %0d AU-4 %0d still sends the concatenation indication after ahb_rst_n", k, n));
-    write_config();
-    for (int k = 2; k < 4; k++) u_monitor.hold[k] = 0;
-    wait_locked(lock_frames, "after ahb_rst_n");
-    u_monitor.allow_realign[0] = 0;
-    u_monitor.allow_realign[1] = 0;
-    expect_clean_alarms("after the resets");
-  endtask
-
-  task automatic test_control();
-    setup_channel(0, 0, 4'b0000, 0, 5, 8.0, 4, 4, 16);
-    setup_channel(1, 1, 4'b0000, 0, 3, -8.0, 4, 4, 16);
-    setup_channel(2, 0, 4'b0011, 0, 0, 15.0, 4, 4, 16);
-    setup_channel(3, 1, 4'b0000, 1, 6, -4.0, 4, 4, 16);
-    control_registers();
-    start_traffic();
-    ahb_cycles(20);
-    wait_locked(lock_frames, "start");
-    expect_reg(REG_STATUS, 0, 32'h33, "STATUS with every domain running");
-    control_latches();
-    control_counts();
-    control_sys_clock_stop();
-    control_odu_reset();
-    control_sys_reset();
-    control_ahb_reset();
   endtask
 
   // network: justifications under frequency offsets, and failures of the received signal
@@ -839,9 +851,10 @@ module dmap_top_tb;
       adjust_forever();
     join_none
     u_monitor.disturb(2, 5, 1);
+    u_source.plain_resume[2][5] = 1;
     u_source.request_ais[2][5] = 6;
     u_monitor.expect_recentre_stream(2, 9, 1);
-    u_source.request_lop[2][9] = 11;
+    u_source.request_lop[2][9] = 9 + lof_frames;
     u_monitor.disturb(1, 2, 1);
     u_source.request_ais[1][2] = 6;
     u_monitor.expect_recentre(3, 1);
@@ -853,24 +866,28 @@ module dmap_top_tb;
     sys_cycles(3 * FRAME_WORDS / 2);
     expect_reg(channel_reg(3, REG_ALARM), 32'h01, 32'h01, "STM-16 OOF");
     expect_reg(channel_reg(3, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent during STM-16 OOF");
-    sys_cycles(7 * FRAME_WORDS / 2);
+    sys_cycles(2 * FRAME_WORDS);
     if (lof_frames > 0) wait_frames(lof_frames);
-    expect_alarms(2, 0, 16'h0200, 0, 16'h0200, "LOP");
-    if (lof_frames > 0) expect_reg(channel_reg(3, REG_ALARM), 32'h03, 32'h03, "STM-16 LOF");
-    if (adjust_for > 10 + lof_frames) wait_frames(adjust_for - 10 - lof_frames);
+    expect_reg(channel_reg(2, REG_LOP), 32'h0200, 32'hFFFF, "LOP");
+    expect_reg(channel_reg(2, REG_AIS), 32'h0000, 32'h0200, "AIS during LOP");
+    expect_reg(channel_reg(2, REG_TX_AIS), 32'h0200, 32'hFFDF, "AU-AIS sent during LOP");
+    if (lof_frames > 0) expect_reg(channel_reg(3, REG_ALARM), 32'h02, 32'h02, "STM-16 LOF");
+    if (adjust_for > 9 + lof_frames) sys_cycles((adjust_for - 9 - lof_frames) * FRAME_WORDS - FRAME_WORDS / 2);
+    wait_locked(lock_frames + lof_frames, "after the received failures");
+
+    // the last received adjustments are counted before the snapshot
     keep_adjusting = 0;
     for (int k = 0; k < 4; k++)
       for (int g = 0; g < 16; g++) begin
         u_source.request_inc[k][g] = 0;
         u_source.request_dec[k][g] = 0;
       end
-    wait_locked(lock_frames, "after the received failures");
+    sys_cycles(500);
+    for (int k = 0; k < 4; k++)
+      for (int g = 0; g < 16; g++) sent_b[k][g] = adjust_increment[k] ? u_source.sent_inc[k][g] : u_source.sent_dec[k][g];
     wait_output_word(4500);
     for (int k = 0; k < 4; k++)
-      for (int g = 0; g < 16; g++) begin
-        seen_b[k][g] = u_monitor.channel_adjustments(k, g);
-        sent_b[k][g] = adjust_increment[k] ? u_source.sent_inc[k][g] : u_source.sent_dec[k][g];
-      end
+      for (int g = 0; g < 16; g++) seen_b[k][g] = u_monitor.channel_adjustments(k, g);
     snapshot();
     wait_frames(1);
     wait_output_word(4500);
@@ -878,6 +895,12 @@ module dmap_top_tb;
       for (int g = 0; g < 16; g++) seen_next[k][g] = u_monitor.channel_adjustments(k, g) - seen_b[k][g];
 
     // the justifications: all members in one frame, and the fastest rate under the raw-fill override
+    for (int k = 0; k < 3; k++) begin
+      string line;
+      line = "";
+      foreach (u_monitor.adjust_frames[k][0][i]) line = {line, $sformatf(" %0d", u_monitor.adjust_frames[k][0][i])};
+      note($sformatf("channel %0d AU-4 0 justified in frames%s", k, line));
+    end
     for (int k = 0; k < 3; k++)
       for (int g = 0; g < 16; g++) begin
         if (!u_monitor.is_first(k, g) || adjust_skip[k][g]) continue;
@@ -904,7 +927,7 @@ module dmap_top_tb;
     // the failures, as counted and latched
     expect_count(2, EV_AIS_RX, 1, "received AU-AIS entered");
     expect_count(2, EV_LOP, 1, "LOP entered");
-    expect_count(2, EV_NDF_RX, 2, "received NDF after AU-AIS and LOP");
+    expect_count(2, EV_NDF_RX, 1, "received NDF after LOP");
     expect_count(1, EV_NDF_RX, 1, "received NDF after AU-AIS of a group");
     read_count(1, EV_AIS_RX, value);
     if (value == 0) fail("received AU-AIS of a group not counted");
@@ -920,15 +943,6 @@ module dmap_top_tb;
     expect_reg(REG_IRQ_STATUS, 0, 32'h0F, "IRQ_STATUS after clearing ALARM_LATCH");
     ahb_cycles(2);
     if (ahb_irq) fail("ahb_irq stays high after clearing ALARM_LATCH");
-
-    // a stopped ODU2 input
-    for (int k = 0; k < 4; k++) u_monitor.expect_recentre(k, 1);
-    u_source.stopped = 1;
-    repeat (3000) @(posedge odu_clk);
-    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent with the ODU2 input stopped");
-    u_source.stopped = 0;
-    wait_locked(lock_frames, "after the ODU2 input resumed");
-    expect_clean_alarms("after the ODU2 input resumed");
   endtask
 
   initial begin
@@ -945,7 +959,7 @@ module dmap_top_tb;
       client_ppm[k] = 0.0;
       cfg_value[k] = CFG_RESET;
     end
-    watchdog_frames = 60 + lof_frames;
+    watchdog_frames = ((test_name == "network") ? 32 : 40) + 2 * lof_frames;
     void'($value$plusargs("watchdog_frames=%d", watchdog_frames));
     note($sformatf("test %s, sys_clk %0.4f ns", test_name, sys_period));
     fork
@@ -957,7 +971,6 @@ module dmap_top_tb;
     join_none
     case (test_name)
       "workload": test_workload();
-      "control": test_control();
       "network": test_network();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

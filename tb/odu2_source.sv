@@ -29,6 +29,7 @@ module odu2_source
   int request_ndf [4][16];
   int request_ais [4][16];
   int request_lop [4][16];
+  bit plain_resume [4][16];
   int request_oof [4];
   logic [7:0] request_b1 [4];
   bit request_jc_error [4];
@@ -61,7 +62,6 @@ module odu2_source
   int ais_left [4][16];
   int lop_left [4][16];
   int last_adjust [4][16];
-  bit resume_jump [4][16];
   bit resume_keep [4][16];
 
   // client gearbox and odu1
@@ -102,7 +102,7 @@ module odu2_source
       tributary_ratio[k] = 1.0;
       concat_4c[k] = 4'b0000;
       concat_16c[k] = 0;
-      start_byte[k] = 0;
+      start_byte[k] = (9001 * k) % FRAME_BYTES;
       request_oof[k] = 0;
       request_b1[k] = 8'h00;
       request_jc_error[k] = 0;
@@ -130,6 +130,7 @@ module odu2_source
         request_ndf[k][n] = -1;
         request_ais[k][n] = 0;
         request_lop[k][n] = 0;
+        plain_resume[k][n] = 0;
         sent_inc[k][n] = 0;
         sent_dec[k][n] = 0;
         sent_ndf[k][n] = 0;
@@ -143,7 +144,6 @@ module odu2_source
         ais_left[k][n] = 0;
         lop_left[k][n] = 0;
         last_adjust[k][n] = -100;
-        resume_jump[k][n] = 1;
         resume_keep[k][n] = 0;
         vc4_frame[16 * k + n] = 0;
       end
@@ -181,16 +181,16 @@ module odu2_source
     return value;
   endfunction
 
-  // new pointer with NDF, the J1 of a new frame at offset new_pointer
-  function automatic void jump(int k, int g, int new_pointer);
+  // new pointer, with NDF unless told otherwise, and the J1 of a new frame at offset new_pointer
+  function automatic void jump(int k, int g, int new_pointer, bit with_ndf = 1);
     int unit;
     unit = 3 * group_size(g, concat_4c[k], concat_16c[k]);
     seq_index[k][g] = ((UNITS - new_pointer) % UNITS) * unit;
     seq_state[k][g] = sequence_seed(16 * k + g, -1);
     vc4_frame[16 * k + g]++;
     pointer[k][g] = new_pointer;
-    ndf[k][g] = 1;
-    sent_ndf[k][g]++;
+    ndf[k][g] = with_ndf;
+    if (with_ndf) sent_ndf[k][g]++;
   endfunction
 
   function automatic void pointer_decisions(int k);
@@ -213,11 +213,9 @@ module odu2_source
         if (ais_left[k][g] > 0) begin
           ais[k][g] = 1;
           ais_left[k][g]--;
-          resume_jump[k][g] = 1;
         end else if (ais[k][g]) begin
           ais[k][g] = 0;
-          resume_jump[k][g] = 0;
-          jump(k, g, start_pointer[k][g]);
+          jump(k, g, start_pointer[k][g], !plain_resume[k][g]);
         end else if (request_ndf[k][g] >= 0) begin
           jump(k, g, request_ndf[k][g]);
           request_ndf[k][g] = -1;
@@ -419,7 +417,7 @@ module odu2_source
   function automatic void release_ais();
     for (int k = 0; k < 4; k++)
       for (int g = 0; g < 16; g++)
-        if (ais_left[k][g] > 0 && resume_jump[k][g] && request_ais[k][g] == 0) ais_left[k][g] = 0;
+        if (ais_left[k][g] > 100000) ais_left[k][g] = 0;
   endfunction
 
   function automatic void start();

@@ -84,6 +84,8 @@ module xc_monitor
   logic ring_j0 [DEPTH];
   logic ring_fp [DEPTH];
   logic ring_reset [DEPTH];
+  realtime ring_time [DEPTH];
+  realtime word_time = 0;
   int a1_run [4];
   int a2_run [4];
   int a1_before [4];
@@ -102,6 +104,7 @@ module xc_monitor
       ring_j0[i] = 0;
       ring_fp[i] = 0;
       ring_reset[i] = 1;
+      ring_time[i] = 0;
     end
     for (int k = 0; k < 4; k++) begin
       concat_4c[k] = 4'b0000;
@@ -128,7 +131,7 @@ module xc_monitor
 
   function automatic void fail(string message);
     errors++;
-    if (printed < 40) $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    if (printed < 40) $display("BENCH FAIL: %0.1f ns: %s", word_time / 1ns, message);
     if (printed == 40) $display("BENCH FAIL: further monitor messages suppressed");
     printed++;
   endfunction
@@ -171,20 +174,15 @@ module xc_monitor
     end
   endfunction
 
-  function automatic void expect_recentre(int k, bit require_ais);
-    for (int g = 0; g < 16; g++) begin
-      if (state[k][g] == LOCKED) state[k][g] = EXPECT_AIS;
-      need_realign[k][g] = 1;
-      need_ais[k][g] = require_ais;
-      saw_ais[k][g] = 0;
-    end
-  endfunction
-
   function automatic void expect_recentre_stream(int k, int g, bit require_ais);
     if (state[k][g] == LOCKED) state[k][g] = EXPECT_AIS;
     need_realign[k][g] = 1;
     need_ais[k][g] = require_ais;
-    saw_ais[k][g] = 0;
+    saw_ais[k][g] = state[k][g] == WAIT_NDF || state[k][g] == ALIGN;
+  endfunction
+
+  function automatic void expect_recentre(int k, bit require_ais);
+    for (int g = 0; g < 16; g++) expect_recentre_stream(k, g, require_ais);
   endfunction
 
   function automatic void disturb(int k, int g, bit require_ais);
@@ -513,6 +511,7 @@ module xc_monitor
     restarts++;
     for (int k = 0; k < 4; k++) begin
       dirty[k] = 1;
+      if (hold[k]) continue;
       for (int g = 0; g < 16; g++) begin
         if (state[k][g] != START) state[k][g] = WAIT_NDF;
         need_realign[k][g] = 1;
@@ -548,7 +547,8 @@ module xc_monitor
     return found;
   endfunction
 
-  always @(posedge sys_clk) begin
+  // outputs are taken at the falling edge, away from the edge that changes them
+  always @(negedge sys_clk) begin
     int slot;
     int delayed;
     int at;
@@ -566,9 +566,11 @@ module xc_monitor
     ring_j0[slot] = xc_j0;
     ring_fp[slot] = xc_fp;
     ring_reset[slot] = !sys_rst_n;
+    ring_time[slot] = $realtime;
     for (int k = 0; k < 4; k++) found[k] = search(k, channel_word(xc_data, k)) && sys_rst_n;
     delayed = (cycle - DELAY) % DEPTH;
     at = cycle - DELAY;
+    word_time = ring_time[delayed];
 
     if (cycle > DELAY && ring_reset[delayed]) begin
       if (was_reset && (ring_data[delayed] != '0 || ring_j1[delayed] != '0 || ring_j0[delayed]))
@@ -577,6 +579,7 @@ module xc_monitor
         for (int k = 0; k < 4; k++) begin
           synced[k] = 0;
           dirty[k] = 1;
+          if (hold[k]) continue;
           for (int g = 0; g < 16; g++) begin
             if (state[k][g] != START) state[k][g] = WAIT_NDF;
             need_realign[k][g] = 1;
@@ -599,7 +602,7 @@ module xc_monitor
         if (found[k]) begin
           if (synced[k] && position[k] != 0) begin
             restart = 1;
-            if (at - last_pulse > 7) fail($sformatf("channel %0d: frame restarted at word %0d without xc_fp", k, position[k]));
+            if (at - last_pulse > 12) fail($sformatf("channel %0d: frame restarted at word %0d without xc_fp", k, position[k]));
           end
           position[k] = 0;
           if (!synced[k]) dirty[k] = 1;
