@@ -277,13 +277,15 @@ check-floorplan:
 
 # Each check of scripts/check_floorplan.tcl must fail on a copy of the placed
 # partition with one fault planted, and the script must fail without a database.
-FLOORPLAN_FAULTS := outline utilisation macros halos pins tracks routing reserved_tracks chains padding
+# A signal wire above Metal5 is planted in the routed partition.
+FLOORPLAN_FAULTS := outline utilisation macros halos pins tracks routing signal_layer reserved_tracks chains padding
 FAULTS_DIR := $(BUILD_ROOT)/flow/faults
 check-floorplan-faults:
 	@mkdir -p $(FAULTS_DIR)
 	@caught=0; missed=0; \
 	for fault in $(FLOORPLAN_FAULTS) missing; do \
-	  stage=place; [ $$fault = utilisation ] && stage=floorplan; \
+	  stage=place; check=$$fault; \
+	  case $$fault in utilisation) stage=floorplan;; signal_layer) stage=final; check=routing;; esac; \
 	  odb=$(FAULTS_DIR)/$$fault.odb; \
 	  if [ $$fault = missing ]; then rm -f $$odb; else \
 	    FAULT=$$fault ODB=$(BUILD_ROOT)/dmap_channel/$$stage.odb OUT=$$odb \
@@ -293,7 +295,7 @@ check-floorplan-faults:
 	  if BLOCK=dmap_channel STAGE=$$stage ODB=$$odb RULES=$(BUILD_ROOT)/rules/rules.tcl \
 	      $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FAULTS_DIR)/$$fault.log 2>&1; then \
 	    echo "MISS $$fault: check_floorplan passed"; missed=$$((missed + 1)); \
-	  elif [ $$fault = missing ] || grep -q "^FAIL $$fault" $(FAULTS_DIR)/$$fault.log; then \
+	  elif [ $$fault = missing ] || grep -q "^FAIL $$check" $(FAULTS_DIR)/$$fault.log; then \
 	    echo "caught $$fault"; caught=$$((caught + 1)); \
 	  else \
 	    echo "MISS $$fault: failed elsewhere"; grep "^FAIL" $(FAULTS_DIR)/$$fault.log; missed=$$((missed + 1)); \
@@ -315,3 +317,42 @@ test:
 
 # checks of routed databases
 include scripts/layout_checks.mk
+
+# Whole sign-off, outside CI: every level rebuilt to GDS and views, the
+# command's whole run on each level, then the project's own checks. Every
+# step is listed in the summary, which fails when any step fails. The steps
+# call make through SUBMAKE rather than $(MAKE), so that make -n signoff
+# lists them without starting the build.
+SUBMAKE = $(MAKE)
+SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
+SIGNOFF_CHECKS := check-rules check-x check-scan check-flat-timing check-clock check-ir
+SIGNOFF_STEPS := build signoff-dmap_channel signoff-dmap_top $(SIGNOFF_CHECKS)
+
+# One step, with its log in SIGNOFF_DIR. A step with a third argument also
+# needs that line in its log, since a sign-off run exits 0 on SIGNOFF OPEN.
+# After a failed build the other steps are not run, and fail.
+signoff_step = log=$(SIGNOFF_DIR)/$(1).log; started=$$(date +%s); \
+  if grep -q '^FAIL build' $(SIGNOFF_DIR)/summary.txt; then \
+    verdict="FAIL $(1), not run after the failed build"; \
+  elif $(2) > $$log 2>&1 $(if $(3),&& grep -q '$(3)' $$log); then \
+    verdict="PASS $(1) ($$(( $$(date +%s) - started )) s)"; \
+  else \
+    verdict="FAIL $(1) ($$(( $$(date +%s) - started )) s), see $$log"; \
+  fi; \
+  echo "$$verdict"; echo "$$verdict" >> $(SIGNOFF_DIR)/summary.txt; \
+  grep -h '^SIGNOFF \|^PASS\|^FAIL' $$log 2>/dev/null | sed 's/^/  /' >> $(SIGNOFF_DIR)/summary.txt || true
+
+signoff_run = signoff run signoff/$(1).toml --out $(BUILD_ROOT)/signoff/$(1) -j $(THREADS)
+
+.PHONY: signoff
+signoff:
+	@[ "$(BUILD_ROOT)" = build ] || { echo "make signoff: the sign-off configurations name build/, not $(BUILD_ROOT)"; exit 1; }
+	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_DIR)/summary.txt
+	@$(call signoff_step,build,$(SUBMAKE) all)
+	@$(call signoff_step,signoff-dmap_channel,$(call signoff_run,dmap_channel),^SIGNOFF PASS)
+	@$(call signoff_step,signoff-dmap_top,$(call signoff_run,dmap_top),^SIGNOFF PASS)
+	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(SUBMAKE) $(check));)
+	@echo "make signoff summary"; sed 's/^/  /' $(SIGNOFF_DIR)/summary.txt; \
+	  passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/summary.txt || true); \
+	  echo "make signoff: $$passed of $(words $(SIGNOFF_STEPS)) steps passed"; \
+	  [ "$$passed" -eq $(words $(SIGNOFF_STEPS)) ]

@@ -1,7 +1,7 @@
 Own checks of the routed levels
 ===============================
 
-Four checks of the project's own cover what sign-off does not judge on the
+Six checks of the project's own cover what sign-off does not judge on the
 routed levels. Each takes its database or files from variables, so the same
 command runs on any stage, and each fails when an input is missing.
 
@@ -9,10 +9,21 @@ command runs on any stage, and each fails when an input is missing.
 make target            script                      holds
 =====================  ==========================  ==========================================
 check-rules            scripts/rules/check.tcl     the three manufacturability rules
+check-x                scripts/xcheck/xcheck.py    no control output unknown after reset
+check-scan             scripts/scanshift/          a shift through every chain of both levels
+                       scanshift.py
 check-flat-timing      scripts/flat/timing.tcl     setup and hold over both levels, flat
 check-clock            scripts/flat/clock.tcl      sys_clk insertion and skew over both levels
 check-ir               scripts/ir/ir_total.py      partition drop plus top drop per rail
 =====================  ==========================  ==========================================
+
+The checks read each level's files where ``CHANNEL_DIR`` and ``TOP_DIR``
+point (by default ``$(BUILD_ROOT)/dmap_channel`` and ``$(BUILD_ROOT)/dmap_top``),
+the rules from ``RULES_FILE`` and the sign-off reports from
+``IR_CHANNEL_REPORT`` and ``IR_TOP_REPORT``, so they can judge a level built
+in another build root. They never rebuild those files, and they write only
+under ``build/checks`` and ``build/checks2``. ``make signoff`` runs all six
+after the build and the two sign-off runs.
 
 Rule check
 ----------
@@ -96,6 +107,36 @@ missing         no database                                  FAIL inputs: ODB is
 All six were caught (``rule faults: 6 passed, 0 failed``). A run takes
 about 20 s on the routed partition.
 
+Four-state check and scan shift
+-------------------------------
+
+The four-state check simulates ``dmap_top`` in Icarus from power-up, with
+every input idle and each reset asserted and released at a time unrelated
+to the clocks, and fails when any bit of ``ahb_hreadyout``, ``ahb_hresp``,
+``ahb_irq``, ``xc_j0``, ``xc_j1``, ``scan_out``, ``xc_data`` or
+``ahb_hrdata`` is unknown from four ahb_clk cycles after the assertion. It
+runs on the RTL (140 us), on both synthesized netlists and on both final
+netlists (50 us each). ``SCAN_STAGE`` names the netlist stage, ``final`` by
+default, which reads each level's ``final.v``.
+
+The scan shift check traces every chain in the netlist from ``scan_out[k]``
+back to ``scan_in[k]`` through scan flops, buffers, delay cells, inverters
+and partition pins, and then shifts a pattern through all chains at once
+with the shift clock on every clock port. A chain passes when the pattern
+leaves it exactly as many cycles later as it has scan flops. Each flop's
+clock is traced back to a port as well, and every chain must hold the
+flops that the specification gives it:
+
+=========  ===================  ==================================================
+level      chains               flops
+=========  ===================  ==================================================
+partition  0 and 1, 2 and 3     odu_clk, sys_clk
+top        4k to 4k+3           chains 0 to 3 of ``u_channelk``, same clocks
+top        16, 17, 18           the top's own odu_clk, sys_clk and ahb_clk flops
+=========  ===================  ==================================================
+
+A scan flop on no chain also fails the check.
+
 Flat timing and clock
 ---------------------
 
@@ -116,8 +157,10 @@ The same bound from the port without ``-to`` covers the paths into the
 partitions, so nothing goes unbounded. Those eight warnings are let
 through, and any other warning of the constraints stops the session.
 
-A loaded driver without parasitics also stops the session. With the routed
-partition's netlist and parasitics, four drivers fail so::
+A loaded driver without parasitics also fails the check. The session still
+reports its figures, which then rest on estimated wires for those nets, and
+exits with a failure. With the routed partition's netlist and parasitics,
+four drivers fail so::
 
   FAIL func slow: 4 loaded drivers have no parasitics: u_channel0/evt_amount\[1\]$_DFFE_PN0P_/Q, ...
 
@@ -146,9 +189,10 @@ IR drop
 -------
 
 The IR check reads the items ``drop/VDD`` and ``drop/VSS`` of the ir check
-in each level's sign-off report (build/signoff/NAME/report.json), which
-give the worst drop of each rail in % of the supply. It fails on a missing
-report, a report without the ir check (an early run), or a missing rail.
+in each level's sign-off report (``build/signoff/NAME/report.json``, which
+``make signoff`` writes), which give the worst drop of each rail in % of the
+supply. It fails on a missing report, a report without the ir check (an
+early run), an ir check that gives no drop, or a missing rail.
 ``make check-ir-faults`` runs it on the reports in tests/cases/ir:
 
 ==============  ===========================================================
@@ -157,6 +201,7 @@ case            result
 within          PASS ir VDD: partition 1.950% + top 0.900% = 2.850%
 over            FAIL ir VDD: partition 1.950% + top 1.200% = 3.150%
 no_vss          FAIL ir VSS: no figure for the top
+no_drop         FAIL ir: ... the ir check (error) gives no drop, run: ...
 early           FAIL ir: ... has no ir check (verdict PARTIAL, early True)
 missing         FAIL ir: ... No such file or directory
 ==============  ===========================================================
@@ -164,10 +209,11 @@ missing         FAIL ir: ... No such file or directory
 The sum takes each level's worst point, which need not lie under the same
 partition pin, so it can only overstate the drop.
 
-Not run yet
------------
+First runs
+----------
 
-Neither level has a final database yet, the top is not routed, and no level
-has been through sign-off. The rule check has run on the routed partition
-only, the flat checks on placed netlists and on the routed partition under
-the placed top, and check-ir has no report to read and fails.
+When this record was first written, neither level had a final database and
+no level had been through sign-off. The rule check had run on the routed
+partition only, the flat checks on placed netlists and on the routed
+partition under the placed top. The runs on the final databases are kept in
+the record "Own checks on the final levels".

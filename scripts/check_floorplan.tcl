@@ -1,8 +1,13 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl, from the project's root,
-# with BLOCK, STAGE (floorplan, gplace or place), ODB and RULES set
+# with BLOCK, STAGE (floorplan, gplace, place or a later stage), ODB and RULES set
 source flow/lib/kit.tcl
 set level $env(BLOCK)
 set stage $env(STAGE)
+set stages {floorplan gplace place cts grt route final}
+if {$stage ni $stages} {
+  error "unknown stage $stage"
+}
+set placed [expr {[lsearch $stages $stage] >= [lsearch $stages place]}]
 source flow/$level/setup.tcl
 source $env(RULES)
 read_db $env(ODB)
@@ -50,6 +55,12 @@ proc std_cells {} {
   return [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]
 }
 
+# buffers of design repair and delay cells of hold repair
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -75,6 +86,31 @@ proc pin_edge {bterm} {
   if {[$box yMin] == [$die yMin]} { return south }
   if {[$box yMax] == [$die yMax]} { return north }
   return inside
+}
+
+# highest routing level of a routed wire, its vias' metal included
+proc wire_top_level {wire} {
+  set highest 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layers [lmap box [$via getBoxes] {$box getTechLayer}]
+    } else {
+      set layers [list [$decoder getLayer]]
+    }
+    foreach layer $layers {
+      if {$layer ne "NULL"} {
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+      }
+    }
+  }
+  return $highest
 }
 
 proc pin_centre_y {bterm} {
@@ -150,7 +186,7 @@ proc covered {row halo blockages} {
   return 0
 }
 
-# scan flop on a net, through any buffer that repair put in
+# scan flop on a net, through any repeater that repair put in
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -160,7 +196,7 @@ proc scan_load {net} {
     }
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
       set found [scan_load [[[$iterm getInst] findITerm X] getNet]]
       if {$found ne ""} {
         return $found
@@ -175,7 +211,7 @@ proc reaches_port {net name} {
     return 1
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
       if {[reaches_port [[[$iterm getInst] findITerm X] getNet] $name]} {
         return 1
       }
@@ -184,10 +220,10 @@ proc reaches_port {net name} {
   return 0
 }
 
-# the net that a chain of buffers starts from
+# the net that a chain of repeaters starts from
 proc buffer_root {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [repeater [$iterm getInst]]} {
       return [buffer_root [[[$iterm getInst] findITerm A] getNet]]
     }
   }
@@ -372,7 +408,7 @@ check halos {
       }
     }
     # global placement is not legal yet, so cells count from detailed placement on
-    foreach cell [expr {$stage eq "place" ? [std_cells] : {}}] {
+    foreach cell [expr {$placed ? [std_cells] : {}}] {
       if {[$cell isPlaced] && [overlap [box_list [$cell getBBox]] $halo]} {
         lappend problems "[$cell getName] lies in the halo of [$inst getName]"
       }
@@ -492,13 +528,8 @@ check routing {
   set top_level [[$tech findLayer Metal5] getRoutingLevel]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-          lappend problems "signal net [$net getName] is routed above Metal5"
-          break
-        }
-      }
+    if {$wire ne "NULL" && [wire_top_level $wire] > $top_level} {
+      lappend problems "signal net [$net getName] is routed above Metal5"
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
@@ -525,7 +556,7 @@ check routing {
   set problems
 }
 
-if {$stage in {gplace place}} {
+if {$stage ne "floorplan"} {
   check reserved_tracks {
     set problems {}
     set layer [$tech findLayer $rules(reserved_layer)]
@@ -643,12 +674,16 @@ if {$stage in {gplace place}} {
   }
 }
 
-if {$stage eq "place"} {
+if {$placed} {
   check padding {
     set problems {}
     set site [ord::microns_to_dbu $kit(site_width)]
     set rows {}
+    # fill cells take no site
     foreach inst [std_cells] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+      }
       set box [$inst getBBox]
       dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }

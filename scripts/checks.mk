@@ -1,14 +1,22 @@
 # project checks that sign-off does not make: unknown outputs after reset,
 # and scan chains flushed in simulation
 
-CHECKS_DIR := $(BUILD_ROOT)/checks
+CHECKS_DIR ?= $(BUILD_ROOT)/checks
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MEMORIES := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
   RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist
 
-# the database whose scan-stitched netlist both checks read
-SCAN_STAGE ?= place
+# Each level's folder, which may lie in another build root. The checks read
+# the files there as they stand and never rebuild them.
+CHANNEL_DIR ?= $(BUILD_ROOT)/dmap_channel
+TOP_DIR ?= $(BUILD_ROOT)/dmap_top
+level_dir = $(if $(filter dmap_top,$(1)),$(TOP_DIR),$(CHANNEL_DIR))
+
+# The stage whose scan-stitched netlist both checks read: the final stage's
+# own final.v, or a netlist written here from an earlier stage's database.
+SCAN_STAGE ?= final
 XCHECK_NETLISTS ?= rtl synth $(SCAN_STAGE)
+stage_netlist = $(if $(filter final,$(SCAN_STAGE)),$(call level_dir,$(1))/final.v,$(CHECKS_DIR)/$(1)/$(SCAN_STAGE).v)
 
 .PHONY: check-x check-scan check-x-faults check-scan-faults
 
@@ -27,22 +35,22 @@ $(CHECKS_DIR)/models/cells.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	mv $@.new $@
 
 # netlist of a level's stitched database
-$(CHECKS_DIR)/%/$(SCAN_STAGE).v: $(BUILD_ROOT)/%/$(SCAN_STAGE).odb scripts/scanshift/netlist.tcl
+$(CHECKS_DIR)/%/$(SCAN_STAGE).v: scripts/scanshift/netlist.tcl FORCE
 	@mkdir -p $(@D)
-	@ODB=$< OUT=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/scanshift/netlist.tcl \
+	@ODB=$(call level_dir,$*)/$(SCAN_STAGE).odb OUT=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/scanshift/netlist.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
 # four-state simulation of dmap_top: the RTL for a whole frame, netlists for
 # 50 us, past the pointer bytes of row 4
 xcheck_files_rtl = $(call design_files,dmap_top)
-xcheck_files_synth = $(BUILD_ROOT)/dmap_top/synth.v $(BUILD_ROOT)/dmap_channel/synth.v
-xcheck_files_$(SCAN_STAGE) = $(CHECKS_DIR)/dmap_top/$(SCAN_STAGE).v $(CHECKS_DIR)/dmap_channel/$(SCAN_STAGE).v
+xcheck_files_synth = $(TOP_DIR)/synth.v $(CHANNEL_DIR)/synth.v
+xcheck_files_$(SCAN_STAGE) = $(call stage_netlist,dmap_top) $(call stage_netlist,dmap_channel)
 xcheck_ns = $(if $(filter rtl,$(1)),140000,50000)
 xcheck = $(PYTHON) scripts/xcheck/xcheck.py --models $(CHECKS_DIR)/models --label $(1) \
   --files $(xcheck_files_$(1)) --work $(CHECKS_DIR)/xcheck/$(1) --run-ns $(call xcheck_ns,$(1))
 
 check-x: $(CHECKS_DIR)/models/cells.v \
-    $(foreach netlist,$(filter-out rtl,$(XCHECK_NETLISTS)),$(xcheck_files_$(netlist)))
+    $(filter $(CHECKS_DIR)/%,$(foreach netlist,$(filter-out rtl,$(XCHECK_NETLISTS)),$(xcheck_files_$(netlist))))
 	@failed=0; \
 	$(foreach netlist,$(XCHECK_NETLISTS),$(call xcheck,$(netlist)) || failed=1;) \
 	exit $$failed
@@ -73,32 +81,39 @@ check-x-faults: $(CHECKS_DIR)/models/cells.v
 # shift through every chain of both levels' stitched netlists
 scanshift = $(PYTHON) scripts/scanshift/scanshift.py --models $(CHECKS_DIR)/models
 
-check-scan: $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/dmap_channel/$(SCAN_STAGE).v \
-    $(CHECKS_DIR)/dmap_top/$(SCAN_STAGE).v
+check-scan: $(CHECKS_DIR)/models/cells.v \
+    $(filter $(CHECKS_DIR)/%,$(call stage_netlist,dmap_channel) $(call stage_netlist,dmap_top))
 	@failed=0; \
 	echo "dmap_channel scan shift"; \
-	$(scanshift) --top dmap_channel --netlist $(CHECKS_DIR)/dmap_channel/$(SCAN_STAGE).v \
+	$(scanshift) --top dmap_channel --netlist $(call stage_netlist,dmap_channel) \
 	  --work $(CHECKS_DIR)/scanshift/dmap_channel || failed=1; \
 	echo "dmap_top scan shift"; \
-	$(scanshift) --top dmap_top --netlist $(CHECKS_DIR)/dmap_top/$(SCAN_STAGE).v \
-	  $(CHECKS_DIR)/dmap_channel/$(SCAN_STAGE).v --work $(CHECKS_DIR)/scanshift/dmap_top || failed=1; \
+	$(scanshift) --top dmap_top --netlist $(call stage_netlist,dmap_top) \
+	  $(call stage_netlist,dmap_channel) --work $(CHECKS_DIR)/scanshift/dmap_top || failed=1; \
 	exit $$failed
 
-# The partition with one sys_clk flop's scan enable tied low must fail on a
-# sys_clk chain (2 or 3), and a missing netlist must fail.
-check-scan-faults: $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/dmap_channel/$(SCAN_STAGE).v
+# On the partition, chain 2 must fail with its middle flop's scan enable
+# tied low, and again with that flop on odu_clk, and a missing netlist must
+# fail.
+check-scan-faults: $(CHECKS_DIR)/models/cells.v $(filter $(CHECKS_DIR)/%,$(call stage_netlist,dmap_channel))
 	@faults=$(CHECKS_DIR)/scanshift/faults; mkdir -p $$faults; missed=0; \
-	$(PYTHON) tests/cases/scan_broken_chain.py $(CHECKS_DIR)/dmap_channel/$(SCAN_STAGE).v $$faults/broken.v; \
-	if $(scanshift) --top dmap_channel --netlist $$faults/broken.v --work $$faults/broken > $$faults/broken.log 2>&1; then \
-	  echo "MISS broken chain: the scan check passed"; missed=$$((missed + 1)); \
-	elif grep -q "^FAIL chain [23]:" $$faults/broken.log; then \
-	  echo "caught broken chain: $$(grep -m1 '^FAIL chain [23]:' $$faults/broken.log)"; \
-	else \
-	  echo "MISS broken chain: failed elsewhere"; tail -3 $$faults/broken.log; missed=$$((missed + 1)); \
-	fi; \
-	if $(scanshift) --top dmap_channel --netlist $$faults/absent.v --work $$faults/absent > $$faults/absent.log 2>&1; then \
-	  echo "MISS missing netlist: the scan check passed"; missed=$$((missed + 1)); \
-	else \
-	  echo "caught missing netlist: $$(tail -1 $$faults/absent.log)"; \
-	fi; \
+	for fault in enable clock absent; do \
+	  netlist=$$faults/$$fault.v; rm -f $$netlist; \
+	  if [ $$fault != absent ]; then \
+	    $(PYTHON) tests/cases/scan_broken_chain.py $(call stage_netlist,dmap_channel) $$netlist $$fault $(CHECKS_DIR)/models \
+	      || { echo "MISS $$fault: the fault could not be planted"; missed=$$((missed + 1)); continue; }; \
+	  fi; \
+	  case $$fault in \
+	    enable) expect="^FAIL chain 2: pattern not seen";; \
+	    clock) expect="^FAIL chain 2: 1 of [0-9]* scan flops are not sys_clk flops";; \
+	    absent) expect="^FAIL netlist: .* is missing";; \
+	  esac; \
+	  if $(scanshift) --top dmap_channel --netlist $$netlist --work $$faults/$$fault > $$faults/$$fault.log 2>&1; then \
+	    echo "MISS $$fault: the scan check passed"; missed=$$((missed + 1)); \
+	  elif grep -q "$$expect" $$faults/$$fault.log; then \
+	    echo "caught $$fault: $$(grep -m1 "$$expect" $$faults/$$fault.log)"; \
+	  else \
+	    echo "MISS $$fault: failed elsewhere"; tail -3 $$faults/$$fault.log; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
 	[ $$missed -eq 0 ]

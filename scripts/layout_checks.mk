@@ -2,23 +2,26 @@
 # manufacturability rules, flat timing across the hierarchy, sys_clk
 # insertion and skew over both levels, and the IR drop of both levels added
 
-LAYOUT_CHECKS_DIR := $(BUILD_ROOT)/checks2
-LEVELS := dmap_channel dmap_top
+LAYOUT_CHECKS_DIR ?= $(BUILD_ROOT)/checks2
+CHECK_LEVELS ?= dmap_channel dmap_top
 RULES_STAGE ?= final
+RULES_FILE ?= $(BUILD_ROOT)/rules/rules.tcl
 STA ?= sta
 
 .PHONY: check-rules check-rules-faults check-flat-timing check-clock check-ir check-ir-faults
 
-# manufacturability rules on each level's routed database
-rule_check = BUILD_ROOT=$(BUILD_ROOT) ODB=$(1) RULES=$(BUILD_ROOT)/rules/rules.tcl FINDINGS=$(2) \
+# manufacturability rules on each level's routed database, with the rules
+# written by the flow
+rule_check = BUILD_ROOT=$(patsubst %/,%,$(dir $(CHANNEL_DIR))) ODB=$(1) RULES=$(RULES_FILE) FINDINGS=$(2) \
   $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/rules/check.tcl
 
-check-rules: $(BUILD_ROOT)/rules/rules.tcl
+check-rules:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)/rules
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  log=$(LAYOUT_CHECKS_DIR)/rules/$$level.log; echo "$$level $(RULES_STAGE)"; \
-	  $(call rule_check,$(BUILD_ROOT)/$$level/$(RULES_STAGE).odb,$(LAYOUT_CHECKS_DIR)/rules/$$level.findings) > $$log 2>&1 || failed=1; \
+	for level in $(CHECK_LEVELS); do \
+	  odb=$$([ $$level = dmap_top ] && echo $(TOP_DIR) || echo $(CHANNEL_DIR))/$(RULES_STAGE).odb; \
+	  log=$(LAYOUT_CHECKS_DIR)/rules/$$level.log; echo "$$level $$odb"; \
+	  $(call rule_check,$$odb,$(LAYOUT_CHECKS_DIR)/rules/$$level.findings) > $$log 2>&1 || failed=1; \
 	  grep '^PASS\|^FAIL\|^  \|^rule check' $$log || { tail -5 $$log; failed=1; }; \
 	done; \
 	exit $$failed
@@ -27,16 +30,16 @@ check-rules: $(BUILD_ROOT)/rules/rules.tcl
 # planted by tests/cases/rules_faults.tcl, which prints the finding that
 # the check must then report, and the check must fail without a database.
 RULES_FAULTS := reserved clock_layer clock_width clock_spacing padding missing
-RULES_FAULT_ODB ?= $(BUILD_ROOT)/dmap_channel/$(RULES_STAGE).odb
+RULES_FAULT_ODB ?= $(CHANNEL_DIR)/$(RULES_STAGE).odb
 
-check-rules-faults: $(BUILD_ROOT)/rules/rules.tcl
+check-rules-faults:
 	@faults=$(LAYOUT_CHECKS_DIR)/rules/faults; mkdir -p $$faults; caught=0; missed=0; \
 	for fault in $(RULES_FAULTS); do \
 	  odb=$$faults/$$fault.odb; \
 	  if [ $$fault = missing ]; then \
 	    rm -f $$odb; expect="ODB is not set or does not exist"; \
 	  else \
-	    BUILD_ROOT=$(BUILD_ROOT) FAULT=$$fault ODB=$(RULES_FAULT_ODB) OUT=$$odb RULES=$(BUILD_ROOT)/rules/rules.tcl \
+	    BUILD_ROOT=$(BUILD_ROOT) FAULT=$$fault ODB=$(RULES_FAULT_ODB) OUT=$$odb RULES=$(RULES_FILE) \
 	      $(OPENROAD) -no_init -exit tests/cases/rules_faults.tcl > $$faults/$$fault.plant.log 2>&1 \
 	      || { echo "MISS $$fault: the fault could not be planted"; tail -3 $$faults/$$fault.plant.log; missed=$$((missed + 1)); continue; }; \
 	    expect=$$(sed -n 's/^expect: //p' $$faults/$$fault.plant.log); \
@@ -56,10 +59,10 @@ check-rules-faults: $(BUILD_ROOT)/rules/rules.tcl
 # Flat timing of both levels, one sta session for each mode and corner. The
 # files are each level's final netlist and its parasitics, CORNER standing
 # for the corner's name.
-FLAT_TOP_NETLIST ?= $(BUILD_ROOT)/dmap_top/final.v
-FLAT_CHANNEL_NETLIST ?= $(BUILD_ROOT)/dmap_channel/final.v
-FLAT_TOP_SPEF ?= $(BUILD_ROOT)/dmap_top/final_CORNER.spef
-FLAT_CHANNEL_SPEF ?= $(BUILD_ROOT)/dmap_channel/final_CORNER.spef
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_CHANNEL_NETLIST ?= $(CHANNEL_DIR)/final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/final_CORNER.spef
+FLAT_CHANNEL_SPEF ?= $(CHANNEL_DIR)/final_CORNER.spef
 flat_session = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(FLAT_TOP_NETLIST) CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \
   TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) CHANNEL_SPEF=$(subst CORNER,$(2),$(FLAT_CHANNEL_SPEF)) \
   $(STA) -no_init -exit -threads $(THREADS) $(3)
@@ -81,20 +84,22 @@ check-clock:
 	exit $$status
 
 # static IR drop of both levels from their sign-off reports
-IR_REPORTS := --partition $(BUILD_ROOT)/signoff/dmap_channel/report.json --top $(BUILD_ROOT)/signoff/dmap_top/report.json
+IR_CHANNEL_REPORT ?= $(BUILD_ROOT)/signoff/dmap_channel/report.json
+IR_TOP_REPORT ?= $(BUILD_ROOT)/signoff/dmap_top/report.json
 
 check-ir:
-	@$(PYTHON) scripts/ir/ir_total.py $(IR_REPORTS)
+	@$(PYTHON) scripts/ir/ir_total.py --partition $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT)
 
-# A top over its share must fail on VDD, a report without VSS, one from an
-# early run and a missing report must fail, and the reports within the
-# shares must pass.
+# A top over its share must fail on VDD, a report without VSS, one whose ir
+# check could not run, one from an early run and a missing report must
+# fail, and the reports within the shares must pass.
 check-ir-faults:
 	@missed=0; cases=tests/cases/ir; \
-	for case in within over no_vss early missing; do \
+	for case in within over no_vss no_drop early missing; do \
 	  case $$case in \
 	    over) expect="^FAIL ir VDD: partition";; \
 	    no_vss) expect="^FAIL ir VSS: no figure";; \
+	    no_drop) expect="gives no drop";; \
 	    early) expect="has no ir check";; \
 	    missing) expect="No such file";; \
 	  esac; \

@@ -67,4 +67,8 @@ foreach {item value limit} [list insertion $latest $insertion_limit skew $skew $
     set failed 1
   }
 }
+if {[llength $unsound] > 0} {
+  puts "FAIL $mode $corner: the figures above rest on estimated wires, see the first FAIL line"
+  set failed 1
+}
 exit $failed

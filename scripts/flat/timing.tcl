@@ -31,6 +31,12 @@ proc path_start {path_end} {
   return $start
 }
 
+foreach {check side} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  puts [format "worst %s path, %s %s: %.3f ns, %s -> %s" $check $mode $corner [sta::time_sta_ui [$path slack]] \
+    [get_full_name [path_start $path]] [get_full_name [$path pin]]]
+}
+
 # worst paths that start or end inside a partition and cross its pins
 set boundary [get_pins [lmap instance $partitions {string cat $instance /*}]]
 foreach {check side} {setup max hold min} {
@@ -46,4 +52,8 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+if {[llength $unsound] > 0} {
+  puts "FAIL $mode $corner: the figures above rest on estimated wires, see the first FAIL line"
+  set failed 1
+}
 exit $failed

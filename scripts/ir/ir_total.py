@@ -30,6 +30,10 @@ def drops(path):
         if item.get("status") == "error" or not match:
             raise LookupError(f"{path}: {name} has no figure ({item.get('text')})")
         found[name[len("drop/"):]] = float(match.group(1))
+    if not found:
+        first = next(iter(check.get("items", [])), {})
+        raise LookupError(f"{path}: the ir check ({check.get('status')}) gives no drop, "
+                          f"{first.get('name', 'no item')}: {first.get('text', '')}")
     return found
 
 
@@ -39,10 +43,13 @@ def main():
     parser.add_argument("--top", required=True, help="report.json of dmap_top")
     args = parser.parse_args()
 
-    try:
-        levels = {"partition": drops(args.partition), "top": drops(args.top)}
-    except LookupError as error:
-        print(f"FAIL ir: {error}")
+    levels = {}
+    for level, path in (("partition", args.partition), ("top", args.top)):
+        try:
+            levels[level] = drops(path)
+        except LookupError as error:
+            print(f"FAIL ir: {error}")
+    if len(levels) < 2:
         return 1
 
     failed = False

@@ -2,6 +2,8 @@
 # with ODB (a routed database) and RULES (written by scripts/rules/generate.tcl)
 source flow/lib/kit.tcl
 source scripts/rules/shapes.tcl
+
+# the partition's timing views, which macro_lib finds under the build root
 set build_root [expr {[info exists env(BUILD_ROOT)] ? $env(BUILD_ROOT) : "build"}]
 
 foreach name {ODB RULES} {

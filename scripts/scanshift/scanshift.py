@@ -13,6 +13,18 @@ RESETS = ("odu_rst_n", "sys_rst_n", "ahb_rst_n")
 PATTERN_CYCLES = 96
 SLACK_CYCLES = 64
 
+# The specification's chains: two per domain in the partition, and at the top
+# bits 4k to 4k+3 for u_channelk's chains, then one chain per domain of the
+# top's own flops. Each entry is the chain's clock and the partition copy
+# that holds its flops ("" for the level's own flops).
+PARTITION_CLOCKS = ("odu_clk", "odu_clk", "sys_clk", "sys_clk")
+CHAINS = {
+    "dmap_channel": {chain: (clock, "") for chain, clock in enumerate(PARTITION_CLOCKS)},
+    "dmap_top": {**{4 * copy + chain: (clock, f"u_channel{copy}") for copy in range(4)
+                    for chain, clock in enumerate(PARTITION_CLOCKS)},
+                 16: ("odu_clk", ""), 17: ("sys_clk", ""), 18: ("ahb_clk", "")},
+}
+
 
 class Module:
     def __init__(self, name):
@@ -103,7 +115,8 @@ def parse(paths, ports_only=False):
                 module.assigns.append((left, right))
             elif len(words) > 3 and words[2] == "(" and words[-1] == ")":
                 pins = {}
-                for connection in split_top(words[3:-1]):
+                # fill cells have no pins
+                for connection in split_top(words[3:-1]) if len(words) > 4 else []:
                     if connection[:1] != ["."]:
                         raise SystemExit(f"FAIL netlist: {path}: {words[1]} has a connection by order")
                     pins[connection[1]] = connection[3:-1]
@@ -178,8 +191,34 @@ class Netlist:
             self.connections[(module.name, name)] = bits
         self.drivers[module.name] = drivers
 
+    # the input port bit that clocks a net, through buffers, delay cells,
+    # inverters and clock gates
+    def clock_port(self, module, net):
+        ports = self.modules[module].ports
+        for _ in range(64):
+            if net is None:
+                raise ValueError(f"{module}: a scan flop is clocked by a constant")
+            if ports.get(net.split("[")[0], ("",))[0] == "input":
+                return net
+            driver = self.drivers[module].get(net)
+            if driver is None:
+                raise ValueError(f"{module}: clock net {net} has no driver")
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            _, cell, name, _ = driver
+            pins = self.connections[(module, name)]
+            if re.fullmatch(r"sg13g2_(buf|dlygate\w*|inv)_\d+", cell):
+                net = pins["A"]
+            elif re.fullmatch(r"sg13g2_s?lgcp_\d+", cell):
+                net = pins["CLK"]
+            else:
+                raise ValueError(f"{module}: clock net {net} is driven by {cell} {name}")
+        raise ValueError(f"{module}: clock net {net} is more than 64 cells from a port")
+
     # back from an output port bit to the input port bit that feeds it,
-    # through scan flops, buffers, inverters and partitions
+    # through scan flops, buffers, inverters and partitions; each flop comes
+    # with the port bit that clocks it
     def trace(self, module, bit):
         flops, inversions = [], 0
         net = bit
@@ -201,11 +240,11 @@ class Netlist:
             pins = self.connections[(module, name)]
             if cell in self.modules:
                 source, inner, inner_inversions = self.trace(cell, pin)
-                flops += [f"{name}/{flop}" for flop in inner]
+                flops += [(f"{name}/{flop}", self.clock_port(module, pins[clock])) for flop, clock in inner]
                 inversions += inner_inversions
                 net = pins[source]
             elif "SCD" in pins:
-                flops.append(name)
+                flops.append((name, self.clock_port(module, pins["CLK"])))
                 inversions += pin == "Q_N"
                 net = pins["SCD"]
             elif re.fullmatch(r"sg13g2_(buf|dlygate\w*|inv)_\d+", cell):
@@ -306,10 +345,16 @@ def main():
         raise SystemExit(f"FAIL models: none in {args.models}")
 
     netlist = Netlist(parse(args.netlist), parse(models, ports_only=True))
+    if args.top not in netlist.modules or args.top not in CHAINS:
+        raise SystemExit(f"FAIL netlist: no module {args.top} with a chain plan")
     top = netlist.modules[args.top]
+    plan = CHAINS[args.top]
     chains = top.ports["scan_out"][1] + 1
     expected = {}
     problems = []
+    if chains != len(plan) or top.ports["scan_in"][1] + 1 != len(plan):
+        problems.append("ports")
+        print(f"FAIL ports: scan_in and scan_out have {top.ports['scan_in'][1] + 1} and {chains} bits, not {len(plan)}")
     for chain in range(chains):
         try:
             source, flops, inversions = netlist.trace(args.top, f"scan_out[{chain}]")
@@ -319,6 +364,15 @@ def main():
         except ValueError as error:
             problems.append(chain)
             print(f"FAIL chain {chain}: not traced in the netlist, {error}")
+            continue
+        clock, holder = plan.get(chain, ("none", ""))
+        astray = [(flop, port) for flop, port in flops
+                  if port != clock or (flop.split("/")[0] != holder if holder else "/" in flop)]
+        if not flops or astray:
+            problems.append(chain)
+            flop, port = astray[0] if astray else ("none", "")
+            print(f"FAIL chain {chain}: {len(astray)} of {len(flops)} scan flops are not {clock} flops of "
+                  f"{holder or args.top + ' itself'}, first {flop} on {port}")
     on_chains = sum(length for length, _ in expected.values())
     in_netlist = netlist.scan_flops(args.top)
     if not problems and on_chains != in_netlist:
@@ -366,10 +420,14 @@ def main():
         elif matches[0] != length:
             problems.append(chain)
             print(f"FAIL chain {chain}: latency {matches[0]} cycles, {length} scan flops{polarity}")
+        elif chain in problems:
+            print(f"FAIL chain {chain}: shifts in {length} cycles, but off its clock or partition, see above")
         else:
-            print(f"PASS chain {chain}: latency {matches[0]} cycles, {length} scan flops{polarity}")
+            clock, holder = plan.get(chain, ("none", ""))
+            print(f"PASS chain {chain}: latency {matches[0]} cycles, {length} scan flops{polarity}, "
+                  f"{clock}{' in ' + holder if holder else ''}")
 
-    failed = len(set(problems) - {"unchained"})
+    failed = len(set(problems) - {"unchained", "ports"})
     print(f"scan chains: {chains - failed} passed, {failed} failed, {cycles} shift cycles")
     return 1 if problems else 0
 

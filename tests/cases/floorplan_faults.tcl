@@ -59,6 +59,15 @@ switch $env(FAULT) {
     set wire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $wire [$tech findLayer TopMetal2] 0 100000 [$die xMax] 102000 STRIPE
   }
+  signal_layer {
+    set net [$block findNet {scan_in[0]}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [$tech findLayer TopMetal1] ROUTED
+    $encoder addPoint 20000 100000
+    $encoder addPoint 60000 100000
+    $encoder end
+  }
   reserved_tracks {
     set net [$block findNet VSS]
     set wire [odb::dbSWire_create $net ROUTED]
