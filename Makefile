@@ -52,7 +52,7 @@ channel:
 	$(MAKE) views
 
 top: channel
-	$(MAKE) final LEVEL=dmap_top
+	$(MAKE) views LEVEL=dmap_top
 
 synth: $(BUILD_ROOT)/$(LEVEL)/synth.v
 floorplan: $(BUILD_ROOT)/$(LEVEL)/floorplan.odb
@@ -63,7 +63,7 @@ cts: $(BUILD_ROOT)/$(LEVEL)/cts.odb
 grt: $(BUILD_ROOT)/$(LEVEL)/grt.odb
 route: $(BUILD_ROOT)/$(LEVEL)/route.odb
 final: $(BUILD_ROOT)/$(LEVEL)/final.gds
-views: $(BUILD_ROOT)/dmap_channel/views/views.sha256
+views: $(BUILD_ROOT)/$(LEVEL)/views/views.sha256
 
 clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
@@ -226,30 +226,31 @@ level_gds = $(if $(filter dmap_top,$(1)),$(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2
   $(KIT_SRAM)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(BUILD_ROOT)/dmap_channel/final.gds,\
   $(KIT_SRAM)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds)
 
-# Partition views from its final database: the abstract, netlist, SDC and
-# parasitics, and one timing model for each corner, each corner in a
-# session of its own so that no view gets another corner's delays.
+# Views of a level from its final database: the abstract, netlist, SDC,
+# GDS and parasitics, and one timing model for each corner, each corner in
+# a session of its own so that no view gets another corner's delays. The
+# partition's views feed the top; the top's are the hand-off to the chip.
 
-$(BUILD_ROOT)/dmap_channel/views.inputs: $(BUILD_ROOT)/dmap_channel/final.gds \
+$(BUILD_ROOT)/%/views.inputs: $(BUILD_ROOT)/%/final.gds \
     $(BUILD_ROOT)/rules/rules.tcl flow/lib/views.tcl flow/lib/timing_model.tcl $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
 # views.sha256 holds the hashes of the written views, so the top reruns when
 # their content changes
-$(BUILD_ROOT)/dmap_channel/views/views.sha256: $(BUILD_ROOT)/dmap_channel/views.inputs
+$(BUILD_ROOT)/%/views/views.sha256: $(BUILD_ROOT)/%/views.inputs
 	@mkdir -p $(@D)
-	$(call run_stage,dmap_channel,views)
+	$(call run_stage,$*,views)
 	@for corner in slow typ fast; do \
-	  echo "dmap_channel timing model $$corner"; \
-	  BLOCK=dmap_channel BUILD_DIR=$(BUILD_ROOT)/dmap_channel SDC=$(call sdc,dmap_channel) \
+	  echo "$* timing model $$corner"; \
+	  BLOCK=$* BUILD_DIR=$(BUILD_ROOT)/$* SDC=$(call sdc,$*) \
 	    CORNER=$$corner $(OPENROAD) -no_init -exit flow/lib/timing_model.tcl \
-	    > $(BUILD_ROOT)/dmap_channel/logs/timing_model_$$corner.log 2>&1 \
-	    || { tail -40 $(BUILD_ROOT)/dmap_channel/logs/timing_model_$$corner.log; exit 1; }; \
-	  cp $(BUILD_ROOT)/dmap_channel/final_$$corner.spef $(@D)/dmap_channel_$$corner.spef; \
+	    > $(BUILD_ROOT)/$*/logs/timing_model_$$corner.log 2>&1 \
+	    || { tail -40 $(BUILD_ROOT)/$*/logs/timing_model_$$corner.log; exit 1; }; \
+	  cp $(BUILD_ROOT)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; \
 	done
-	@cp $(BUILD_ROOT)/dmap_channel/final.v $(@D)/dmap_channel.v
-	@cd $(@D) && sha256sum dmap_channel.lef dmap_channel_slow.lib dmap_channel_typ.lib \
-	  dmap_channel_fast.lib > views.sha256
+	@cp $(BUILD_ROOT)/$*/final.v $(@D)/$*.v
+	@cp $(BUILD_ROOT)/$*/final.gds $(@D)/$*.gds
+	@cd $(@D) && sha256sum $*.lef $*_slow.lib $*_typ.lib $*_fast.lib > views.sha256
 
 # checks
 
