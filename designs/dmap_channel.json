@@ -62,7 +62,8 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
-      "+test=network"
+      "+test=network",
+      "+test=alarms"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,7 +71,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=network"
+      "+test=network",
+      "+test=alarms"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,7 +25,7 @@ step() {
 }
 
 step lock signoff lock
-step function-top signoff run signoff/dmap_top.toml --only lock,design,bench,mutants -j "$threads" --out $out/ci-dmap_top
+step function-top signoff run signoff/dmap_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci-dmap_top
 step function-channel signoff run signoff/dmap_channel.toml --only lock,design -j "$threads" --out $out/ci-dmap_channel
 step model make model-check
 step reset-x make check-x XCHECK_NETLISTS=rtl

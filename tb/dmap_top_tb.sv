@@ -128,7 +128,6 @@ module dmap_top_tb;
   string test_name = "workload";
   int measure_frames = 2;
   int lock_frames = 14;
-  int lof_frames = 0;
   int fixed_ais = 0;
   int errors = 0;
   logic [31:0] cfg_value [4];
@@ -257,6 +256,8 @@ module dmap_top_tb;
   endtask
 
   // the source sends AU-AIS until both framers of every channel are in frame, then new pointers with NDF
+  bit framed_channel [4] = '{1, 1, 1, 1};
+
   task automatic release_source_ais();
     logic [31:0] alarm;
     bit framed;
@@ -268,7 +269,7 @@ module dmap_top_tb;
       framed = 1;
       for (int k = 0; k < 4; k++) begin
         reg_read(channel_reg(k, REG_ALARM), alarm);
-        if (alarm[3:0] != 0) framed = 0;
+        if (framed_channel[k] && alarm[3:0] != 0) framed = 0;
       end
     end while (!framed && waited < 10 * FRAME_WORDS);
     if (!framed) fail("ALARM still shows OOF or LOF 10 frames after the start");
@@ -338,6 +339,12 @@ module dmap_top_tb;
     end else begin
       note($sformatf("%s: locked, monitor frame %0d", what, u_monitor.frames[0]));
     end
+  endtask
+
+  task automatic wait_channel_locked(input int k, input int limit, input string what);
+    for (int waited = 0; !u_monitor.channel_locked(k) && waited < limit * FRAME_WORDS; waited += 500) sys_cycles(500);
+    if (!u_monitor.channel_locked(k)) fail($sformatf("%s: channel %0d not locked after %0d frames", what, k, limit));
+    else note($sformatf("%s: channel %0d locked", what, k));
   endtask
 
   // wait for a given word of the output frame, as the monitor sees it
@@ -410,10 +417,11 @@ module dmap_top_tb;
   task automatic test_workload();
     int restarts;
     int ndf [4][16];
-    setup_channel(0, 0, 4'b0000, 0, 3, 12.0, 4, 4, 16);
-    setup_channel(1, 1, 4'b0000, 0, 0, -15.0, 4, 4, 16);
+    setup_channel(0, 1, 4'b0000, 0, 0, -15.0, 4, 4, 16);
+    setup_channel(1, 0, 4'b0000, 1, 6, -8.0, 4, 4, 16);
     setup_channel(2, 0, 4'b0011, 0, 5, 15.0, 4, 4, 16);
-    setup_channel(3, 1, 4'b0000, 1, 6, -8.0, 4, 4, 16);
+    setup_channel(3, 0, 4'b0000, 0, 3, 12.0, 4, 4, 16);
+    u_source.start_lane = 1;
     control_registers();
     start_traffic();
     wait_locked(lock_frames, "start");
@@ -434,8 +442,8 @@ module dmap_top_tb;
 
     control_latches();
     control_counts();
-    control_sys_clock_stop();
     control_odu_reset();
+    control_sys_clock_stop();
     control_sys_reset();
 
     // a displaced pulse restarts the frame, and every AU-4 sends AU-AIS and a new pointer
@@ -452,30 +460,10 @@ module dmap_top_tb;
           fail($sformatf("channel %0d AU-4 %0d sent no new pointer with NDF after the displaced pulse", k, g));
     expect_clean_alarms("after the resets");
 
-    // last, because the reset configuration ends concatenation in channels 2 and 3
-    control_ahb_reset();
-
-    // a stopped ODU2 input: AU-AIS everywhere, then new pointers
-    for (int k = 0; k < 2; k++) u_monitor.expect_recentre(k, 1);
-    u_source.stopped = 1;
-    repeat (3000) @(posedge odu_clk);
-    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent with the ODU2 input stopped");
-    u_source.stopped = 0;
-    for (int waited = 0; !(u_monitor.channel_locked(0) && u_monitor.channel_locked(1)) && waited < 5 * FRAME_WORDS; waited += 500)
-      sys_cycles(500);
-    if (!u_monitor.channel_locked(0) || !u_monitor.channel_locked(1)) fail("channels 0 and 1 not locked 5 frames after the ODU2 input resumed");
-    else note("after ahb_rst_n and the ODU2 input stop: channels 0 and 1 locked");
-    for (int k = 0; k < 2; k++) expect_alarms(k, 0, 0, 0, 0, "after the ODU2 input resumed");
-
-    // members of the groups do not send the concatenation indication under the reset configuration
-    for (int k = 2; k < 4; k++)
-      for (int n = 0; n < 16; n++)
-        if (!u_monitor.is_first(k, n) && u_monitor.last_h1[k][n] == Y_BYTE)
-          fail($sformatf("channel %0d AU-4 %0d still sends the concatenation indication after ahb_rst_n", k, n));
     report_latency();
   endtask
 
-  // registers, counters, a stopped sys_clk and each domain's reset alone
+  // registers, counters, a stopped sys_clk, and the odu and sys resets alone
   task automatic control_registers();
     logic [31:0] data;
     bit error;
@@ -604,8 +592,8 @@ module dmap_top_tb;
         dec0[k][n] = u_source.sent_dec[k][n];
       end
     end
-    ndf0 = u_source.sent_ndf[1][7];
-    jc0 = u_source.sent_jc_errors[0];
+    ndf0 = u_source.sent_ndf[3][7];
+    jc0 = u_source.sent_jc_errors[3];
     for (int round = 0; round < 2; round++) begin
       for (int n = 0; n < 16; n++)
         if (n % 4 == round) begin
@@ -617,13 +605,13 @@ module dmap_top_tb;
           u_source.request_dec[1][0] = 1;
           u_source.request_inc[3][0] = 1;
           u_source.request_b1[0] = 8'h81;
-          u_monitor.disturb(1, 7, 0);
-          u_source.request_ndf[1][7] = 400;
+          u_monitor.disturb(3, 7, 0);
+          u_source.request_ndf[3][7] = 400;
         end
         default: begin
           u_source.request_inc[2][1] = 1;
           u_source.request_b1[3] = 8'hFF;
-          u_source.request_jc_error[0] = 1;
+          u_source.request_jc_error[3] = 1;
         end
       endcase
       u_source.request_b1[2] = 8'h01;
@@ -649,13 +637,13 @@ module dmap_top_tb;
       expected = u_source.sent_b1_bits[k] - b1[k];
       if (total[k][EV_B1] != expected) fail($sformatf("channel %0d B1 errors over the snapshots: %0d, sent %0d", k, total[k][EV_B1], expected));
       for (int i = 49; i < 64; i++)
-        if (i != EV_NDF_RX && i != EV_JC && !(k == 1 && (i == EV_RECENTRE || i == EV_NDF_TX)) && total[k][i] != 0)
+        if (i != EV_NDF_RX && i != EV_JC && !(k == 3 && (i == EV_RECENTRE || i == EV_NDF_TX)) && total[k][i] != 0)
           fail($sformatf("channel %0d counter %0d counted %0d with no such event", k, i, total[k][i]));
     end
-    if (total[1][EV_NDF_RX] != u_source.sent_ndf[1][7] - ndf0) fail($sformatf("received NDF counted %0d, sent %0d", total[1][EV_NDF_RX], u_source.sent_ndf[1][7] - ndf0));
-    if (total[0][EV_JC] != u_source.sent_jc_errors[0] - jc0) fail($sformatf("JC disagreements counted %0d, sent %0d", total[0][EV_JC], u_source.sent_jc_errors[0] - jc0));
-    for (int k = 1; k < 4; k++) if (total[k][EV_JC] != 0) fail($sformatf("channel %0d counted %0d JC disagreements", k, total[k][EV_JC]));
-    for (int k = 0; k < 4; k++) if (total[k][EV_NDF_RX] != 0 && k != 1) fail($sformatf("channel %0d counted %0d received NDF", k, total[k][EV_NDF_RX]));
+    if (total[3][EV_NDF_RX] != u_source.sent_ndf[3][7] - ndf0) fail($sformatf("received NDF counted %0d, sent %0d", total[3][EV_NDF_RX], u_source.sent_ndf[3][7] - ndf0));
+    if (total[3][EV_JC] != u_source.sent_jc_errors[3] - jc0) fail($sformatf("JC disagreements counted %0d, sent %0d", total[3][EV_JC], u_source.sent_jc_errors[3] - jc0));
+    for (int k = 0; k < 3; k++) if (total[k][EV_JC] != 0) fail($sformatf("channel %0d counted %0d JC disagreements", k, total[k][EV_JC]));
+    for (int k = 0; k < 3; k++) if (total[k][EV_NDF_RX] != 0) fail($sformatf("channel %0d counted %0d received NDF", k, total[k][EV_NDF_RX]));
     expect_reg(REG_STATUS, 0, 32'h02, "STATUS.EVT_OVERFLOW");
   endtask
 
@@ -697,13 +685,13 @@ module dmap_top_tb;
     // events just through the queue, so that stale entries would show
     for (int n = 0; n < 8; n++) begin
       u_source.request_inc[0][4 * (n / 2) + 2 + n % 2] = 1;
-      u_source.request_dec[1][n + 8] = 1;
+      u_source.request_dec[3][n + 8] = 1;
     end
     pending = 1;
     for (int waited = 0; pending && waited < 6 * FRAME_WORDS; waited += 500) begin
       sys_cycles(500);
       pending = 0;
-      for (int n = 0; n < 16; n++) if (u_source.request_inc[0][n] || u_source.request_dec[1][n]) pending = 1;
+      for (int n = 0; n < 16; n++) if (u_source.request_inc[0][n] || u_source.request_dec[3][n]) pending = 1;
     end
     if (pending) fail("received adjustments not sent before odu_rst_n");
     sys_cycles(1000);
@@ -741,8 +729,18 @@ module dmap_top_tb;
     read_count(0, EV_NDF_TX, kept);
     if (kept == 0) fail("no generated NDF counted before sys_rst_n");
     sys_cycles(3000);
-    @(posedge sys_clk);
-    sys_rst_n <= 0;
+
+    // sys_rst_n falls while a COUNT read waits for its answer
+    fork
+      begin
+        ahb_cycles(6);
+        sys_rst_n <= 0;
+      end
+    join_none
+    u_ahb.read(count_reg(0, EV_NDF_TX), data, error);
+    note($sformatf("COUNT read cut by sys_rst_n: error %0d data %0d", error, data));
+    if (!error && data != kept) fail($sformatf("COUNT read cut by sys_rst_n gave %0d with OKAY, expected ERROR or %0d", data, kept));
+    wait (!sys_rst_n);
     sys_cycles(300);
     sys_rst_n <= 1;
     @(posedge ahb_clk);
@@ -762,11 +760,15 @@ module dmap_top_tb;
     end
   endtask
 
+  // ahb_rst_n alone in traffic. The reset configuration is AMP without groups, so channel 0
+  // leaves BMP and must recentre every AU-4. Its BMP source sends JC 00, which AMP decodes
+  // alike, so the payload stays intact. Channel 3 also loses its group, which its source
+  // keeps, so its former members must stop sending the concatenation indication.
   task automatic control_ahb_reset();
     logic [31:0] data;
     logic [31:0] kept;
     bit error;
-    read_count(0, EV_NDF_TX, kept);
+    read_count(3, EV_ODU_OOF, kept);
     // odd and even numbers of configuration loads before the reset
     reg_write(channel_reg(0, REG_CFG), cfg_value[0]);
     reg_write(channel_reg(1, REG_CFG), cfg_value[1]);
@@ -775,13 +777,7 @@ module dmap_top_tb;
     reg_write(channel_reg(3, REG_CFG), cfg_value[3]);
     reg_write(channel_reg(3, REG_CFG), cfg_value[3]);
     sys_cycles(2000);
-    // the reset configuration decodes BMP as AMP with JC 00, so only concatenation is lost
-    u_monitor.allow_realign[0] = 1;
-    u_monitor.allow_realign[1] = 1;
-    for (int k = 2; k < 4; k++) begin
-      u_monitor.hold[k] = 1;
-      u_monitor.reconfigure(k, u_monitor.concat_4c[k], u_monitor.concat_16c[k]);
-    end
+    u_monitor.expect_recentre(0, 1);
     @(posedge ahb_clk);
     ahb_rst_n <= 0;
     ahb_cycles(10);
@@ -790,12 +786,19 @@ module dmap_top_tb;
     if (error || data != CFG_RESET) fail($sformatf("CFG read in the first cycle after ahb_rst_n: %08h error %0d", data, error));
     for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_CFG), CFG_RESET, 32'hFFFFFFFF, "CFG after ahb_rst_n");
     expect_reg(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE after ahb_rst_n");
-    expect_count(0, EV_NDF_TX, int'(kept), "counter kept over ahb_rst_n");
+    expect_count(3, EV_ODU_OOF, int'(kept), "counter kept over ahb_rst_n");
+
+    wait_channel_locked(0, 5, "after ahb_rst_n left BMP");
+    snapshot();
+    expect_count(0, EV_RECENTRE, 16, "recentres after BMP changed");
+    expect_count(0, EV_NDF_TX, 16, "generated NDF after BMP changed");
+    for (int n = 4; n < 16; n += 4)
+      if (u_monitor.last_h1[3][n] == Y_BYTE) fail($sformatf("channel 3 AU-4 %0d still sends the concatenation indication after ahb_rst_n", n));
   endtask
 
   // network: justifications under frequency offsets, and failures of the received signal
   bit keep_adjusting = 0;
-  bit adjust_increment [4];
+  bit adjust_increment [4][16];
   bit adjust_skip [4][16];
 
   task automatic adjust_forever();
@@ -803,7 +806,7 @@ module dmap_top_tb;
       for (int k = 0; k < 4; k++)
         for (int g = 0; g < 16; g++)
           if (u_monitor.is_first(k, g) && !adjust_skip[k][g]) begin
-            if (adjust_increment[k]) u_source.request_inc[k][g] = 1;
+            if (adjust_increment[k][g]) u_source.request_inc[k][g] = 1;
             else u_source.request_dec[k][g] = 1;
           end
       sys_cycles(1000);
@@ -822,11 +825,16 @@ module dmap_top_tb;
     logic [31:0] value;
     void'($value$plusargs("adjust_frames=%d", adjust_for));
     setup_channel(0, 0, 4'b0000, 1, 2, 110.0, 7, 15, 63);
-    setup_channel(1, 1, 4'b1111, 0, 6, -45.0, 0, 1, 16);
+    setup_channel(1, 1, 4'b1110, 0, 6, 45.0, 0, 1, 16);
     setup_channel(2, 0, 4'b0000, 0, 1, -100.0, 7, 15, 63);
-    setup_channel(3, 1, 4'b1010, 0, 4, 0.0, 4, 4, 16);
-    adjust_increment = '{0, 1, 1, 0};
-    for (int k = 0; k < 4; k++) for (int g = 0; g < 16; g++) adjust_skip[k][g] = k == 3;
+    setup_channel(3, 0, 4'b0101, 0, 4, 100.0, 0, 1, 16);
+    u_source.start_lane = 3;
+    // channel 1 justifies both ways, increments for group 1 and decrements for the rest
+    for (int k = 0; k < 4; k++)
+      for (int g = 0; g < 16; g++) begin
+        adjust_increment[k][g] = k >= 2 || (k == 1 && g == 1);
+        adjust_skip[k][g] = 0;
+      end
     adjust_skip[2][5] = 1;
     adjust_skip[2][9] = 1;
     adjust_skip[1][2] = 1;
@@ -841,7 +849,7 @@ module dmap_top_tb;
     for (int k = 0; k < 4; k++)
       for (int g = 0; g < 16; g++) begin
         seen_a[k][g] = u_monitor.channel_adjustments(k, g);
-        sent_a[k][g] = adjust_increment[k] ? u_source.sent_inc[k][g] : u_source.sent_dec[k][g];
+        sent_a[k][g] = adjust_increment[k][g] ? u_source.sent_inc[k][g] : u_source.sent_dec[k][g];
         u_source.last_adjust[k][g] = u_source.stm_frames[k] - 4 + g % 4;
       end
 
@@ -854,26 +862,24 @@ module dmap_top_tb;
     u_source.plain_resume[2][5] = 1;
     u_source.request_ais[2][5] = 6;
     u_monitor.expect_recentre_stream(2, 9, 1);
-    u_source.request_lop[2][9] = 9 + lof_frames;
+    u_source.request_lop[2][9] = 9;
     u_monitor.disturb(1, 2, 1);
     u_source.request_ais[1][2] = 6;
-    u_monitor.expect_recentre(3, 1);
-    u_source.request_oof[3] = 6 + lof_frames;
+
+    // errors that must change nothing: three errored A1/A2 patterns, one short of OOF, and
+    // single JC copies of the ODTU12 in error where the majority asks for NJO data
+    for (int k = 0; k < 4; k++) u_source.request_oof[k] = 3;
+    u_source.request_tsjc_errors[0] = 6;
     wait_frames(5);
     expect_alarms(2, 0, 0, 16'h0020, 16'h0020, "received AU-AIS");
     expect_reg(channel_reg(1, REG_AIS), 32'h0004, 32'h0004, "received AU-AIS of a group");
     expect_reg(channel_reg(1, REG_TX_AIS), 32'h4444, 32'hFFFF, "AU-AIS sent for a group");
-    sys_cycles(3 * FRAME_WORDS / 2);
-    expect_reg(channel_reg(3, REG_ALARM), 32'h01, 32'h01, "STM-16 OOF");
-    expect_reg(channel_reg(3, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent during STM-16 OOF");
-    sys_cycles(2 * FRAME_WORDS);
-    if (lof_frames > 0) wait_frames(lof_frames);
+    sys_cycles(7 * FRAME_WORDS / 2);
     expect_reg(channel_reg(2, REG_LOP), 32'h0200, 32'hFFFF, "LOP");
     expect_reg(channel_reg(2, REG_AIS), 32'h0000, 32'h0200, "AIS during LOP");
     expect_reg(channel_reg(2, REG_TX_AIS), 32'h0200, 32'hFFDF, "AU-AIS sent during LOP");
-    if (lof_frames > 0) expect_reg(channel_reg(3, REG_ALARM), 32'h02, 32'h02, "STM-16 LOF");
-    if (adjust_for > 9 + lof_frames) sys_cycles((adjust_for - 9 - lof_frames) * FRAME_WORDS - FRAME_WORDS / 2);
-    wait_locked(lock_frames + lof_frames, "after the received failures");
+    if (adjust_for > 9) sys_cycles((adjust_for - 9) * FRAME_WORDS - FRAME_WORDS / 2);
+    wait_locked(lock_frames, "after the received failures");
 
     // the last received adjustments are counted before the snapshot
     keep_adjusting = 0;
@@ -884,7 +890,7 @@ module dmap_top_tb;
       end
     sys_cycles(500);
     for (int k = 0; k < 4; k++)
-      for (int g = 0; g < 16; g++) sent_b[k][g] = adjust_increment[k] ? u_source.sent_inc[k][g] : u_source.sent_dec[k][g];
+      for (int g = 0; g < 16; g++) sent_b[k][g] = adjust_increment[k][g] ? u_source.sent_inc[k][g] : u_source.sent_dec[k][g];
     wait_output_word(4500);
     for (int k = 0; k < 4; k++)
       for (int g = 0; g < 16; g++) seen_b[k][g] = u_monitor.channel_adjustments(k, g);
@@ -895,20 +901,20 @@ module dmap_top_tb;
       for (int g = 0; g < 16; g++) seen_next[k][g] = u_monitor.channel_adjustments(k, g) - seen_b[k][g];
 
     // the justifications: all members in one frame, and the fastest rate under the raw-fill override
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       string line;
       line = "";
       foreach (u_monitor.adjust_frames[k][0][i]) line = {line, $sformatf(" %0d", u_monitor.adjust_frames[k][0][i])};
       note($sformatf("channel %0d AU-4 0 justified in frames%s", k, line));
     end
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 4; k++)
       for (int g = 0; g < 16; g++) begin
         if (!u_monitor.is_first(k, g) || adjust_skip[k][g]) continue;
         count = seen_b[k][g] - seen_a[k][g];
         if (count < 2) fail($sformatf("channel %0d AU-4 %0d: %0d generated justifications under the offset", k, g, count));
-        if (adjust_increment[k] ? u_monitor.decs[k][g] != 0 : u_monitor.incs[k][g] != 0)
+        if (adjust_increment[k][g] ? u_monitor.decs[k][g] != 0 : u_monitor.incs[k][g] != 0)
           fail($sformatf("channel %0d AU-4 %0d: generated justification of the wrong sign", k, g));
-        if (k != 1) begin
+        if (k == 0 || k == 2) begin
           last = u_monitor.adjust_frames[k][g].size() - 1;
           if (last < 2) fail($sformatf("channel %0d AU-4 %0d: %0d justifications under the raw-fill override", k, g, last + 1));
           else if (u_monitor.adjust_frames[k][g][last] - u_monitor.adjust_frames[k][g][last - 1] != 4 ||
@@ -917,7 +923,7 @@ module dmap_top_tb;
                            u_monitor.adjust_frames[k][g][last - 1] - u_monitor.adjust_frames[k][g][last - 2],
                            u_monitor.adjust_frames[k][g][last] - u_monitor.adjust_frames[k][g][last - 1]));
         end
-        expect_count(k, adjust_increment[k] ? EV_INC + g : EV_DEC + g, sent_b[k][g] - sent_a[k][g], "received adjustments");
+        expect_count(k, adjust_increment[k][g] ? EV_INC + g : EV_DEC + g, sent_b[k][g] - sent_a[k][g], "received adjustments");
         read_count(k, EV_JUST + g, value);
         if (int'(value) < count || int'(value) > count + seen_next[k][g])
           fail($sformatf("channel %0d AU-4 %0d: %0d generated justifications counted, %0d to %0d seen", k, g, value, count,
@@ -931,18 +937,161 @@ module dmap_top_tb;
     expect_count(1, EV_NDF_RX, 1, "received NDF after AU-AIS of a group");
     read_count(1, EV_AIS_RX, value);
     if (value == 0) fail("received AU-AIS of a group not counted");
-    expect_count(3, EV_OOF, 1, "STM-16 OOF entered");
-    expect_count(3, EV_LOF, (lof_frames > 0) ? 1 : 0, "STM-16 LOF entered");
-    for (int k = 0; k < 4; k++) expect_count(k, EV_OVERFLOW, 0, "event overflow");
+    for (int k = 0; k < 4; k++) begin
+      expect_count(k, EV_OOF, 0, "STM-16 OOF after three errored frames");
+      expect_count(k, EV_OVERFLOW, 0, "event overflow");
+      expect_reg(channel_reg(k, REG_ALARM_LATCH), 0, 32'h1F, "ALARM_LATCH after three errored frames");
+    end
     expect_reg(REG_STATUS, 0, 32'h02, "STATUS.EVT_OVERFLOW");
     expect_clean_alarms("after the received failures");
-    expect_reg(channel_reg(3, REG_ALARM_LATCH), (lof_frames > 0) ? 32'h03 : 32'h01, 32'h1F, "ALARM_LATCH after OOF");
-    expect_reg(REG_IRQ_STATUS, 32'h08, 32'h0F, "IRQ_STATUS after OOF");
+    expect_reg(REG_IRQ_STATUS, 0, 32'h0F, "IRQ_STATUS with no alarm latched");
+    if (ahb_irq) fail("ahb_irq high with no alarm latched");
+
+    // the stimulus reached what it was meant to
+    if (u_source.sent_tsjc_errors[0] != 6) fail($sformatf("%0d ODTU12 JC copies sent in error, expected 6", u_source.sent_tsjc_errors[0]));
+    for (int k = 0; k < 4; k += 3)
+      if (u_source.njo_lanes[k][0] == 0 || u_source.njo_lanes[k][1] == 0 || u_source.njo_lanes[k][2] == 0)
+        fail($sformatf("channel %0d: NJO data bytes in lanes %0d %0d %0d, expected some in each", k, u_source.njo_lanes[k][0],
+                       u_source.njo_lanes[k][1], u_source.njo_lanes[k][2]));
+  endtask
+
+  // new pointers with NDF on single AU-4s while sys_clk stands, so that nothing leaves the queue
+  localparam int QUEUE_DEPTH = 32;
+  int queued_ndf [4] = '{35, 0, 0, 37};
+
+  task automatic fill_event_queues();
+    int left [4];
+    bit pending;
+    left = queued_ndf;
+    for (int batch = 1; left[0] + left[1] + left[2] + left[3] > 0; batch++) begin
+      for (int k = 0; k < 4; k++)
+        for (int g = 0; g < 16; g++)
+          if (u_monitor.is_first(k, g) && left[k] > 0) begin
+            u_source.request_ndf[k][g] = (u_source.start_pointer[k][g] + 211 * batch) % UNITS;
+            left[k]--;
+          end
+      do begin
+        @(posedge odu_clk);
+        pending = 0;
+        for (int k = 0; k < 4; k++)
+          for (int g = 0; g < 16; g++) if (u_source.request_ndf[k][g] >= 0) pending = 1;
+      end while (pending);
+    end
+    // the interpreter sends its events about 30 words after H2
+    repeat (200) @(posedge odu_clk);
+  endtask
+
+  // alarms: channel 1 never finds A1/A2 and channel 2 never finds the ODU1 FAS, so both reach
+  // LOF from the start; channels 0 and 3 take the event queue overflow and the errors that
+  // stop one short of OOF or reach it. The monitor follows only channel 0, from just before
+  // ahb_rst_n on.
+  task automatic test_alarms();
+    int stm_start;
+    int odu1_start;
+    setup_channel(0, 1, 4'b0000, 0, 1, 20.0, 4, 4, 16);
+    setup_channel(1, 0, 4'b0000, 0, 2, 0.0, 4, 4, 16);
+    setup_channel(2, 1, 4'b0000, 0, 7, 0.0, 4, 4, 16);
+    setup_channel(3, 1, 4'b0001, 0, 5, -20.0, 4, 4, 16);
+    u_source.start_lane = 2;
+    u_source.request_oof[1] = 1000000;
+    u_source.request_fas_errors[2] = 1000000;
+    framed_channel = '{1, 0, 0, 1};
+    for (int k = 0; k < 4; k++) u_monitor.hold[k] = 1;
+    start_traffic();
+    reg_write(REG_IRQ_ENABLE, 32'h0F);
+
+    // the new pointers after AU-AIS are counted before the queues are filled
+    for (int k = 0; k < 4; k += 3)
+      for (int g = 0; g < 16; g++) while (u_monitor.is_first(k, g) && u_source.sent_ndf[k][g] == 0) @(posedge odu_clk);
+    sys_cycles(2000);
+    snapshot();
+    sys_clock_stopped = 1;
+    fill_event_queues();
+    sys_clock_stopped = 0;
+    sys_cycles(2000);
+    snapshot();
+    for (int k = 0; k < 4; k++) begin
+      expect_count(k, EV_NDF_RX, queued_ndf[k] < QUEUE_DEPTH ? queued_ndf[k] : QUEUE_DEPTH, "received NDF queued while sys_clk stood");
+      expect_count(k, EV_OVERFLOW, queued_ndf[k] > QUEUE_DEPTH ? queued_ndf[k] - QUEUE_DEPTH : 0, "events lost while sys_clk stood");
+    end
+    for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_ALARM_LATCH), 32'h1F);
+
+    // STM-16 OOF from the fourth errored A1/A2 pattern until the pattern has been back for two frames
+    stm_start = u_source.stm_frames[3];
+    u_source.request_oof[0] = 3;
+    u_source.request_oof[3] = 4;
+    while (u_source.stm_frames[3] < stm_start + 5) @(posedge odu_clk);
+    repeat (2000) @(posedge odu_clk);
+    expect_reg(channel_reg(3, REG_ALARM), 32'h01, 32'h1F, "STM-16 OOF after four errored frames");
+    expect_reg(channel_reg(3, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent during STM-16 OOF");
+    expect_reg(channel_reg(0, REG_ALARM), 32'h00, 32'h1F, "STM-16 in frame after three errored frames");
+
+    // ODU1 OOF from the fifth errored FAS, which also costs channel 3 its STM-16 frame later
+    odu1_start = u_source.odu1_frames[3];
+    u_source.request_fas_errors[0] = 4;
+    u_source.request_fas_errors[3] = 5;
+    while (u_source.odu1_frames[3] < odu1_start + 6) @(posedge odu_clk);
+    repeat (300) @(posedge odu_clk);
+    expect_reg(channel_reg(3, REG_ALARM), 32'h04, 32'h0C, "ODU1 OOF after five errored FAS");
+    expect_reg(channel_reg(0, REG_ALARM), 32'h00, 32'h1F, "ODU1 in frame after four errored FAS");
+    snapshot();
+    expect_count(0, EV_OOF, 0, "STM-16 OOF after three errored frames");
+    expect_count(3, EV_OOF, 1, "STM-16 OOF after four errored frames");
+    expect_count(0, EV_ODU_OOF, 0, "ODU1 OOF after four errored FAS");
+    expect_count(3, EV_ODU_OOF, 1, "ODU1 OOF after five errored FAS");
+    expect_reg(channel_reg(0, REG_ALARM_LATCH), 32'h00, 32'h1F, "ALARM_LATCH after errors short of OOF");
+    expect_reg(channel_reg(3, REG_ALARM_LATCH), 32'h05, 32'h1F, "ALARM_LATCH after STM-16 and ODU1 OOF");
+    expect_reg(REG_IRQ_STATUS, 32'h08, 32'h09, "IRQ_STATUS after OOF");
     if (!ahb_irq) fail("ahb_irq low with a latched alarm enabled");
     reg_write(channel_reg(3, REG_ALARM_LATCH), 32'h1F);
-    expect_reg(REG_IRQ_STATUS, 0, 32'h0F, "IRQ_STATUS after clearing ALARM_LATCH");
+    reg_write(REG_IRQ_ENABLE, 0);
+
+    // the long stop of sys_clk has left channel 0 running on new pointers long since
+    wait_output_word(3 * ROW_WORDS + 40);
+    u_monitor.resync(0);
+    wait_channel_locked(0, 2, "followed from its pointers");
+    control_ahb_reset();
+
+    // a stopped ODU2 input: AU-AIS on every AU-4, then new pointers; the LOF timers stand meanwhile
+    u_monitor.expect_recentre(0, 1);
+    u_source.stopped = 1;
+    repeat (3000) @(posedge odu_clk);
+    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent with the ODU2 input stopped");
+    u_source.stopped = 0;
+    wait_channel_locked(0, 5, "after the ODU2 input stop");
+    expect_alarms(0, 0, 0, 0, 0, "after the ODU2 input resumed");
+    reg_write(REG_IRQ_ENABLE, 32'h06);
+
+    // loss of frame after 24 STM-16 frames and after 61 ODU1 frames out of frame
+    // (the source counts frames from the start, the framers from their first words, which
+    // puts STM-16 LOF near the end of source frame 23 and ODU1 LOF near the end of 61)
+    while (u_source.stm_frames[1] < 23) @(posedge odu_clk);
+    expect_reg(channel_reg(1, REG_ALARM), 32'h01, 32'h03, "STM-16 OOF without LOF before 24 frames");
+    while (u_source.odu1_frames[2] < 60) @(posedge odu_clk);
+    expect_reg(channel_reg(2, REG_ALARM), 32'h04, 32'h0C, "ODU1 OOF without LOF before 61 frames");
+    while (u_source.stm_frames[1] < 24) @(posedge odu_clk);
+    repeat (3000) @(posedge odu_clk);
+    expect_reg(channel_reg(1, REG_ALARM), 32'h03, 32'h1F, "STM-16 LOF");
+    expect_reg(channel_reg(1, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent during STM-16 LOF");
+    while (u_source.odu1_frames[2] < 62) @(posedge odu_clk);
+    repeat (3000) @(posedge odu_clk);
+    expect_reg(channel_reg(2, REG_ALARM), 32'h0C, 32'h0C, "ODU1 LOF");
+    expect_reg(channel_reg(2, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent during ODU1 LOF");
+    snapshot();
+    for (int k = 0; k < 4; k++) expect_count(k, EV_LOF, (k == 1) ? 1 : 0, "STM-16 LOF entered");
+    expect_reg(channel_reg(1, REG_ALARM_LATCH), 32'h02, 32'h02, "ALARM_LATCH after STM-16 LOF");
+    expect_reg(channel_reg(2, REG_ALARM_LATCH), 32'h08, 32'h08, "ALARM_LATCH after ODU1 LOF");
+    expect_reg(REG_IRQ_STATUS, 32'h06, 32'h06, "IRQ_STATUS after LOF");
+    if (!ahb_irq) fail("ahb_irq low with LOF latched and enabled");
+    reg_write(REG_IRQ_ENABLE, 0);
     ahb_cycles(2);
-    if (ahb_irq) fail("ahb_irq stays high after clearing ALARM_LATCH");
+    if (ahb_irq) fail("ahb_irq high with no interrupt enabled");
+
+    // a disabled channel sends AU-AIS on every AU-4
+    u_monitor.allow_realign[0] = 1;
+    reg_write(channel_reg(0, REG_CFG), cfg_word(0, 0, 4'b0000, 0, 4, 4, 16));
+    sys_cycles(300);
+    expect_reg(channel_reg(0, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent by a disabled channel");
   endtask
 
   initial begin
@@ -951,7 +1100,6 @@ module dmap_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("frames=%d", measure_frames));
     void'($value$plusargs("lock_frames=%d", lock_frames));
-    void'($value$plusargs("lof_frames=%d", lof_frames));
     void'($value$plusargs("ais_frames=%d", fixed_ais));
     void'($value$plusargs("sys_ppm=%f", sys_ppm));
     void'($value$plusargs("odu2_ppm=%f", odu2_ppm));
@@ -959,7 +1107,11 @@ module dmap_top_tb;
       client_ppm[k] = 0.0;
       cfg_value[k] = CFG_RESET;
     end
-    watchdog_frames = ((test_name == "network") ? 32 : 40) + 2 * lof_frames;
+    case (test_name)
+      "workload": watchdog_frames = 36;
+      "network": watchdog_frames = 28;
+      default: watchdog_frames = 30;
+    endcase
     void'($value$plusargs("watchdog_frames=%d", watchdog_frames));
     note($sformatf("test %s, sys_clk %0.4f ns", test_name, sys_period));
     fork
@@ -972,6 +1124,7 @@ module dmap_top_tb;
     case (test_name)
       "workload": test_workload();
       "network": test_network();
+      "alarms": test_alarms();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;

@@ -22,6 +22,7 @@ module odu2_source
   int start_pointer [4][16];
   int start_byte [4];
   int start_ais_frames = 3;
+  int start_lane = 0;
 
   // requests, taken at the next pointer of the channel
   bit request_inc [4][16];
@@ -33,6 +34,8 @@ module odu2_source
   int request_oof [4];
   logic [7:0] request_b1 [4];
   bit request_jc_error [4];
+  int request_fas_errors [4];
+  int request_tsjc_errors [4];
 
   // what was sent
   int sent_inc [4][16];
@@ -40,6 +43,9 @@ module odu2_source
   int sent_ndf [4][16];
   int sent_b1_bits [4];
   int sent_jc_errors [4];
+  int sent_tsjc_errors [4];
+  int odu1_frames [4];
+  int njo_lanes [4][3];
   int stm_frames [4];
   int pointer_cycle [4];
   int cycle = 0;
@@ -72,12 +78,16 @@ module odu2_source
   logic [1:0] odu1_jc [4];
   real odu1_phase [4];
   bit jc_error_frame [4];
+  bit fas_error_frame [4];
+  int odu1_bytes [4];
 
   // odu2
   int odu2_index = 0;
   logic [7:0] odu2_mfas = 8'hFF;
   logic [1:0] odu2_jc [4];
   real odu2_phase [4];
+  int tsjc_error_row = -1;
+  logic [1:0] tsjc_error_bits = 2'b00;
   real gap_phase = 0.0;
   bit started = 0;
   logic [31:0] noise = 32'h1234_5678;
@@ -106,8 +116,14 @@ module odu2_source
       request_oof[k] = 0;
       request_b1[k] = 8'h00;
       request_jc_error[k] = 0;
+      request_fas_errors[k] = 0;
+      request_tsjc_errors[k] = 0;
       sent_b1_bits[k] = 0;
       sent_jc_errors[k] = 0;
+      sent_tsjc_errors[k] = 0;
+      odu1_frames[k] = 0;
+      odu1_bytes[k] = 0;
+      for (int l = 0; l < 3; l++) njo_lanes[k][l] = 0;
       stm_frames[k] = 0;
       pointer_cycle[k] = 0;
       byte_index[k] = 0;
@@ -121,6 +137,7 @@ module odu2_source
       odu1_jc[k] = 2'b00;
       odu1_phase[k] = 0.0;
       jc_error_frame[k] = 0;
+      fas_error_frame[k] = 0;
       odu2_jc[k] = 2'b00;
       odu2_phase[k] = 0.0;
       for (int n = 0; n < 16; n++) begin
@@ -189,6 +206,7 @@ module odu2_source
     seq_state[k][g] = sequence_seed(16 * k + g, -1);
     vc4_frame[16 * k + g]++;
     pointer[k][g] = new_pointer;
+    last_adjust[k][g] = stm_frames[k];
     ndf[k][g] = with_ndf;
     if (with_ndf) sent_ndf[k][g]++;
   endfunction
@@ -357,14 +375,18 @@ module odu2_source
     row = y / ODU_COLUMNS;
     column = y % ODU_COLUMNS + 1;
     if (y == 0) begin
+      odu1_frames[k]++;
       odu1_mfas[k]++;
+      fas_error_frame[k] = request_fas_errors[k] > 0;
+      if (request_fas_errors[k] > 0) request_fas_errors[k]--;
       if (bmp[k]) odu1_jc[k] = 2'b00;
       else odu1_jc[k] = justify(odu1_phase[k], client_ratio[k], odu1_phase[k]);
       jc_error_frame[k] = request_jc_error[k];
       if (request_jc_error[k]) sent_jc_errors[k]++;
       request_jc_error[k] = 0;
     end
-    if (row == 0 && column <= 3) value = A1;
+    if (row == 0 && column <= 6 && fas_error_frame[k]) value = 8'h00;
+    else if (row == 0 && column <= 3) value = A1;
     else if (row == 0 && column <= 6) value = A2;
     else if (row == 0 && column == 7) value = odu1_mfas[k];
     else if (column <= 15) value = 8'h00;
@@ -372,8 +394,11 @@ module odu2_source
       if (row < 3) begin
         value = {6'b0, odu1_jc[k]};
         if (jc_error_frame[k] && row == 1) value[0] = ~value[0];
+      end else if (odu1_jc[k] == 2'b01) begin
+        value = client_byte(k);
+        njo_lanes[k][odu1_bytes[k] % 3]++;
       end else begin
-        value = (odu1_jc[k] == 2'b01) ? client_byte(k) : 8'h00;
+        value = 8'h00;
       end
     end else if (row == 3 && column == 17) begin
       value = (odu1_jc[k] == 2'b11) ? 8'h00 : client_byte(k);
@@ -381,6 +406,7 @@ module odu2_source
       value = client_byte(k);
     end
     odu1_index[k] = (y + 1 == ODU_BYTES) ? 0 : y + 1;
+    odu1_bytes[k]++;
     return value;
   endfunction
 
@@ -396,6 +422,14 @@ module odu2_source
       odu2_mfas++;
       owner = int'(odu2_mfas[1:0]);
       odu2_jc[owner] = justify(odu2_phase[owner], tributary_ratio[owner], odu2_phase[owner]);
+      // one JC copy in error, only where the majority still gives NJO data
+      tsjc_error_row = -1;
+      if (odu2_jc[owner] == 2'b01 && request_tsjc_errors[owner] > 0) begin
+        tsjc_error_row = sent_tsjc_errors[owner] % 3;
+        tsjc_error_bits = (sent_tsjc_errors[owner] % 2 == 0) ? 2'b10 : 2'b01;
+        sent_tsjc_errors[owner]++;
+        request_tsjc_errors[owner]--;
+      end
     end
     owner = int'(odu2_mfas[1:0]);
     if (row == 0 && column <= 3) value = A1;
@@ -403,7 +437,7 @@ module odu2_source
     else if (row == 0 && column == 7) value = odu2_mfas;
     else if (column <= 15) value = 8'h00;
     else if (column == 16) begin
-      if (row < 3) value = {6'b0, odu2_jc[owner]};
+      if (row < 3) value = {6'b0, odu2_jc[owner] ^ ((row == tsjc_error_row) ? tsjc_error_bits : 2'b00)};
       else value = (odu2_jc[owner] == 2'b01) ? odu1_byte(owner) : 8'h00;
     end else begin
       slot = (column - 17) % 4;
@@ -429,6 +463,8 @@ module odu2_source
         ais_left[k][g] = start_ais_frames;
       end
     end
+    // the first frame starts in byte lane start_lane, so later ones keep that lane modulo 4
+    odu2_index = (ODU_BYTES - start_lane) % ODU_BYTES;
     started = 1;
   endfunction
 

@@ -192,6 +192,28 @@ module xc_monitor
     saw_ais[k][g] = 0;
   endfunction
 
+  // follow a channel again from the pointers that it sends now; call between H2 and the
+  // first payload round of row 4, so that every J1 is still to come
+  function automatic void resync(int k);
+    int value;
+    hold[k] = 0;
+    for (int g = 0; g < 16; g++) begin
+      if (!is_first(k, g)) continue;
+      value = int'({last_h1[k][g][1:0], last_h2[k][g]});
+      if (last_h1[k][g][7:2] != 6'b011010 || value >= UNITS) begin
+        fail($sformatf("channel %0d AU-4 %0d: H1 %02h H2 %02h is no pointer to follow", k, g, last_h1[k][g], last_h2[k][g]));
+        continue;
+      end
+      state[k][g] = ALIGN;
+      align_stage[k][g] = 0;
+      kind[k][g] = D_NORM;
+      pointer[k][g] = value;
+      pointer_known[k][g] = 1;
+      need_realign[k][g] = 0;
+      last_frame_number[k][g] = -1;
+    end
+  endfunction
+
   function automatic bit is_first(int k, int g);
     return first_member(g, concat_4c[k], concat_16c[k]) == g;
   endfunction
