@@ -171,9 +171,9 @@ Second review
 Results
 -------
 
-The bench runs below are the three runs of the testbench (workload, control
-and network), all passing in ``signoff run signoff/dmap_top.toml --only
-lock,design,bench`` on the RTL (runs/bench-1.rst).
+The bench runs below are the three runs of the testbench (workload, network
+and alarms), all passing in ``signoff run signoff/dmap_top.toml --only
+lock,design,bench`` on the RTL (runs/bench-2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +190,18 @@ lock,design,bench`` on the RTL (runs/bench-1.rst).
        the writer's ``test_mode`` was connected; it has not run on routed
        netlists.
    * - DR-2
-     - control run: each reset alone with configuration read back and an
-       access in the first cycle after release, stopped ``sys_clk``
+     - workload run (``sys_rst_n`` and ``odu_rst_n`` alone, a COUNT read cut
+       by ``sys_rst_n``, stopped ``sys_clk``) and alarms run (``ahb_rst_n``
+       alone), each with configuration read back and an access in the first
+       cycle after release
      - passes
    * - DR-3
-     - control run: odu reset alone, no stale counts, AU-AIS then NDF; the
+     - workload run: odu reset alone, no stale counts, AU-AIS then NDF; the
        store's assertion
      - passes; the sign-off's bench build does not pass --assert, and a build
-       of the same bench with ``--assert`` passed all three runs with the
-       store's assertion in
+       of the earlier bench (runs/bench-1.rst) with ``--assert`` passed all its
+       runs with the store's assertion in; the bench of three runs has not
+       been built with ``--assert``
    * - DR-4
      - model study at FILTER_SHIFT 7 and THRESHOLD 15; network run with the
        raw-fill override
@@ -227,10 +230,9 @@ lock,design,bench`` on the RTL (runs/bench-1.rst).
      - tracks at 0.42 um from offset 0 pass the floorplan check; the rule
        script passes reserved tracks on the first routed partition
    * - R2-1
-     - network run: received AIS, LOP and OOF, stopped ODU2
-     - passes; the default run does not reach LOF (24 frames of OOF), and a
-       run with ``+lof_frames=24`` fails inside the bench because its LOP and
-       LOF checks come after the injected faults have ended
+     - network run: received AIS, LOP and OOF; alarms run: STM-16 LOF and
+       ODU1 LOF from the start, stopped ODU2
+     - passes
    * - R2-2
      - network run with AU-4-4c and AU-4-16c
      - passes
@@ -238,8 +240,34 @@ lock,design,bench`` on the RTL (runs/bench-1.rst).
      - workload run: displaced and missing pulses
      - passes
    * - R2-4
-     - control run: stopped ``sys_clk`` with two reads
+     - workload run: stopped ``sys_clk`` with two reads
      - passes
    * - R2-5
      - ``xc_j0`` checked against the J0 byte in the workload run
      - passes
+
+Findings during verification
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - case
+     - finding
+     - outcome
+   * - V-1
+     - The partition's event queue counts lost events up to 15 and sends the
+       count as one event of counter 57 when it has room. Losses beyond 15
+       before then are not counted, so after a long stop of ``sys_clk`` the
+       counter reads low.
+     - The interface states the limit ("Counters"). The RTL is unchanged.
+       The alarms run checks 3 and 5 lost events; the saturation itself is
+       not reached by any run.
+   * - V-2
+     - ``STATUS.EVT_OVERFLOW`` and ``IRQ_STATUS`` bit 5 come only from the
+       top's eight-entry queues, which cannot fill at the highest event
+       rate, so they are never set in operation. Losses show only in
+       counter 57.
+     - The interface names the queue. Their overflow arms are the branches
+       that coverage does not reach (runs/bench-2.rst).

@@ -426,10 +426,17 @@ is high until the pass ends (at most 600 ``sys_clk`` cycles), and then
 ``IRQ_STATUS`` bit 4 is set. An event that arrives while the pass runs is
 counted once: in the snapshot if the pass has not yet reached its counter, and
 in the new count if it has. A ``SNAPSHOT`` write while a pass runs is ignored.
-Each channel queues up to eight events. Events lost to a full queue set
-``STATUS.EVT_OVERFLOW`` and ``IRQ_STATUS`` bit 5. A channel sends at most one
-event every 16 ``sys_clk`` cycles, so with every channel at that rate nothing
-is lost.
+Events reach the counters through two queues. Each partition holds the
+events of its odu_clk side in a queue of 32 entries until its sys_clk side
+sends them, at most one every 16 ``sys_clk`` cycles. Events that find this
+queue full are counted as they are lost, and the count, up to 15, is sent
+as one event of counter 57 once the queue has room. Losses beyond 15 before
+that event is sent are not counted, so counter 57 reads low after a long
+stop of ``sys_clk``. At the top each channel has a queue of eight entries
+in front of the counter updates. Events lost there set
+``STATUS.EVT_OVERFLOW`` and ``IRQ_STATUS`` bit 5. The counters take at
+least two updates in three cycles, so with every channel sending at its
+highest rate this queue never fills.
 
 A ``COUNT`` read is served by the sys_clk domain with a request and an
 acknowledge. The slave inserts wait states until the data arrives. A read that
