@@ -261,7 +261,7 @@ Findings during verification
        count as one event of counter 57 when it has room. Losses beyond 15
        before then are not counted, so after a long stop of ``sys_clk`` the
        counter reads low.
-     - The interface states the limit ("Counters"). The RTL is unchanged.
+     - The interface states the limit (Event counters). The RTL is unchanged.
        The alarms run checks 3 and 5 lost events; the saturation itself is
        not reached by any run.
    * - V-2
