@@ -778,6 +778,10 @@ module dmap_top_tb;
     reg_write(channel_reg(3, REG_CFG), cfg_value[3]);
     sys_cycles(2000);
     u_monitor.expect_recentre(0, 1);
+
+    // the reset ends just after the pointer row, so that the stores are recentred well before
+    // the first new pointer of the next frame
+    wait_output_word(3 * ROW_WORDS + 100);
     @(posedge ahb_clk);
     ahb_rst_n <= 0;
     ahb_cycles(10);
@@ -788,9 +792,15 @@ module dmap_top_tb;
     expect_reg(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE after ahb_rst_n");
     expect_count(3, EV_ODU_OOF, int'(kept), "counter kept over ahb_rst_n");
 
+    // recentres counted on their own, before any new pointer is sent
+    wait_output_word(8000);
+    snapshot();
+    expect_count(0, EV_RECENTRE, 16, "recentres before the new pointers");
+    expect_count(0, EV_NDF_TX, 0, "generated NDF before the pointer row");
+
     wait_channel_locked(0, 5, "after ahb_rst_n left BMP");
     snapshot();
-    expect_count(0, EV_RECENTRE, 16, "recentres after BMP changed");
+    expect_count(0, EV_RECENTRE, 0, "recentres after the new pointers");
     expect_count(0, EV_NDF_TX, 16, "generated NDF after BMP changed");
     for (int n = 4; n < 16; n += 4)
       if (u_monitor.last_h1[3][n] == Y_BYTE) fail($sformatf("channel 3 AU-4 %0d still sends the concatenation indication after ahb_rst_n", n));
@@ -820,6 +830,7 @@ module dmap_top_tb;
     int seen_b [4][16];
     int seen_next [4][16];
     int adjust_for = 12;
+    int margin_frames = 6;
     int last;
     int count;
     logic [31:0] value;
@@ -953,6 +964,17 @@ module dmap_top_tb;
       if (u_source.njo_lanes[k][0] == 0 || u_source.njo_lanes[k][1] == 0 || u_source.njo_lanes[k][2] == 0)
         fail($sformatf("channel %0d: NJO data bytes in lanes %0d %0d %0d, expected some in each", k, u_source.njo_lanes[k][0],
                        u_source.njo_lanes[k][1], u_source.njo_lanes[k][2]));
+
+    // a margin of 59 words leaves the stores of channel 2 alone. The override at 63 has held every fill
+    // within a word of 64, and at -100 ppm the fill falls by about one word in 12 frames.
+    reg_write(channel_reg(2, REG_CFG), cfg_word(1, 0, 4'b0000, 0, 7, 15, 59));
+    wait_frames(1);
+    for (int g = 0; g < 16; g++) seen_a[2][g] = u_monitor.channel_adjustments(2, g);
+    wait_frames(margin_frames);
+    for (int g = 0; g < 16; g++) begin
+      count = u_monitor.channel_adjustments(2, g) - seen_a[2][g];
+      if (count != 0) fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications with the fill inside a margin of 59", g, count));
+    end
   endtask
 
   // new pointers with NDF on single AU-4s while sys_clk stands, so that nothing leaves the queue
@@ -1077,6 +1099,10 @@ module dmap_top_tb;
     repeat (3000) @(posedge odu_clk);
     expect_reg(channel_reg(2, REG_ALARM), 32'h0C, 32'h0C, "ODU1 LOF");
     expect_reg(channel_reg(2, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent during ODU1 LOF");
+
+    // channel 3 lost its group at ahb_rst_n, so AU-4s 4, 8 and 12 receive the indication as non-members
+    expect_reg(channel_reg(3, REG_ALARM), 32'h10, 32'h10, "CI_MISMATCH of the former members");
+    expect_reg(channel_reg(3, REG_ALARM_LATCH), 32'h10, 32'h10, "ALARM_LATCH after CI_MISMATCH");
     snapshot();
     for (int k = 0; k < 4; k++) expect_count(k, EV_LOF, (k == 1) ? 1 : 0, "STM-16 LOF entered");
     expect_reg(channel_reg(1, REG_ALARM_LATCH), 32'h02, 32'h02, "ALARM_LATCH after STM-16 LOF");
@@ -1109,7 +1135,7 @@ module dmap_top_tb;
     end
     case (test_name)
       "workload": watchdog_frames = 36;
-      "network": watchdog_frames = 28;
+      "network": watchdog_frames = 36;
       default: watchdog_frames = 30;
     endcase
     void'($value$plusargs("watchdog_frames=%d", watchdog_frames));
