@@ -8,3 +8,11 @@ channel-cts-1,uncommitted,dmap_channel,cts,1.098,0.000,0.080,,,1111644,
 channel-grt-1,uncommitted,dmap_channel,grt,0.964,0.000,0.080,0,,1112980,
 channel-route-1,uncommitted,dmap_channel,route,1.010,0.000,0.022,0,10,1112980,
 channel-final-1,uncommitted,dmap_channel,final,1.009,0.000,0.032,0,1,1113463,28113
+channel-floorplan-2,uncommitted,dmap_channel,floorplan,,,,,,1003690,
+channel-pdn-2,uncommitted,dmap_channel,pdn,,,,,,,
+channel-gplace-2,uncommitted,dmap_channel,gplace,1.209,0.000,-0.575,,,1044194,
+channel-place-2,uncommitted,dmap_channel,place,1.193,0.000,-0.588,0,,1052629,26612
+channel-cts-2,uncommitted,dmap_channel,cts,1.018,0.000,0.080,,,1113678,28208
+channel-grt-2,uncommitted,dmap_channel,grt,0.989,0.000,0.004,0,,1113907,28226
+channel-route-2,uncommitted,dmap_channel,route,1.024,0.000,0.043,0,0,1113907,28226
+channel-final-2,uncommitted,dmap_channel,final,1.024,0.000,0.050,0,0,1114115,28246

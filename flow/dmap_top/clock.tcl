@@ -4,7 +4,10 @@
 # the west channel. Each tap drives the partition's pin, the top's own
 # registers nearest to it and their clock gates on branches of their own,
 # and the branches are balanced against the partition's own latency from
-# its timing model. ahb_clk serves the north band alone.
+# its timing model. ahb_clk enters on the north edge, but most of its
+# registers (configuration holds and alarm synchronizers) sit in the east
+# channel beside the partition that they serve, so its trunk runs down the
+# east channel too, with a tap at each partition's mid-height.
 read_partition_insertion dmap_channel
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -15,17 +18,82 @@ set north_band [tcl::mathfunc::max {*}[lmap partition $partitions {[$partition g
 set channel(east) [expr {($column_east + [$core xMax]) / 2}]
 set channel(west) [expr {([$core xMin] + $column_west) / 2}]
 
+# The trunk runs from the clock pin into its channel and then along it
+# both ways, with a repeater at each tap and one at least every 600 um, so
+# that no tap hangs on a long wire. The spacing also keeps each piece of
+# trunk within the antenna rule for the repeater's own gate, since the
+# trunks are routed alone and get no diode. A long unrepeated trunk is balanced at
+# the slow corner by delay cells on the near taps, whose delay falls at the
+# fast corner far more than the wire's, and the near and far taps then part
+# by over a nanosecond. Returns the taps, in the order of the points.
+proc build_repeated_trunk {clock channel_x points} {
+  global tree_root
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $clock]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set root [place_clock_buffer ${clock}_root $tree_root [$bterm getNet] [$pin xMin] [$pin yMin]]
+
+  # the trunk enters the channel level with a side pin, or at the channel's
+  # north end from a north pin
+  set north [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+  set entry [list $channel_x [expr {min([$pin yMin], $north)}]]
+  set entry_net [repeat_trunk $clock [[$root findITerm X] getNet] [list [$pin xMin] [$pin yMin]] $entry 0]
+  set drivers [dict create]
+  foreach direction {1 -1} {
+    set previous $entry_net
+    set from $entry
+    set ahead [lsort -integer -index 1 [lmap point $points {
+      expr {($direction > 0) == ([lindex $point 1] >= [lindex $entry 1]) ? $point : [continue]}}]]
+    if {$direction < 0} {
+      set ahead [lreverse $ahead]
+    }
+    foreach point $ahead {
+      set previous [repeat_trunk $clock $previous $from $point 1]
+      dict set drivers $point $previous
+      set from $point
+    }
+  }
+  set taps {}
+  set count 0
+  foreach point $points {
+    lappend taps [place_clock_buffer ${clock}_tap$count $tree_root [dict get $drivers $point] {*}$point]
+    incr count
+  }
+  return $taps
+}
+
+# repeaters from one point of the trunk to the next, evenly spaced and at
+# most 600 um apart, the last at the far point; returns the net after them
+proc repeat_trunk {clock net from to least} {
+  global tree_root trunk_count
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set steps [expr {max($least, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double([ord::microns_to_dbu 600]))))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set repeater [place_clock_buffer ${clock}_trunk[incr trunk_count($clock)] $tree_root $net \
+      [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
+    set net [[$repeater findITerm X] getNet]
+  }
+  return $net
+}
+
 set branches {}
-foreach {clock side} {sys_clk east odu_clk west} {
+foreach {clock side} {sys_clk east odu_clk west ahb_clk east} {
   set groups {}
   set points {}
   foreach partition $partitions {
-    lassign [iterm_xy [$partition findITerm $clock]] x y
+    set pin [$partition findITerm $clock]
+    if {$pin ne "NULL"} {
+      lassign [iterm_xy $pin] x y
+      lappend groups [list $pin]
+    } else {
+      set box [$partition getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend groups {}
+    }
     lappend points [list $channel($side) $y]
-    lappend groups [list [$partition findITerm $clock]]
   }
   set north {}
-  set rest {}
   foreach iterm [clock_sinks $clock] {
     if {[[$iterm getInst] getMaster] eq [partition_master_or_null]} {
       continue
@@ -47,9 +115,11 @@ foreach {clock side} {sys_clk east odu_clk west} {
     lappend points [list $channel($side) [expr {$north_band + [ord::microns_to_dbu 60]}]]
     lappend groups $north
   }
+  set kept [lmap group $groups point $points {expr {[llength $group] > 0 ? [list $group $point] : [continue]}}]
+  set groups [lmap entry $kept {lindex $entry 0}]
+  set points [lmap entry $kept {lindex $entry 1}]
 
-  set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set taps($clock) [build_trunk $clock [list [$pin xMin] [$pin yMin]] $points]
+  set taps($clock) [build_repeated_trunk $clock $channel($side) $points]
   foreach tap $taps($clock) group $groups {
     set pins [lmap iterm $group {expr {[[$iterm getInst] getMaster] eq [partition_master_or_null] ? $iterm : [continue]}}]
     set gates [lmap iterm $group {expr {[is_tree_cell [$iterm getInst]] ? $iterm : [continue]}}]
@@ -64,28 +134,51 @@ foreach {clock side} {sys_clk east odu_clk west} {
   }
 }
 
-# ahb_clk: registers cut by x over two taps, gates on a third
-lassign [list [lmap iterm [clock_sinks ahb_clk] {expr {[is_tree_cell [$iterm getInst]] ? [continue] : $iterm}}] \
-  [lmap iterm [clock_sinks ahb_clk] {expr {[is_tree_cell [$iterm getInst]] ? $iterm : [continue]}}]] registers gates
-set groups [concat [split_by_x $registers 2] [list $gates]]
-set band_y [expr {$north_band + [ord::microns_to_dbu 100]}]
-set points [lmap group $groups {list [mean_x $group] $band_y}]
-set pin [[lindex [[$block findBTerm ahb_clk] getBPins] 0] getBBox]
-set taps(ahb_clk) [build_trunk ahb_clk [list [$pin xMin] $band_y] $points]
-foreach tap $taps(ahb_clk) group $groups {
-  hang_sinks $tap $group
-}
-lappend branches {*}$taps(ahb_clk)
-
 build_leaf_trees [tap_nets $branches]
 split_wide_clock_nets
 hang_macro_pins $branches
 
 set_propagated_clock [all_clocks]
-foreach clock {sys_clk odu_clk} {
+foreach clock {sys_clk odu_clk ahb_clk} {
   foreach tap $taps($clock) {
     puts [format "%s branches balanced to %.3f ns" [$tap getName] [balance_taps $tap_branches($tap)]]
   }
   puts [format "%s taps balanced to %.3f ns" $clock [balance_taps $taps($clock)]]
 }
-puts [format "ahb_clk taps balanced to %.3f ns" [balance_taps $taps(ahb_clk)]]
+
+# EXPERIMENT: diodes at the loads of long nets
+set diode_count 0
+set diode_master [[ord::get_db] findMaster $kit(diode)]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [ord::microns_to_dbu 300]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] || [[[$iterm getInst] getMaster] getName] eq $kit(diode)} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create [ord::get_db_block] $diode_master long_net_diode_$diode_count]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diode_count
+  }
+}
+global_connect
+puts "long nets: $diode_count diodes"

@@ -6,18 +6,107 @@ set misses [timing_misses]
 set markers [router_markers $build/reports/route_drc.rpt]
 set antennas [check_antennas]
 if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $antennas > 0} {
-  eco_round {
-    move_off_markers $markers
-    if {[split_wide_clock_nets] > 0} {
-      apply_clock_rule
-    }
-    repair_design
-    buffer_slow_macro_pins
-    repair_timing -setup -setup_margin 0.02
-    repair_timing -hold -hold_margin 0.05
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 0.05
-    set_case_analysis 0 [get_ports scan_en]
+  remove_fillers
+  global_route -start_incremental
+  set ::held_cells {}
+  move_off_markers $markers
+  if {[split_wide_clock_nets] > 0} {
+    apply_clock_rule
   }
+  repair_design -cap_margin 15
+
+  # Repair leaves some drivers over their capacitance limit on the
+  # extracted nets (port buffers of the smallest drive on the long AHB
+  # inputs, a flop on a long net), so each such buffer is swapped for one
+  # two sizes up, and any other driver gets a buffer of its own beside it.
+  tee -variable ::capacitance -quiet {report_check_types -max_capacitance -violators}
+  foreach {line name pin} [regexp -all -inline -line {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $::capacitance] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size] && $size < 16} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {min($size * 4, 16)}]]
+      puts "capacitance: $name sg13g2_buf_$size to sg13g2_buf_[expr {min($size * 4, 16)}]"
+    } elseif {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      set box [$inst getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$inst findITerm $pin] getNet] getName] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name capacitance_buffer -net_name capacitance_buffer_net
+      puts "capacitance: $name/$pin gets a sg13g2_buf_8"
+    }
+  }
+  buffer_slow_macro_pins
+
+  # The AHB read path reads about 0.4 ns worse at sign-off than on the
+  # routed parasitics that the ECO starts from, since the ECO reroutes its
+  # long wires, so setup is repaired with that much to spare.
+  repair_timing -setup -setup_margin 0.4
+  repair_timing -hold -hold_margin 0.05
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  foreach inst $::held_cells {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+
+  # The channels' long runs break the antenna rule once routed, but the
+  # repair needs a routing run after it, and neither order works in this
+  # session: a second run stops the router in its third iteration
+  # (vector<bool>::_M_fill_insert), and diodes put in ahead of the only run
+  # leave a flop's scan pin without access (DRT-1231). The nets that break
+  # the rule are therefore reported, not repaired.
+
+  # The trunks keep the wires of the route stage, which alone meet the
+  # clock rule. They are held for the whole ECO, their wires standing in as
+  # obstructions widened to the rule's spacing, and the other nets are
+  # routed around them, as route_around_clock_trunks does for one run.
+  # Holding and releasing them between two runs in one session stops the
+  # router (DRT-0053).
+  set trunks [lmap net [[ord::get_db_block] getNets] {
+    expr {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" ? $net : [continue]}}]
+  set obstructions {}
+  foreach net $trunks {
+    set rule [$net getNonDefaultRule]
+    foreach shape [wire_boxes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] == 1} {
+        continue
+      }
+      set grow 0
+      if {[$layer getType] eq "ROUTING" && [$layer getName] in $rules(clock_layers)
+          && min($x1 - $x0, $y1 - $y0) >= [[$rule getLayerRule $layer] getWidth]} {
+        set grow [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+      }
+      lappend obstructions [odb::dbObstruction_create [ord::get_db_block] $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+        [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    }
+  }
+  set guides [hold_nets $trunks]
+  set wires [lmap net $trunks {$net getWire}]
+  foreach wire $wires {
+    $wire detach
+  }
+  clear_access_points
+  puts "clock trunks: [llength $trunks] nets held through the ECO"
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
+
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  release_nets $trunks $guides
+  foreach net $trunks wire $wires {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  filler_placement $kit(fill_cells)
+  global_connect
   timing_misses
 }

@@ -68,6 +68,21 @@ proc fanout_misses {} {
 # the changed nets are routed again and fill goes back in.
 proc eco_round {body} {
   global kit build
+
+  # The round keeps the clock trunks' wires, so their cells stay in place.
+  set trunk_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        lappend trunk_cells [$iterm getInst]
+      }
+    }
+  }
+  set trunk_cells [lsort -unique $trunk_cells]
+  foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+  }
+
   remove_fillers
   global_route -start_incremental
   set ::held_cells {}
@@ -80,14 +95,25 @@ proc eco_round {body} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental -allow_congestion
-  detailed_route \
+  route_around_clock_trunks \
     -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
 
-  # rerouted nets can break the antenna rules again
+  # Rerouted nets can break the antenna rules again. The diodes are
+  # legalised without the rule's padding, so their neighbours are placed
+  # again and their nets routed again. The repair also drops clock trunks'
+  # wires near its diodes, so those are kept out of its reach.
   if {[check_antennas] > 0} {
+    set trunks [detach_clock_trunks]
     repair_antennas $kit(diode) -iterations 3 -ratio_margin 30
-    detailed_route \
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    attach_clock_trunks $trunks
+    route_around_clock_trunks \
       -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
+  }
+  foreach inst $trunk_cells {
+    $inst setPlacementStatus PLACED
   }
   filler_placement $kit(fill_cells)
   global_connect

@@ -47,8 +47,8 @@ if {[llength $partition_masters] > 0} {
 }
 
 # Metal2 carries the pin access and the jogs under the straps, so it is
-# derated most
-set_global_routing_layer_adjustment Metal2 0.65
+# derated most, unless the level's setup sets its own figure
+set_global_routing_layer_adjustment Metal2 [expr {[info exists metal2_adjustment] ? $metal2_adjustment : 0.65}]
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -verbose -congestion_report_file $build/reports/grt_congestion.rpt
@@ -79,4 +79,8 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage grt
 report_worst_paths $build/reports/grt_paths.txt 40
+
+# The clock trunks are routed here, in a session of their own, since the
+# router keeps the nets it saw at its first run.
+route_clock_trunks 0.75 1.0 -output_drc $build/reports/trunk_drc.rpt -droute_end_iter 8 -verbose 1
 save_design grt

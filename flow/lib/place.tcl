@@ -5,6 +5,13 @@ load_design $build/gplace.odb
 apply_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# A buffer at every port. buffer_ports passes over inputs that case
+# analysis holds, so scan_en and test_mode get theirs by insert_buffer.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell sg13g2_buf_1 -net $port -buffer_name ${port}_port -net_name ${port}_port
+}
+
 # scan_en and test_mode are held by case analysis, so repair would see no
 # timing on them and leave thousands of pins on one net. They are freed for
 # the repair of drive, fanout and slew, and held again after it.

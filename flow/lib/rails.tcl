@@ -35,6 +35,9 @@ proc fix_rail_stacks {} {
   }
   set moved 0
   set kept 0
+  set cleared 0
+  set pin_floor [ord::microns_to_dbu $rules(pin_floor)]
+  set spacing [$metal2 getSpacing]
   foreach name {VDD VSS} {
     set net [$block findNet $name]
     set stacks [dict create]
@@ -88,9 +91,18 @@ proc fix_rail_stacks {} {
       odb::dbSBox_create $jogs $metal2 [expr {$x + [lindex $pad 0]}] $low \
         [expr {$x + [lindex $pad 2]}] $high STRIPE
       incr moved
+
+      # A jog that reaches past the nearest signal pin to the rail would sit
+      # on the Via1 landing of a pin under it, and the router then leaves a
+      # Metal2 spacing marker. No cell is placed over such a jog.
+      if {max($y - $low, $high - $y) > $pin_floor} {
+        odb::dbBlockage_create $block [expr {$x + [lindex $pad 0] - $spacing}] [expr {min($y, $target)}] \
+          [expr {$x + [lindex $pad 2] + $spacing}] [expr {max($y, $target)}]
+        incr cleared
+      }
     }
   }
-  puts "rail stacks: $kept straight, $moved moved by a Metal2 jog"
+  puts "rail stacks: $kept straight, $moved moved by a Metal2 jog, $cleared jogs kept free of cells"
 }
 
 proc via_layer_box {via layer} {

@@ -10,7 +10,7 @@ filler_placement $kit(fill_cells)
 global_connect
 check_placement -verbose
 
-detailed_route \
+route_around_clock_trunks \
   -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 save_design route

@@ -300,20 +300,22 @@ proc balance_taps {taps {tolerance 0.08} {rounds 12}} {
 proc apply_clock_rule {} {
   global rules
   set block [ord::get_db_block]
-  set widths {}
-  set spacings {}
-  foreach {layer value} $rules(clock_width) {
-    lappend widths $layer:$value
-  }
-  foreach {layer value} $rules(clock_spacing) {
-    lappend spacings $layer:$value
+
+  # the clock ports' nets are marked as clock nets only by the global router
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL"} {
+        [$bterm getNet] setSigType CLOCK
+      }
+    }
   }
   if {[$block findNonDefaultRule $rules(clock_ndr)] eq "NULL"} {
-    create_ndr -name $rules(clock_ndr) -width $widths -spacing $spacings
+    create_ndr -name $rules(clock_ndr) -width $rules(clock_width) -spacing $rules(clock_spacing)
   }
   set count 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set trunk 1
@@ -404,9 +406,10 @@ proc read_partition_insertion {master} {
 }
 
 # The tree builder can leave a level of its tree driving 16 buffers, past
-# the kit's fanout limit of 8. Such a net's loads are cut by x into groups
-# of 8 or fewer, and each group but the first gets a copy of the driver on
-# the same input net, so that no load changes level.
+# the kit's fanout limit of 8, which antenna diodes do not count against.
+# Such a net's other loads are cut by x into groups of 8 or fewer, and each
+# group but the first gets a copy of the driver on the same input net, so
+# that no load changes level.
 proc split_wide_clock_nets {} {
   set block [ord::get_db_block]
   set split 0
@@ -415,7 +418,8 @@ proc split_wide_clock_nets {} {
       continue
     }
     set driver [$net getFirstOutput]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal]
+      && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" ? $iterm : [continue]}}]
     if {$driver eq "NULL" || [llength $loads] <= 8 || ![is_tree_cell [$driver getInst]]} {
       continue
     }

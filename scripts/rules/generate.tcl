@@ -28,8 +28,9 @@ set spacing [um [$metal5 getSpacing]]
 set period [expr {4 * $pitch}]
 
 
-# padded cells
+# padded cells, and how near to a rail a signal pin comes
 set padded {}
+set pin_floor ""
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
     if {[$master getType] ne "CORE"} {
@@ -40,6 +41,14 @@ foreach library [[ord::get_db] getLibs] {
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {SIGNAL CLOCK}} {
         lappend lef_pins [$mterm getName]
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set edge [um [expr {min([$box yMin], [$master getHeight] - [$box yMax])}]]
+            if {$pin_floor eq "" || $edge < $pin_floor} {
+              set pin_floor $edge
+            }
+          }
+        }
       }
     }
     set cell [get_lib_cells -quiet */$name]
@@ -62,6 +71,9 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 set padded [lsort $padded]
+if {$pin_floor eq ""} {
+  error "no signal pin in $kit(cell_lef)"
+}
 if {[llength $padded] == 0} {
   error "no cell to pad in $kit(cell_lef)"
 }
@@ -168,5 +180,9 @@ foreach stack $stacks {
   puts $out "  {$stack}"
 }
 puts $out "}"
+puts $out ""
+puts $out "# Signal pins keep this far from a rail, so a jog that reaches further"
+puts $out "# lies over pins and is kept free of cells."
+puts $out "set rules(pin_floor) [fmt $pin_floor]"
 close $out
 puts "rules: [llength $padded] padded masters, stack window [fmt $low] to [fmt $high], written to $env(RULES_OUT)"
