@@ -184,11 +184,10 @@ lock,design,bench`` on the RTL (runs/bench-2.rst).
      - result
    * - DR-1
      - sign-off crossings and constrained in both modes, scan shift simulation
-     - ``signoff --early`` passes constrained and sdc at both levels; the
-       crossings check passed on copies of the configurations pointed at the
-       placed databases. The scan shift simulation passed every chain once
-       the writer's ``test_mode`` was connected; it has not run on routed
-       netlists.
+     - crossings, constrained and sdc pass in both modes at both levels in
+       the whole sign-off runs (channel-signoff-2, top-signoff-1); the scan
+       shift simulation passes all 19 chains on the final netlists
+       (own-checks-3)
    * - DR-2
      - workload run (``sys_rst_n`` and ``odu_rst_n`` alone, a COUNT read cut
        by ``sys_rst_n``, stopped ``sys_clk``) and alarms run (``ahb_rst_n``
@@ -213,22 +212,31 @@ lock,design,bench`` on the RTL (runs/bench-2.rst).
      - 5 cycles (limit 7)
    * - DR-6
      - flat insertion and skew script, sign-off slack at both corners
-     - not yet run on a routed design
+     - sys_clk insertion 2.214 to 2.509 ns and skew 0.295 ns over both
+       levels (own-checks-3); sign-off hold +0.050 ns in the partition and
+       +0.047 ns at the top at the fast corner; the flat timing script misses
+       hold by 0.025 ns on one top input (``odu_sof_lane[0]``), open
    * - DR-7
      - network run with AU-4-4c and AU-4-16c under frequency offsets
      - passes
    * - DR-8
      - partition placement run
-     - B_DOUT to capture flop slack +1.21 ns at placement (channel-place-1)
+     - B_DOUT to capture flop slack +1.21 ns at placement (channel-place-1);
+       the routed partition's worst setup is +1.024 ns at sign-off, so no
+       store read path is below it (channel-signoff-2)
    * - DR-9
      - rail stacks moved off reserved tracks (pdn-rail-stacks), sign-off grid
        and lvs, rule script
-     - three rails in four need a jog with this kit's TopVia1, not one; the
-       flow's grid passes check_power_grid; sign-off grid and lvs not yet run
+     - three rails in four need a jog with this kit's TopVia1, not one. The
+       longer jogs came within the Metal2 spacing of tie-cell pins (one M2.b
+       marker in channel-signoff-1), so they now carry a placement blockage
+       (channel-final-2). Grid and lvs pass at both levels, and the partition
+       has no DRC marker (channel-signoff-2, top-signoff-1)
    * - DR-10
      - floorplan check of tracks, rule script on the routed database
      - tracks at 0.42 um from offset 0 pass the floorplan check; the rule
-       script passes reserved tracks on the first routed partition
+       script passes reserved tracks, clock trunks and padding on both final
+       databases (own-checks-3)
    * - R2-1
      - network run: received AIS, LOP and OOF; alarms run: STM-16 LOF and
        ODU1 LOF from the start, stopped ODU2

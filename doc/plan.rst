@@ -375,3 +375,71 @@ partition is 17% over its estimate and the top 30% under, mainly because the
 pointer generator keeps its per-AU-4 state in flop tables (1,399 flops) and
 the top's register file and counters came out smaller than planned. Nothing
 was added or removed to move the count.
+
+Floorplan
+---------
+
+The partition is 1,799.28 x 1,118.88 um (aspect 1.61) and starts at 51.85%
+utilisation, with the outline stepped by 15.12 um. Both store macros sit on
+the north edge in R0, with their pins on their south edge facing a store
+strip of two register rows that spans both macros. Write data and read
+capture flops stand at the pins, the staging logic below them, and each
+clock tree has a spine along the strip. The odu_clk ports are on the west
+edge, the sys_clk ports on the east edge, and ``test_mode``, ``scan_en`` and
+the scan ports on the south edge. Every port has a buffer of its own next to
+its pin.
+
+The top is 2,010.96 x 4,989.60 um. The four partitions stand in a column at
+x = 105.84 um, ``u_channel0`` at the north, with 45.36 um between them. The
+west and east channels are 90.48 and 90.72 um wide and carry the odu_clk
+and sys_clk buses. A north band of 302.40 um holds both counter memories in
+R0, pins facing south, and the AHB registers. Soft blockages over the gaps
+between partitions keep the placer from filling them, since global routing
+overflowed at their mouths without them.
+
+Power grid
+----------
+
+Metal1 rails run along the rows and are stacked straight up to TopMetal1
+straps. The memories' supply pins, upright on Metal4, are crossed by Metal5
+straps between the reserved tracks, which join the TopMetal1 straps. The
+partition's supply pins are its TopMetal1 straps. At the top the partitions'
+straps lie on the same columns as the top's, which take their offset from
+the partitions' first VSS pin, and each gap between partitions is bridged on
+TopMetal1.
+
+Metal5 tracks are counted on the technology LEF's 0.42 um pitch from offset
+0, and every fourth track (1.68 um) is reserved. A rail whose via stack to
+Metal5 would land within the reserved track's keep-out is moved off the rail
+by a Metal2 jog into a free band. With this kit's TopVia1 three rails in
+four need a jog (runs/pdn-rail-stacks.rst). Jogs of 0.65 um reach into the
+row above, past the nearest signal pin of any cell of the kit (0.40 um), so
+each carries a placement blockage widened by the Metal2 spacing. The rule
+generator reads both figures from the kit at build time.
+
+Clock trees
+-----------
+
+No useful skew is used. Memory clock pins hang on the leaves of the tree
+beside their flops. Every clock net above the leaf buffers, the net from
+the clock port included, carries a routing rule of double width and spacing
+(0.40 um wide, 0.42 um apart) on Metal4 and Metal5. These trunks are routed
+first and alone at the end of global routing, with Metal2 and Metal3 closed
+except within 0.75 um of each trunk pin, and held while the other nets are
+routed.
+
+In the partition each clock is built by the tree builder from its port. The
+routed partition's slow timing model gives 1.358 ns of ``sys_clk`` tree and
+1.810 ns of ``odu_clk`` tree.
+
+At the top each clock has a trunk along a side channel, with a repeater at
+each tap and at least every 600 um between taps, so that no tap hangs on a
+long wire whose delay does not scale with the corner. ``sys_clk`` and
+``odu_clk`` have a tap beside each partition and one for the north band.
+``ahb_clk`` also runs down the east channel, since most of its registers
+(configuration holds and alarm synchronizers) sit beside the partition they
+serve. A tap drives the partition's clock pin, the nearby registers and
+their clock gates. The branches are balanced to the latest mean arrival by
+delay stages, and a partition pin counts with the partition's own tree
+latency, read from its slow timing model. The sys_clk insertion over both
+levels is limited to 5.1 ns and its skew to 0.6 ns.

@@ -115,6 +115,12 @@ from = ["sys_rst_n", "odu_rst_n", "ahb_rst_n"]
 modes = ["shift"]
 reason = "test_mode hands every reset pin to its port, which the tester holds released while the chains shift"
 
+# AHB-Lite inputs that no register takes
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[15]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave tells an active transfer by htrans[1] alone, and bits 9 to 11, 15, 20 to 23, 30 and 31 are unused in every register of the register map, so no logic reads them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
