@@ -9,37 +9,47 @@ cross-connect as one 96-bit telecom bus. The partition `dmap_channel`
 handles one ODU1 and is hardened once and placed four times in the top
 `dmap_top`.
 
-<img src="runs/dmap_top-place.png" alt="dmap_top placed" width="220">
+<img src="runs/dmap_top-final.png" alt="dmap_top routed" width="220">
+<img src="runs/dmap_channel-final.png" alt="dmap_channel routed" width="360">
 
-The block is not signed off: the RTL, testbench, constraints and both
-levels through placement are in place, the partition has been routed once,
-and no whole sign-off run has been made. The specification is in doc/
-(plan.rst, interface.rst, constraints.rst, design_review.rst), and runs/
-records every run that decided something.
+The block is not signed off. Both levels are routed to GDS, and a whole
+`signoff run` has been made on each. The partition's whole run passed every
+check but the mutant draw of its own modules, which the bench has since
+caught up with. The top fails on the items listed in
+signoff/pending, which are open. The specification is in doc/ (plan.rst,
+interface.rst, constraints.rst, design_review.rst), and runs/ records every
+run that decided something.
+
+RTL freeze is declared at commit 05e2460 (see "RTL freeze" below).
 
 ## Targets and results
 
 Figures name the run in runs/ that made them; runs/runs.csv gives the
-commit of each run, or "uncommitted" where a run was made on the working
-tree before the commit that records it. Timing figures before the clock tree
-are at the slow corner with ideal clocks and estimated parasitics.
+commit of each stage, or "uncommitted" where a run was made on the working
+tree before the commit that records it. Sign-off figures are from the
+whole runs channel-signoff-2 (partition, the run recorded in
+runs/signoff.csv) and top-signoff-1 (top).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 103.68 MHz system clock, slow corner, 5% OCV | partition final (extracted, ECO session) WNS +1.009 ns, hold +0.032 ns; top placed WNS +0.075 ns (first placement -0.475 ns, AHB read data) | channel-final-1, top-place-2, top-place-1 |
-| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | bench-1 (workload) |
-| frame pulse to first A1 within 7 cycles | 5 cycles | bench-1 (workload) |
-| port budgets: xc 65%, odu 40%, AHB 45% outside | set in the constraints; `signoff --early` sdc and constrained pass at both levels | doc/constraints.rst |
-| partition 1.5:1 to 2:1 at 52% | 1.608:1 at 51.85% (1,799.28 x 1,118.88 um) | channel-place-1 |
+| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +1.024 ns, hold +0.050 ns (fast); top setup +0.702 ns, hold +0.047 ns (fast), TNS 0 at both levels | channel-signoff-2, top-signoff-1 |
+| flat timing over both levels | setup +0.628 ns; hold -0.025 ns at the fast corner on one top input (`odu_sof_lane[0]`), open | own-checks-3 |
+| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | bench-2 |
+| frame pulse to first A1 within 7 cycles | 5 cycles | bench-2 |
+| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.214 to 2.509 ns, skew 0.295 ns | own-checks-3 |
+| static IR drop at most 3% | VDD 0.084% + 0.281% = 0.365%, VSS 0.336% | own-checks-3 (make check-ir) |
+| power | partition 44.3 mW, top 201.9 mW with the four partitions | channel-signoff-2, top-signoff-1 |
+| partition 1.5:1 to 2:1 at 52% | 1.608:1 at 51.85% placed, 57.5% routed | channel-place-1, channel-signoff-2 |
 | top channels at most 100 um | 90.48 and 90.72 um | top-place-1 |
-| about 80,500 cells | 88,221 logic cells and flops after synthesis (partition 19,880, top 8,701) | doc/plan.rst, size |
-| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns | partition alone: 1.258 to 1.533 ns (spread 0.275 ns); across both levels not measured (no routed top) | channel-final-1 |
-| routed partition clean | 2 router markers (one place) and 1 padding miss left after the ECO; antenna nets 0 | channel-final-1 |
-| static IR drop at most 3% (2% partition, 1% top) | not measured yet | |
-| manufacturability rules on the routed database | reserved tracks and padding pass on the first routed partition; the clock trunk rule fails (not applied) | own-checks |
-| testbench passes on the RTL | 3 of 3 runs pass (`signoff --only bench`: 8 of 8 items) | bench-1 |
-| mutants: 85% over all modules, 70% in control logic | 66.7% (20 of 30, open) and 70% (14 of 20) | mutants-1 |
-| sign-off of both levels | not run yet | |
+| about 80,500 cells | 88,578 logic cells and flops over all levels (partition 19,926) | top-signoff-1 |
+| manufacturability rules on the routed databases | reserved tracks, clock trunks and padding pass at both levels | own-checks-3 |
+| DRC and LVS | partition clean; top LVS clean, 136 M1.b markers open | channel-signoff-2, top-signoff-1 |
+| scan: 19 chains, shift through every chain | 19 of 19 pass on the final netlists | own-checks-3 |
+| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | own-checks-3 |
+| testbench passes, under 40 s | 3 of 3 runs, 32.4 s | bench-2, mutants-3 |
+| coverage 90% of lines and branches | 98.7% and 97.4% | bench-2 |
+| mutants: 85% over all modules, 70% in control logic | top 90% and 80%; partition 90% and 85% (its whole run had read 80% before the last bench cases) | mutants-2, mutants-3 |
+| sign-off of both levels | partition FAIL on its mutant draw only, since passed with new bench cases; top FAIL, eight items pending | channel-signoff-2, mutants-3, top-signoff-1 |
 
 ## Tools
 
@@ -54,25 +64,52 @@ copied). Only `SIGNOFF PASS` from `signoff run` is sign-off.
     make test          # what CI runs: lock, design, bench and mutants, the
                        # partition through global placement, early sign-off
                        # checks of both levels, floorplan and model checks
-    make top           # both levels through routing and the partition's views
+    make all           # both levels to GDS and their views (LEF, Liberty for
+                       # each corner, netlist, SPEF, SDC, GDS in build/LEVEL/views)
+    make signoff       # make all, the whole sign-off of each level, then the
+                       # project's own checks; runs outside CI
     make model-check   # the reference model's round trip
+
+The project's own checks of the routed levels are `make check-rules`
+(reserved tracks, clock trunks, padding), `check-flat-timing`,
+`check-clock` (flat sys_clk insertion and skew), `check-ir` (both levels'
+drop added), `check-scan` (shift through every chain) and `check-x`
+(four-state simulation after reset). Each has a `-faults` target that shows
+it failing on bad inputs.
 
 `build/` is the build folder. It may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
 
 CI runs `.ci/run`, which calls `make test` with an empty home folder.
-`make signoff` does not exist yet.
+
+## RTL freeze
+
+RTL freeze is declared at commit 05e2460. That commit, the last RTL change,
+made the assertions of the demapper, the framer and
+the store wait for the odu reset port, since the top's gate-level
+simulation from random start states fired them before the reset had acted
+(top-signoff-1). With it the gate-level runs pass 6 of 6 (`signoff run
+signoff/dmap_top.toml --only lock,design,bench,gatesim`). Later RTL changes
+need a reason from a report, a review or a failing test.
+
+The routed levels were built from a synthesis of the RTL before that
+commit, whose netlist the sign-off's equivalence and RTL checks accepted.
+The flow run from a clean checkout synthesizes the frozen RTL again, and
+its netlist differs in mapping (21,767 against 21,788 cells in the
+partition), so a clean rebuild gives new layouts that have not yet been
+signed off.
 
 ## Open
 
-- The bench misses ten of thirty mutants over all modules (signoff/pending,
-  runs/mutants-1.rst).
-- Clock trees and routing: the partition's final database keeps one Metal2
-  marker beside a rail jog and one padding miss (channel-final-1); the clock
-  trunk rule was not applied in the first routed run (own-checks); the top
-  has not been routed.
-- No whole `signoff run` has been made, so timing with extracted
-  parasitics, power, IR drop, DRC and LVS are not known.
-- RTL freeze has not been declared.
-- The bench's three runs take 42 s together, over the 40 s that the
-  sign-off asks for.
+- Whole sign-off runs of both levels on the frozen RTL and the present
+  bench have not been made. The partition's last whole run predates the
+  assertion change and the bench's last cases.
+- The top's sign-off items in signoff/pending: antenna ratio on 99 nets
+  (the top's ECO has no antenna repair yet), 136 M1.b markers in the north
+  band, clock slew of 172 ps on five configuration-register clock pins at
+  the typical corner, one flop output at 317.7 fF, and the levels and
+  record items. The gate-level and unread-input items are fixed and pass
+  in runs of their own, but no whole run has been made since.
+- Flat timing misses hold by 0.025 ns at the fast corner on one top input.
+- The top's run has not been recorded in runs/signoff.csv.
+- The kit's density rules were not run (the sign-off's default).
