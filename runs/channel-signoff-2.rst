@@ -82,3 +82,12 @@ Not checked
 The kit's density rules (``density was not checked``), the inside of the
 store macros, and flat timing of the partition with the top, which has no
 routed database yet.
+
+Recorded run
+------------
+
+``signoff run signoff/dmap_channel.toml --out build/signoff/dmap_channel-3
+-j 6 --record`` on the same database, GDS and RTL wrote runs/signoff.csv
+and gave the same verdict, with mutants the only failing check (24 of 30
+again; the same six survivors). The bench cases that catch three of them
+came after this run (runs/mutants-3.rst).
