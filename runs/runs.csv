@@ -16,3 +16,10 @@ channel-cts-2,uncommitted,dmap_channel,cts,1.018,0.000,0.080,,,1113678,28208
 channel-grt-2,uncommitted,dmap_channel,grt,0.989,0.000,0.004,0,,1113907,28226
 channel-route-2,uncommitted,dmap_channel,route,1.024,0.000,0.043,0,0,1113907,28226
 channel-final-2,uncommitted,dmap_channel,final,1.024,0.000,0.050,0,0,1114115,28246
+top-cts-1,uncommitted,dmap_top,cts,0.028,0.000,0.085,,,,
+top-grt-1,uncommitted,dmap_top,grt,0.073,0.000,0.082,0,,,
+top-final-1,uncommitted,dmap_top,place,0.339,0.000,-0.408,0,,,
+top-final-1,uncommitted,dmap_top,cts,0.299,0.000,0.081,,,,
+top-final-1,uncommitted,dmap_top,grt,0.591,0.000,0.087,0,,,
+top-final-1,uncommitted,dmap_top,route,-0.297,-0.667,0.008,0,0,,
+top-signoff-1,uncommitted,dmap_top,final,0.702,0.000,0.047,0,136,283161,14272

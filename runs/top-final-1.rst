@@ -105,8 +105,14 @@ check-clock``, slow corner)::
 The counter macros' ``A_CLK`` pins hang on leaves of the north tap beside
 their flops, and no useful skew is used.
 
+The rule script on this database (``scripts/rules/check.tcl``)::
+
+  PASS reserved_tracks: 29770 Metal5 shapes, every 1.680 um from 0.000
+  PASS clock_trunks: 343 nets above the leaf buffers, 1228 segments held to the rule; 0 unrouted, 0 shapes off Metal4 and Metal5, 0 under width, 0 under spacing
+  PASS padding: 3163 listed cells, 1 free site each side
+
 Not checked here
 ----------------
 
 Flat timing across both levels (the checks' own script) was not run by
-this record, and the rule script's result is in top-signoff-1.
+this record.

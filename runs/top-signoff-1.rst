@@ -71,3 +71,53 @@ AHB inputs under ``[[allow]]`` with the reason. The partition's draw now
 passes with the bench's new cases (27 of 30). The antenna, M1.b, slew and
 capacitance items need layout work at the top and are open in
 signoff/pending.
+
+Own checks on this database
+---------------------------
+
+The rule script passed on the final database (reserved tracks, 343 trunks
+held to the clock rule, padding of 3,163 listed cells), and the flat
+``sys_clk`` check over both levels read 2.509 ns of insertion and 0.295 ns
+of skew (limits 5.1 and 0.6 ns), see top-final-1.
+
+Layout causes found since
+-------------------------
+
+The layout items were traced after the run and the top's scripts changed.
+The build above was not made again, because the partition's final stage
+and RTL have changed since its views were written, and make would rebuild
+the partition first. The changes were tried in the top's own build root on
+the first routed partition's views (``signoff run`` with ``--only`` on a
+copy of the configuration that names that build):
+
+============  ==========================================  ===========  ===========
+item          cause and change                            this run     trial
+============  ==========================================  ===========  ===========
+M1.b          the top cut its rows at the counter         136          0
+              macros' edges with no halo, so the Metal1
+              rails ended 0.06 um from the macros' own
+              Metal1; rows now stop a halo (40 um) short
+              of them, and the partitions keep rows cut
+              at their edges
+antenna       the global router's repair sees only its    99 nets      18 nets
+              guides; a diode now goes in at every load
+              of a net longer than 200 um at the tree
+              stage (3,800 diodes). The rest are loads
+              that repair added after that
+capacitance   repair left a flop on a long net over       317.7 fF     314.4 fF
+              the limit; the ECO now also buffers any
+              driver over the limit, but the trial's
+              flop read under it in the ECO and 5%
+              over it at sign-off
+clock slew    a leaf buffer of the ``ahb_clk`` tree       172.4 ps     passed
+              700 um from its sinks after legalisation;
+              not seen in the trial
+============  ==========================================  ===========  ===========
+
+In the trial, slack, clocks, routing and placement passed. Its DRC found
+no M1.b marker and 4 of M2.b, one in each copy of the first routed
+partition at the place that channel-final-1 left, and one of the kit's
+six rule decks was killed (exit -9) after 116 minutes, so the trial's DRC
+is partial. The three changes are in ``flow/dmap_top/floorplan.tcl``,
+``clock.tcl`` and ``eco.tcl``, and none of them is in the database that
+this run judged.

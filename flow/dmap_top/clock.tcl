@@ -146,39 +146,39 @@ foreach clock {sys_clk odu_clk ahb_clk} {
   puts [format "%s taps balanced to %.3f ns" $clock [balance_taps $taps($clock)]]
 }
 
-# EXPERIMENT: diodes at the loads of long nets
-set diode_count 0
+# Antenna diodes at the loads of every signal net longer than 200 um. The
+# channels' nets run up to 2,000 um on one layer, and the global router's
+# repair, which sees only its own guides, left 95 of them over the rule
+# once routed, which the ECO cannot repair (see eco.tcl). This is the last
+# script of the top's own ahead of global routing, so they go in here.
+set long_net [ord::microns_to_dbu 200]
 set diode_master [[ord::get_db] findMaster $kit(diode)]
-foreach net [[ord::get_db_block] getNets] {
+set diodes 0
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
+  set boxes [concat [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  if {[llength $boxes] < 2} {
+    continue
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [ord::microns_to_dbu 300]} {
+  set xs [lmap box $boxes {$box xMin}]
+  set ys [lmap box $boxes {$box yMin}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $long_net} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] || [[[$iterm getInst] getMaster] getName] eq $kit(diode)} {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $kit(diode)} {
       continue
     }
     set box [$iterm getBBox]
-    set diode [odb::dbInst_create [ord::get_db_block] $diode_master long_net_diode_$diode_count]
+    set diode [odb::dbInst_create $block $diode_master long_net_diode_$diodes]
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    incr diode_count
+    incr diodes
   }
 }
 global_connect
-puts "long nets: $diode_count diodes"
+puts "long nets: $diodes diodes"

@@ -59,8 +59,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
   # repair needs a routing run after it, and neither order works in this
   # session: a second run stops the router in its third iteration
   # (vector<bool>::_M_fill_insert), and diodes put in ahead of the only run
-  # leave a flop's scan pin without access (DRT-1231). The nets that break
-  # the rule are therefore reported, not repaired.
+  # leave a flop's scan pin without access (DRT-1231). The long nets get
+  # their diodes ahead of global routing instead (clock.tcl), and the nets
+  # that still break the rule are reported, not repaired.
 
   # The trunks keep the wires of the route stage, which alone meet the
   # clock rule. They are held for the whole ECO, their wires standing in as
