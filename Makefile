@@ -155,7 +155,7 @@ $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts.inputs
 # global route, repair on its wires and antenna diodes; an overflow stops
 # the flow here, ahead of detailed routing
 
-$(BUILD_ROOT)/%/grt.inputs: $(BUILD_ROOT)/%/cts.odb flow/lib/grt.tcl flow/lib/rules.tcl \
+$(BUILD_ROOT)/%/grt.inputs: $(BUILD_ROOT)/%/cts.odb flow/lib/grt.tcl flow/lib/rules.tcl flow/lib/trunks.tcl \
     $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
@@ -169,7 +169,7 @@ $(BUILD_ROOT)/%/grt.odb: $(BUILD_ROOT)/%/grt.inputs
 
 # fill and detailed route
 
-$(BUILD_ROOT)/%/route.inputs: $(BUILD_ROOT)/%/grt.odb flow/lib/route.tcl flow/lib/rules.tcl \
+$(BUILD_ROOT)/%/route.inputs: $(BUILD_ROOT)/%/grt.odb flow/lib/route.tcl flow/lib/rules.tcl flow/lib/trunks.tcl \
     $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
@@ -191,7 +191,7 @@ endef
 $(BUILD_ROOT)/dmap_top/final.inputs: $(BUILD_ROOT)/dmap_channel/final.gds
 
 $(BUILD_ROOT)/%/final.inputs: $(BUILD_ROOT)/%/route.odb flow/lib/final.tcl flow/lib/extract.tcl \
-    flow/lib/parasitics.tcl flow/lib/gds.py flow/%/eco.tcl flow/lib/rules.tcl $(FLOW_LIB) FORCE
+    flow/lib/parasitics.tcl flow/lib/gds.py flow/%/eco.tcl flow/lib/rules.tcl flow/lib/trunks.tcl $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
 $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.inputs

@@ -1,10 +1,14 @@
 include = "signoff/dmap_channel.limits.toml"
 design = "designs/dmap_channel.json"
 
+# the build root, which -D build=FOLDER points at another full build
+[vars]
+build = "build"
+
 [files]
-synth = "build/dmap_channel/synth.v"
-odb = "build/dmap_channel/final.odb"
-gds = "build/dmap_channel/final.gds"
+synth = "$build/dmap_channel/synth.v"
+odb = "$build/dmap_channel/final.odb"
+gds = "$build/dmap_channel/final.gds"
 
 [[mode]]
 name = "func"

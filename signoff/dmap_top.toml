@@ -1,10 +1,14 @@
 include = "signoff/dmap_top.limits.toml"
 design = "designs/dmap_top.json"
 
+# the build root, which -D build=FOLDER points at another full build
+[vars]
+build = "build"
+
 [files]
-synth = "build/dmap_top/synth.v"
-odb = "build/dmap_top/final.odb"
-gds = "build/dmap_top/final.gds"
+synth = "$build/dmap_top/synth.v"
+odb = "$build/dmap_top/final.odb"
+gds = "$build/dmap_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -47,9 +51,9 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "dmap_channel"
-lef = "build/dmap_channel/views/dmap_channel.lef"
-gds = "build/dmap_channel/final.gds"
-lib = { slow = "build/dmap_channel/views/dmap_channel_slow.lib", typical = "build/dmap_channel/views/dmap_channel_typ.lib", fast = "build/dmap_channel/views/dmap_channel_fast.lib" }
+lef = "$build/dmap_channel/views/dmap_channel.lef"
+gds = "$build/dmap_channel/final.gds"
+lib = { slow = "$build/dmap_channel/views/dmap_channel_slow.lib", typical = "$build/dmap_channel/views/dmap_channel_typ.lib", fast = "$build/dmap_channel/views/dmap_channel_fast.lib" }
 
 # activity for power: the workload run between its warm-up and its end
 [power]

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/rules.tcl
+source flow/lib/trunks.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/trees.tcl
 

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/rules.tcl
+source flow/lib/trunks.tcl
 
 load_design $build/cts.odb
 set ::clock_tree_built 1

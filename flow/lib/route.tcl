@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/rules.tcl
+source flow/lib/trunks.tcl
 
 load_design $build/grt.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
