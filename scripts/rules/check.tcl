@@ -35,15 +35,17 @@ foreach lib [[ord::get_db] getLibs] {
 
 set passed 0
 set failed 0
+set offences {}
 set listing [open [expr {[info exists env(FINDINGS)] ? $env(FINDINGS) : "/dev/null"}] w]
 
 # A rule passes only when its body runs to the end and finds nothing. It
 # returns {summary findings}, and an error inside it is a failure. Every
 # finding goes to the file FINDINGS, when it is set.
 proc rule {name body} {
-  global passed failed listing
+  global passed failed listing offences
   if {[catch {uplevel 1 $body} result]} {
     puts "FAIL $name: could not run: $result"
+    lappend offences "$name (could not run)"
     incr failed
     return
   }
@@ -59,6 +61,7 @@ proc rule {name body} {
     foreach finding $findings {
       puts $listing "$name: $finding"
     }
+    lappend offences "$name ([llength $findings] [expr {[llength $findings] == 1 ? "finding" : "findings"}])"
     incr failed
   }
 }
@@ -340,7 +343,11 @@ rule padding {
 }
 
 close $listing
-puts "rule check of [$block getName]: $passed passed, $failed failed"
+if {$failed == 0 && $passed > 0} {
+  puts "rule check of [$block getName]: clean, $passed rules passed"
+} else {
+  puts "rule check of [$block getName]: not clean, [join $offences {, }]"
+}
 if {$failed > 0 || $passed == 0} {
   exit 1
 }
