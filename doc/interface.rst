@@ -285,98 +285,10 @@ fresh words have filled the store and a new J1 has been read.
 Registers
 ---------
 
-The AHB-Lite slave accepts 32-bit accesses to word addresses. An access with
-``ahb_hsize`` other than 2 or an unaligned address gets an ERROR response.
-Addresses not listed read 0, and writes to them and to read-only registers
-are ignored, with an OKAY response. Wait states occur only on counter reads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - contents
-   * - 0x000
-     - ``ID``
-     - RO
-     - 0x444D4150
-     - identification
-   * - 0x004
-     - ``CTRL``
-     - WO
-     - 0
-     - bit 0 ``SNAPSHOT``: writing 1 copies every counter to the snapshot and
-       clears it
-   * - 0x008
-     - ``STATUS``
-     - RO
-     -
-     - bit 0 ``SNAPSHOT_BUSY``, bit 1 ``EVT_OVERFLOW`` (sticky, cleared by
-       writing ``IRQ_STATUS`` bit 5), bit 4 ``SYS_RESET``, bit 5
-       ``ODU_RESET`` (the domain is in reset, as seen from the AHB side)
-   * - 0x00C
-     - ``IRQ_STATUS``
-     - W1C
-     - 0
-     - bits 3:0 channel k's ``ALARM_LATCH`` is not zero, bit 4 snapshot
-       done, bit 5 event overflow
-   * - 0x010
-     - ``IRQ_ENABLE``
-     - RW
-     - 0
-     - one enable for each ``IRQ_STATUS`` bit
-   * - 0x100 + 0x40k
-     - ``CFG`` of channel k
-     - RW
-     - 0x10044001
-     - bit 0 ``ENABLE``, bit 1 ``BMP``, bits 7:4 ``CONCAT_4C``, bit 8
-       ``CONCAT_16C``, bits 14:12 ``FILTER_SHIFT``, bits 19:16
-       ``THRESHOLD``, bits 29:24 ``MARGIN``
-   * - 0x104 + 0x40k
-     - ``ALARM`` of channel k
-     - RO
-     -
-     - bit 0 OOF, bit 1 LOF, bit 2 ODU1 OOF, bit 3 ODU1 LOF, bit 4
-       ``CI_MISMATCH``
-   * - 0x108 + 0x40k
-     - ``LOP`` of channel k
-     - RO
-     -
-     - bit n: AU-4 n in LOP
-   * - 0x10C + 0x40k
-     - ``AIS`` of channel k
-     - RO
-     -
-     - bit n: AU-4 n receives AU-AIS
-   * - 0x110 + 0x40k
-     - ``TX_AIS`` of channel k
-     - RO
-     -
-     - bit n: AU-4 n sends AU-AIS
-   * - 0x114 + 0x40k
-     - ``ALARM_LATCH`` of channel k
-     - W1C
-     - 0
-     - bits 4:0 set when the same bit of ``ALARM`` rises
-   * - 0x800 + 4i
-     - ``COUNT`` i
-     - RO
-     -
-     - snapshot of event counter i (i = 64k + event index)
-
-``ahb_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is
-high in the same place. A write to a W1C register clears the bits written as
-1. The reset value of ``CFG`` enables the channel for AMP, with no
-concatenation, a filter shift of 4 (16 frames), a threshold of 4 words and a
-margin of 16 words. ``ALARM``, ``LOP``, ``AIS`` and ``TX_AIS`` are
-synchronized levels and lag the channel by a few ``ahb_clk`` cycles.
-
-A ``CFG`` write takes effect in the channel within 100 ``odu_clk`` and
-``sys_clk`` cycles. Configuration changes are meant for setup: changing
-``CONCAT_4C``, ``CONCAT_16C`` or ``BMP`` while traffic runs recentres every
-AU-4 of the channel.
+The AHB-Lite slave holds the identification, snapshot control, interrupt,
+and each channel's configuration and alarm registers, and serves reads of
+the event counter snapshot. Their addresses, fields, reset values, access
+types and bus responses are given in the Choibalsan-DMAP register map.
 
 Event counters
 --------------

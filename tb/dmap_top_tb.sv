@@ -155,16 +155,29 @@ module dmap_top_tb;
   endtask
 
   // registers
+  int count_reads = 0;
+  int count_waits_min = 1000000;
+  int count_waits_max = 0;
+
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
     bit error;
+    int waits;
     u_ahb.read(addr, data, error);
+    waits = u_ahb.item_waits[0];
     if (error) fail($sformatf("read of %03h got ERROR", addr));
+    if (addr[11:10] != 2'b10 && waits != 0) fail($sformatf("read of %03h took %0d wait states", addr, waits));
+    if (addr[11:10] == 2'b10 && !error) begin
+      count_reads++;
+      if (waits < count_waits_min) count_waits_min = waits;
+      if (waits > count_waits_max) count_waits_max = waits;
+    end
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
     bit error;
     u_ahb.write(addr, data, error);
     if (error) fail($sformatf("write of %03h got ERROR", addr));
+    if (u_ahb.item_waits[0] != 0) fail($sformatf("write of %03h took %0d wait states", addr, u_ahb.item_waits[0]));
   endtask
 
   task automatic expect_reg(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
@@ -354,10 +367,10 @@ module dmap_top_tb;
 
   task automatic expect_alarms(input int k, input logic [31:0] alarm, input logic [15:0] lop, input logic [15:0] ais,
                                input logic [15:0] tx_ais, input string what);
-    expect_reg(channel_reg(k, REG_ALARM), alarm, 32'h1F, $sformatf("%s ALARM channel %0d", what, k));
-    expect_reg(channel_reg(k, REG_LOP), {16'h0, lop}, 32'hFFFF, $sformatf("%s LOP channel %0d", what, k));
-    expect_reg(channel_reg(k, REG_AIS), {16'h0, ais}, 32'hFFFF, $sformatf("%s AIS channel %0d", what, k));
-    expect_reg(channel_reg(k, REG_TX_AIS), {16'h0, tx_ais}, 32'hFFFF, $sformatf("%s TX_AIS channel %0d", what, k));
+    expect_reg(channel_reg(k, REG_ALARM), alarm, 32'hFFFFFFFF, $sformatf("%s ALARM channel %0d", what, k));
+    expect_reg(channel_reg(k, REG_LOP), {16'h0, lop}, 32'hFFFFFFFF, $sformatf("%s LOP channel %0d", what, k));
+    expect_reg(channel_reg(k, REG_AIS), {16'h0, ais}, 32'hFFFFFFFF, $sformatf("%s AIS channel %0d", what, k));
+    expect_reg(channel_reg(k, REG_TX_AIS), {16'h0, tx_ais}, 32'hFFFFFFFF, $sformatf("%s TX_AIS channel %0d", what, k));
   endtask
 
   task automatic expect_clean_alarms(input string what);
@@ -468,8 +481,8 @@ module dmap_top_tb;
     logic [31:0] data;
     bit error;
     int waits;
-    logic [11:0] unlisted [7];
-    unlisted = '{12'h014, 12'h018, 12'h0FC, 12'h118, 12'h13C, 12'h200, 12'h7FC};
+    logic [11:0] unlisted [9];
+    unlisted = '{12'h014, 12'h018, 12'h0FC, 12'h118, 12'h13C, 12'h200, 12'h7FC, 12'hC00, 12'hFFC};
 
     // an access in the first cycle after ahb_rst_n, with odu and sys still in reset
     ahb_cycles(3);
@@ -478,19 +491,23 @@ module dmap_top_tb;
     u_ahb.read_now(REG_ID, data, error);
     if (error || data != ID_VALUE) fail($sformatf("ID read in the first cycle after ahb_rst_n: %08h error %0d", data, error));
     expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
-    expect_reg(REG_STATUS, 32'h30, 32'h33, "STATUS with odu and sys in reset");
-    expect_reg(REG_IRQ_STATUS, 0, 32'h3F, "IRQ_STATUS reset value");
-    expect_reg(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE reset value");
+    expect_reg(REG_STATUS, 32'h30, 32'hFFFFFFFF, "STATUS with odu and sys in reset");
+    expect_reg(REG_CTRL, 0, 32'hFFFFFFFF, "CTRL");
+    expect_reg(REG_IRQ_STATUS, 0, 32'hFFFFFFFF, "IRQ_STATUS reset value");
+    expect_reg(REG_IRQ_ENABLE, 0, 32'hFFFFFFFF, "IRQ_ENABLE reset value");
     for (int k = 0; k < 4; k++) begin
       expect_reg(channel_reg(k, REG_CFG), CFG_RESET, 32'hFFFFFFFF, "CFG reset value");
-      expect_reg(channel_reg(k, REG_ALARM_LATCH), 0, 32'h1F, "ALARM_LATCH reset value");
+      expect_reg(channel_reg(k, REG_ALARM_LATCH), 0, 32'hFFFFFFFF, "ALARM_LATCH reset value");
       expect_alarms(k, 0, 0, 0, 0, "sys in reset");
     end
-    for (int i = 0; i < 7; i++) expect_reg(unlisted[i], 0, 32'hFFFFFFFF, "unlisted address");
+    reg_write(12'h014, 32'hFFFFFFFF);
+    reg_write(12'hC00, 32'hFFFFFFFF);
+    for (int i = 0; i < 9; i++) expect_reg(unlisted[i], 0, 32'hFFFFFFFF, "unlisted address");
     u_ahb.read(count_reg(1, 3), data, error);
     waits = u_ahb.item_waits[0];
     if (!error || waits > 2) fail($sformatf("COUNT read with sys in reset: error %0d after %0d wait states", error, waits));
     expect_error_write(REG_CTRL, 32'h1, 3'd2, "SNAPSHOT with sys in reset");
+    reg_write(count_reg(1, 3), 32'hFFFFFFFF);
 
     // sizes, alignment, read-only and read-write registers
     for (int size = 0; size < 8; size++) if (size != 2) expect_error_read(REG_ID, 3'(size), "size");
@@ -502,13 +519,18 @@ module dmap_top_tb;
     expect_reg(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE after ERROR writes");
     reg_write(REG_ID, 32'h0);
     expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFFFFFF);
+    expect_reg(REG_STATUS, 32'h30, 32'hFFFFFFFF, "STATUS after a write");
     reg_write(channel_reg(1, REG_ALARM), 32'h1F);
+    reg_write(channel_reg(1, REG_LOP), 32'hFFFF);
+    reg_write(channel_reg(1, REG_AIS), 32'hFFFF);
     reg_write(channel_reg(1, REG_TX_AIS), 32'hFFFF);
-    expect_reg(channel_reg(1, REG_TX_AIS), 0, 32'hFFFF, "TX_AIS after a write");
-    reg_write(REG_IRQ_ENABLE, 32'h2A);
-    expect_reg(REG_IRQ_ENABLE, 32'h2A, 32'h3F, "IRQ_ENABLE");
-    for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_CFG), 32'h3F0F71F2 ^ 32'(k));
-    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_CFG), 32'h3F0F71F2 ^ 32'(k), 32'h3F0F71F3, "CFG fields");
+    expect_alarms(1, 0, 0, 0, 0, "after writes");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFFFFEA);
+    expect_reg(REG_IRQ_ENABLE, 32'h2A, 32'hFFFFFFFF, "IRQ_ENABLE");
+    // every bit written as 1 but ENABLE of channels 0 and 2, and BMP of channels 2 and 3
+    for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_CFG), 32'hFFFFFFFE ^ 32'(k));
+    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_CFG), (32'hFFFFFFFE ^ 32'(k)) & 32'h3F0F71F3, 32'hFFFFFFFF, "CFG fields");
 
     // a write and reads, back to back
     u_ahb.item_write[0] = 1;
@@ -535,6 +557,8 @@ module dmap_top_tb;
       reg_read(channel_reg(k, REG_ALARM_LATCH), data);
       if (!data[0]) fail($sformatf("channel %0d: ALARM_LATCH %02h after start, expected OOF latched", k, data));
       expect_reg(REG_IRQ_STATUS, 32'(1 << k), 32'(1 << k), "IRQ_STATUS follows ALARM_LATCH");
+      reg_write(REG_IRQ_STATUS, 32'h0F);
+      expect_reg(REG_IRQ_STATUS, 32'(1 << k), 32'(1 << k), "IRQ_STATUS bit of a set ALARM_LATCH after a write of 1");
       reg_write(channel_reg(k, REG_ALARM_LATCH), 32'h1);
       expect_reg(channel_reg(k, REG_ALARM_LATCH), data & 32'h1E, 32'h1F, "ALARM_LATCH after clearing bit 0");
       reg_write(REG_IRQ_ENABLE, 32'(1 << k));
@@ -548,6 +572,8 @@ module dmap_top_tb;
     end
 
     // snapshot: busy from the write, then the done interrupt
+    reg_write(REG_CTRL, 32'h0);
+    expect_reg(REG_STATUS, 0, 32'h01, "STATUS.SNAPSHOT_BUSY after a CTRL write of 0");
     reg_write(REG_IRQ_ENABLE, 32'h10);
     reg_write(REG_CTRL, 32'h1);
     reg_read(REG_STATUS, status);
@@ -699,7 +725,13 @@ module dmap_top_tb;
     for (int k = 0; k < 4; k++) u_monitor.expect_recentre(k, 1);
     @(posedge odu_clk);
     odu_rst_n <= 0;
-    repeat (400) @(posedge odu_clk);
+    fork
+      repeat (400) @(posedge odu_clk);
+      begin
+        ahb_cycles(20);
+        expect_reg(REG_STATUS, 32'h20, 32'hFFFFFFFF, "STATUS with odu alone in reset");
+      end
+    join
     odu_rst_n <= 1;
     @(posedge ahb_clk);
     u_ahb.read_now(channel_reg(0, REG_CFG), data, error);
@@ -741,7 +773,16 @@ module dmap_top_tb;
     note($sformatf("COUNT read cut by sys_rst_n: error %0d data %0d", error, data));
     if (!error && data != kept) fail($sformatf("COUNT read cut by sys_rst_n gave %0d with OKAY, expected ERROR or %0d", data, kept));
     wait (!sys_rst_n);
-    sys_cycles(300);
+    fork
+      sys_cycles(300);
+      begin
+        ahb_cycles(10);
+        expect_reg(REG_STATUS, 32'h10, 32'hFFFFFFFF, "STATUS with sys alone in reset");
+        u_ahb.read(count_reg(2, EV_B1), data, error);
+        if (!error || u_ahb.item_waits[0] > 2)
+          fail($sformatf("COUNT read with sys alone in reset: error %0d after %0d wait states", error, u_ahb.item_waits[0]));
+      end
+    join
     sys_rst_n <= 1;
     @(posedge ahb_clk);
     u_ahb.read_now(count_reg(0, EV_NDF_TX), data, error);
@@ -920,7 +961,11 @@ module dmap_top_tb;
     end
     for (int k = 0; k < 4; k++)
       for (int g = 0; g < 16; g++) begin
-        if (!u_monitor.is_first(k, g) || adjust_skip[k][g]) continue;
+        if (!u_monitor.is_first(k, g)) begin
+          expect_count(k, EV_JUST + g, 0, "generated justifications of a group member");
+          continue;
+        end
+        if (adjust_skip[k][g]) continue;
         count = seen_b[k][g] - seen_a[k][g];
         if (count < 2) fail($sformatf("channel %0d AU-4 %0d: %0d generated justifications under the offset", k, g, count));
         if (adjust_increment[k][g] ? u_monitor.decs[k][g] != 0 : u_monitor.incs[k][g] != 0)
@@ -1154,6 +1199,7 @@ module dmap_top_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;
+    if (count_reads > 0) note($sformatf("%0d COUNT reads served after %0d to %0d wait states", count_reads, count_waits_min, count_waits_max));
     note($sformatf("monitor frames %0d %0d %0d %0d, clean %0d %0d %0d %0d, errors %0d", u_monitor.frames[0], u_monitor.frames[1],
                    u_monitor.frames[2], u_monitor.frames[3], u_monitor.clean_frames[0], u_monitor.clean_frames[1],
                    u_monitor.clean_frames[2], u_monitor.clean_frames[3], errors));
