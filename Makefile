@@ -191,12 +191,14 @@ endef
 $(BUILD_ROOT)/dmap_top/final.inputs: $(BUILD_ROOT)/dmap_channel/final.gds
 
 $(BUILD_ROOT)/%/final.inputs: $(BUILD_ROOT)/%/route.odb flow/lib/final.tcl flow/lib/extract.tcl \
-    flow/lib/parasitics.tcl flow/lib/gds.py flow/%/eco.tcl flow/lib/rules.tcl flow/lib/trunks.tcl $(FLOW_LIB) FORCE
+    flow/lib/parasitics.tcl flow/lib/gds.py flow/%/eco.tcl flow/lib/antenna.tcl flow/lib/rules.tcl flow/lib/trunks.tcl \
+    $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
 $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.inputs
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/route)
 	$(call run_stage,$*,final)
+	$(call run_stage,$*,antenna)
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/final)
 	@head -4 $(@D)/reports/route.txt
 	@echo "$* gds"
@@ -318,6 +320,9 @@ test:
 
 # checks of routed databases
 include scripts/layout_checks.mk
+
+# hand-off views and the rule report
+include scripts/handoff.mk
 
 # Whole sign-off, outside CI: every level rebuilt to GDS and views, the
 # command's whole run on each level, then the project's own checks. Every

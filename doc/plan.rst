@@ -443,3 +443,30 @@ their clock gates. The branches are balanced to the latest mean arrival by
 delay stages, and a partition pin counts with the partition's own tree
 latency, read from its slow timing model. The sys_clk insertion over both
 levels is limited to 5.1 ns and its skew to 0.6 ns.
+
+A leaf buffer that the legaliser leaves more than 100 um from the middle of
+its registers is put back there and legalised again with every other cell
+held. The sink clusters are at most 60 um across, so a leaf buffer further
+away than that has been pushed out of a full row, and its edge arrives late
+and slow.
+
+Boundary registers and long nets
+--------------------------------
+
+The top registers every signal that it exchanges with a partition beside
+that partition's pin. After global placement, each top register that alone
+drives or alone loads a partition pin is moved level with the pin, 12 um
+outside the partition's edge, and legalised with the rest. The placer
+otherwise pulls such a register towards its logic, which left
+``rx_data[72]`` 1,500 um from its pin on ``u_channel3`` and over its output's
+capacitance limit.
+
+Design repair at placement buffers every net longer than 850 um. The
+weakest outputs of the kit (a flop's Q, or a buffer of size 1) have a limit
+of 0.3 pF and a slow-corner transition of about 6.2 ns per pF. With the
+kit's average signal wire (2.07 ohm and 0.173 fF per um), a net of length L
+has an output transition of about 1.07 ps/um x L from its load and a far-end
+degradation of about 0.39 fs/um^2 x L^2 from its own resistance. At 850 um
+this sums to 1.19 ns and 0.15 pF, half of the 2.51 ns transition limit and
+of the capacitance limit, which leaves room for the loads' pins, the 5%
+derate and the difference between the estimated and the extracted wires.

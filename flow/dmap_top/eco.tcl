@@ -2,7 +2,7 @@
 # parasitics at both corners, the cells whose pins the router could not
 # reach and the nets that break the antenna rules. A clean database passes
 # through unchanged.
-set misses [timing_misses]
+set misses [timing_misses $eco_hold_margin]
 set markers [router_markers $build/reports/route_drc.rpt]
 set antennas [check_antennas]
 if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $antennas > 0} {
@@ -45,9 +45,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
   # routed parasitics that the ECO starts from, since the ECO reroutes its
   # long wires, so setup is repaired with that much to spare.
   repair_timing -setup -setup_margin 0.4
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $eco_hold_margin
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   foreach inst $::held_cells {
@@ -55,13 +55,10 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
   }
   global_route -end_incremental -allow_congestion
 
-  # The channels' long runs break the antenna rule once routed, but the
-  # repair needs a routing run after it, and neither order works in this
-  # session: a second run stops the router in its third iteration
-  # (vector<bool>::_M_fill_insert), and diodes put in ahead of the only run
-  # leave a flop's scan pin without access (DRT-1231). The long nets get
-  # their diodes ahead of global routing instead (clock.tcl), and the nets
-  # that still break the rule are reported, not repaired.
+  # Nets that still break the antenna rule are repaired in a session of
+  # their own (flow/lib/antenna.tcl), since a second routing run in this
+  # session stops the router in its third iteration
+  # (vector<bool>::_M_fill_insert).
 
   # The trunks keep the wires of the route stage, which alone meet the
   # clock rule. They are held for the whole ECO, their wires standing in as

@@ -138,6 +138,20 @@ proc pin_xy {terminal} {
 # placement
 set place_density 0.45
 
+# The AHB read mux gathers configuration registers from beside all four
+# partitions, and its path to ahb_hrdata reads about 0.4 ns worse at
+# sign-off than on the estimated wires, so setup is repaired with that much
+# to spare from the tree on.
+set setup_margin 0.4
+
+# The partition's timing model carries no derate (write_timing_model drops
+# set_timing_derate), so a hold check at a partition pin misses the 5% on
+# the partition's own clock tree that flat timing applies, about 0.07 ns at
+# the fast corner (runs/liberty-compare-1.rst). Hold is repaired with that
+# much more to spare.
+set hold_margin 0.15
+set eco_hold_margin 0.12
+
 # scan chains of the top's own flops, by clock domain and port bit
 set scan_chains {
   odu_clk {16}
@@ -151,3 +165,47 @@ set strap_width 2.2
 set strap_pitch 60.48
 set macro_strap_width 1.0
 set macro_strap_pitch 13.44
+
+# The top registers what it exchanges with a partition beside that
+# partition's pin, so that every boundary net is short and the long run lies
+# between two top registers, where repair can buffer it. The placer pulls a
+# register towards its logic instead (rx_data[72] landed 1,500 um from its
+# pin), so after global placement each register that alone drives or alone
+# loads a partition pin is moved level with the pin, just outside the
+# partition's edge, and legalised with the rest.
+proc place_boundary_registers {} {
+  global partition_masters
+  set block [ord::get_db_block]
+  set offset [ord::microns_to_dbu 12]
+  set count 0
+  foreach partition [concat {*}[lmap name $partition_masters {insts_of_master $name}]] {
+    set box [$partition getBBox]
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set others [lmap other [$net getITerms] {expr {[$other getInst] eq $partition ? [continue] : $other}}]
+      if {[llength $others] != 1 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set register [[lindex $others 0] getInst]
+      if {![regexp {^sg13g2_s?df} [[$register getMaster] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset - [[$register getMaster] getWidth] : [$box xMax] + $offset}]
+      $register setLocation $x [expr {$pin_y - [[$register getMaster] getHeight] / 2}]
+      incr count
+    }
+  }
+  puts "boundary registers moved beside their partition pins: $count"
+}
+
+# Repair buffers every net longer than this. It is the length at which a
+# net driven by the kit's weakest output (a flop's Q, 0.3 pF limit) reaches
+# half of its capacitance and slew limits at the slow corner with the
+# kit's average wire RC (doc/plan.rst, Long nets).
+set max_wire_length 850

@@ -3,6 +3,13 @@ set block $env(BLOCK)
 set build $env(BUILD_DIR)
 set build_root $env(BUILD_ROOT)
 source flow/$block/setup.tcl
+
+# repair margins, where the level's setup gives none
+foreach {name value} {setup_margin 0.05 hold_margin 0.08} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 file mkdir $build/reports
 set_thread_count $env(THREADS)
 

@@ -25,18 +25,19 @@ report_clock_skew -digits 3 > $build/reports/cts_skew.txt
 
 # setup, then hold at both corners
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 40
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
 # Scan shift is timed in its own mode, which this session does not load.
 # With scan_en free the chains' hold checks come in, so they get repaired
 # here as well.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
+pull_leaf_buffers 100
 check_placement -verbose
 apply_clock_rule
 

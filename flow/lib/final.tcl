@@ -5,13 +5,14 @@ source flow/lib/parasitics.tcl
 source flow/lib/trees.tcl
 
 # Endpoints that miss setup or hold at either corner, in func and with the
-# chains' hold checks in, and the electrical limits broken.
-proc timing_misses {} {
+# chains' hold checks in, and the electrical limits broken. A hold slack
+# under hold_limit counts as a miss.
+proc timing_misses {{hold_limit 0.0}} {
   set misses [dict create]
   dict set misses setup [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
-  dict set misses hold [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
+  dict set misses hold [llength [find_timing_paths -path_delay min -slack_max $hold_limit -group_path_count 100000 -endpoint_path_count 1]]
   unset_case_analysis [get_ports scan_en]
-  dict set misses shift_hold [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
+  dict set misses shift_hold [llength [find_timing_paths -path_delay min -slack_max $hold_limit -group_path_count 100000 -endpoint_path_count 1]]
   set_case_analysis 0 [get_ports scan_en]
   dict set misses slew [sta::max_slew_violation_count]
   dict set misses capacitance [sta::max_capacitance_violation_count]
@@ -224,7 +225,7 @@ source flow/$block/eco.tcl
 if {[catch {check_placement -verbose} message]} {
   warn "placement: $message"
 }
-check_antennas -report_file $build/reports/final_antennas.txt
+check_antennas -report_file $build/reports/eco_antennas.txt
 save_design final
 write_def $build/final.def
 write_verilog $build/final.v

@@ -24,6 +24,9 @@ foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
 }
 
 global_placement -timing_driven -density $place_density
+if {[info procs place_boundary_registers] ne ""} {
+  place_boundary_registers
+}
 
 # ties beside their loads, then the chains by the placed flops
 repair_tie_fanout -separation 5 [lindex $kit(tie_low) 0]/[lindex $kit(tie_low) 1]

@@ -60,10 +60,10 @@ report_stage grt_before_repair
 # setup and hold again on the routed wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 40
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/grt_congestion.rpt

@@ -17,7 +17,7 @@ foreach port {scan_en test_mode} {
 # the repair of drive, fanout and slew, and held again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design {*}[expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

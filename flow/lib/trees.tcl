@@ -439,3 +439,56 @@ proc split_wide_clock_nets {} {
   puts "clock nets split under the fanout limit: $split"
   return $split
 }
+
+# The legaliser can push a leaf buffer far from its registers where the
+# rows near them are full, and its edge then arrives slow. A leaf buffer
+# more than limit um from the middle of its loads is put back there and
+# legalised again with every other cell held, so that it takes the nearest
+# free site.
+proc pull_leaf_buffers {limit} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set leaves [lmap iterm $loads {
+      expr {[is_tree_cell [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+    if {[llength $loads] == 0 || [llength $leaves] < [llength $loads]} {
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [iterm_xy $iterm] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > $limit} {
+      lappend moved [list $inst $x $y [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
+    }
+  }
+  if {[llength $moved] == 0} {
+    puts "leaf buffers: none over [ord::dbu_to_microns $limit] um from their loads"
+    return 0
+  }
+  set held [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+  foreach entry $moved {
+    lassign $entry inst x y distance
+    puts [format "leaf buffer %s %.1f um from its loads, put back" [$inst getName] [ord::dbu_to_microns $distance]]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $moved]
+}
