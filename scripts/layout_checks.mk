@@ -8,7 +8,7 @@ RULES_STAGE ?= final
 RULES_FILE ?= $(BUILD_ROOT)/rules/rules.tcl
 STA ?= sta
 
-.PHONY: check-rules check-rules-faults check-flat-timing check-clock check-ir check-ir-faults
+.PHONY: check-rules check-rules-faults check-flat-timing check-flat-timing-faults check-clock check-ir check-ir-faults
 
 # manufacturability rules on each level's routed database, with the rules
 # written by the flow
@@ -58,13 +58,14 @@ check-rules-faults:
 
 # Flat timing of both levels, one sta session for each mode and corner. The
 # files are each level's final netlist and its parasitics, CORNER standing
-# for the corner's name.
+# for the corner's name. A fourth and fifth argument replace the top's
+# netlist and parasitics.
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
 FLAT_CHANNEL_NETLIST ?= $(CHANNEL_DIR)/final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/final_CORNER.spef
 FLAT_CHANNEL_SPEF ?= $(CHANNEL_DIR)/final_CORNER.spef
-flat_session = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(FLAT_TOP_NETLIST) CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \
-  TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) CHANNEL_SPEF=$(subst CORNER,$(2),$(FLAT_CHANNEL_SPEF)) \
+flat_session = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(or $(4),$(FLAT_TOP_NETLIST)) CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \
+  TOP_SPEF=$(or $(5),$(subst CORNER,$(2),$(FLAT_TOP_SPEF))) CHANNEL_SPEF=$(subst CORNER,$(2),$(FLAT_CHANNEL_SPEF)) \
   $(STA) -no_init -exit -threads $(THREADS) $(3)
 
 check-flat-timing:
@@ -73,8 +74,34 @@ check-flat-timing:
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  log=$(LAYOUT_CHECKS_DIR)/flat/timing_$(mode)_$(corner).log; \
 	  $(call flat_session,$(mode),$(corner),scripts/flat/timing.tcl) > $$log 2>&1 || failed=1; \
-	  grep '^PASS\|^FAIL\|^worst\|^   ' $$log || { tail -5 $$log; failed=1; };)) \
+	  grep '^PASS\|^FAIL\|^worst\|^frame\|^   ' $$log || { tail -5 $$log; failed=1; };)) \
 	exit $$failed
+
+# The frame pulse figure must fail on a copy of the top with a slow wire
+# planted at one partition's tx_fp pin, and on one with that pin tied off.
+# tests/cases/flat_faults.tcl writes each copy and prints a pattern of the
+# line that the check must then report.
+FLAT_FAULTS := late missing
+
+check-flat-timing-faults:
+	@faults=$(LAYOUT_CHECKS_DIR)/flat/faults; mkdir -p $$faults; caught=0; missed=0; \
+	for fault in $(FLAT_FAULTS); do \
+	  FAULT=$$fault NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(subst CORNER,slow,$(FLAT_TOP_SPEF)) OUT=$$faults/$$fault \
+	    $(STA) -no_init -exit tests/cases/flat_faults.tcl > $$faults/$$fault.plant.log 2>&1 \
+	    || { echo "MISS $$fault: the fault could not be planted"; tail -3 $$faults/$$fault.plant.log; missed=$$((missed + 1)); continue; }; \
+	  expect=$$(sed -n 's/^expect: //p' $$faults/$$fault.plant.log); \
+	  log=$$faults/$$fault.log; status=0; \
+	  $(call flat_session,func,slow,scripts/flat/timing.tcl,$$faults/$$fault.v,$$faults/$$fault.spef) > $$log 2>&1 || status=1; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "MISS $$fault: flat timing passed"; missed=$$((missed + 1)); \
+	  elif [ -n "$$expect" ] && grep -q "$$expect" $$log; then \
+	    echo "caught $$fault: $$(grep -m1 "$$expect" $$log)"; caught=$$((caught + 1)); \
+	  else \
+	    echo "MISS $$fault: failed elsewhere"; grep '^FAIL' $$log || tail -3 $$log; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "flat timing faults: $$caught passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
 
 check-clock:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)/flat

@@ -38,7 +38,8 @@ foreach level {dmap_channel dmap_top} {
   lappend memories {*}$memory_masters
 }
 set partition [lindex $partition_masters 0]
-read_liberty $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$kit(cells,$corner).lib
+# the cells as synthesis, the flow and sign-off read them (the platform's copy)
+read_liberty [cell_lib $corner]
 foreach master [lsort -unique $memories] {
   read_liberty $kit(sram)/lib/${master}_$kit(macros,$corner).lib
 }
