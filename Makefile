@@ -199,6 +199,8 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.inputs
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/route)
 	$(call run_stage,$*,final)
 	$(call run_stage,$*,antenna)
+	@mv $(@D)/logs/antenna.log $(@D)/logs/antenna_1.log
+	$(call run_stage,$*,antenna)
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/final)
 	@head -4 $(@D)/reports/route.txt
 	@echo "$* gds"

@@ -470,3 +470,18 @@ degradation of about 0.39 fs/um^2 x L^2 from its own resistance. At 850 um
 this sums to 1.19 ns and 0.15 pF, half of the 2.51 ns transition limit and
 of the capacitance limit, which leaves room for the loads' pins, the 5%
 derate and the difference between the estimated and the extracted wires.
+
+Antenna rules
+-------------
+
+The partition's abstract carries no antenna figures, so at the top a diode
+is placed beside each partition input pin and beside each gate that a
+partition output drives. Every gate on a clock trunk gets a diode as well,
+because the trunks are routed alone and the later repair leaves them
+untouched. The global router's repair inserts diodes on the remaining
+nets. Nets that still break the rule once routed are repaired by diodes and
+routed again in a session after the ECO, twice at most, since a second
+routing run in one session stops the router. Long top nets get repeaters
+(above), which with this repair left one net of 63 over the rule, where
+diodes at every load of every net over 200 um had needed 3,884 diodes
+(runs/top-antenna-1.rst).

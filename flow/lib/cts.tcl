@@ -38,8 +38,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 pull_leaf_buffers 100
-check_placement -verbose
 apply_clock_rule
+if {[protect_trunk_loads] > 0} {
+  detailed_placement
+}
+check_placement -verbose
 
 estimate_parasitics -placement
 report_trees $build/reports/cts_trees.txt

@@ -298,7 +298,7 @@ proc balance_taps {taps {tolerance 0.08} {rounds 12}} {
 # double width and spacing on every clock net above the leaves, which the
 # global router keeps to Metal4 and Metal5
 proc apply_clock_rule {} {
-  global rules
+  global rules kit
   set block [ord::get_db_block]
 
   # the clock ports' nets are marked as clock nets only by the global router
@@ -320,7 +320,7 @@ proc apply_clock_rule {} {
     }
     set trunk 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $kit(diode)} {
         if {![is_tree_cell [$iterm getInst]] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
           set trunk 0
           break
@@ -491,4 +491,34 @@ proc pull_leaf_buffers {limit} {
     $inst setPlacementStatus PLACED
   }
   return [llength $moved]
+}
+
+# Trunk nets are routed alone, before the antenna repair sees any wire, and
+# the repair later leaves them alone, so every gate on a trunk net gets a
+# diode beside it here. A delay cell of the balancing has a gate of only
+# 0.11 um2, which a few hundred microns of Metal4 already break.
+proc protect_trunk_loads {} {
+  global kit
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $kit(diode)]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set diode [odb::dbInst_create $block $master trunk_diode_$count]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+  global_connect
+  puts "trunk loads: $count diodes"
+  return $count
 }

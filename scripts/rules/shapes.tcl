@@ -251,9 +251,12 @@ proc clock_nets {} {
   return $roles
 }
 
+# antenna diodes on a trunk leave it a trunk
 proc net_role {net} {
+  global kit
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [lindex [master_kind [[$iterm getInst] getMaster]] 0] ne "buffer"} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master getName] ne $kit(diode) && [lindex [master_kind $master] 0] ne "buffer"} {
       return leaf
     }
   }
