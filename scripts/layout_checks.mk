@@ -107,7 +107,7 @@ check-clock:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)/flat
 	@log=$(LAYOUT_CHECKS_DIR)/flat/clock.log; status=0; \
 	$(call flat_session,func,slow,scripts/flat/clock.tcl) > $$log 2>&1 || status=1; \
-	grep '^PASS\|^FAIL\|^sys_clk\|^latest\|^earliest' $$log || { tail -5 $$log; status=1; }; \
+	grep '^PASS\|^FAIL\|^sys_clk\|^latest\|^earliest\|^slew' $$log || { tail -5 $$log; status=1; }; \
 	exit $$status
 
 # static IR drop of both levels from their sign-off reports

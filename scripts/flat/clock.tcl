@@ -59,6 +59,32 @@ set skew [expr {$latest - $earliest}]
 puts "sys_clk sinks: [join [lmap {key count} $counts {string cat $count " " $key}] {, }]"
 puts [format "latest   %.3f ns at %s" $latest $last]
 puts [format "earliest %.3f ns at %s" $earliest $first]
+# worst edge at the clock pins of each clock and level, for the record; the
+# limit is sign-off's, at the typical corner
+foreach name {sys_clk odu_clk ahb_clk} {
+  foreach level {partition top} {
+    set worst 0
+    set at ""
+    dict for {sink pin} $sinks {
+      if {[get_clocks $name] ni [get_property $pin clocks]
+          || ($level eq "partition") != [regexp {^u_channel[0-9]+/} $sink]} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set at $sink
+      }
+    }
+    if {$at eq "" && !($name eq "ahb_clk" && $level eq "partition")} {
+      stop "$name reaches no $level clock pin"
+    }
+    if {$at ne ""} {
+      puts [format "slew %s %s %.1f ps at %s" $name $level [expr {$worst * 1000}] $at]
+    }
+  }
+}
+
 set failed 0
 foreach {item value limit} [list insertion $latest $insertion_limit skew $skew $skew_limit] {
   set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
