@@ -309,3 +309,206 @@ the name of the net that it drives. The configuration shadows of the
 partition and the event word registers are named after the partition's own
 nets (``odu_cfg_*``, ``evt_index``, ``evt_amount``), and the counter request
 registers after the top's (``count_index``, ``count_snapshot``).
+
+Excepted endpoints
+------------------
+
+Apart from the case analysis that sets each mode, every exception of both
+levels is one of the reset and crossing bounds above, each a
+``set_max_delay`` with a ``set_false_path -hold`` of the same ``-from`` and
+``-to``. The top's two bounds to the partitions' reset pins have no hold
+pair. An excepted path therefore keeps its setup check, timed against its
+bound instead of the clock period, and only its hold check is removed. Scan
+shift needs no exception, because the chains follow the clock domains and
+every shift path is timed at 40 ns.
+
+The endpoints that each exception reaches were counted with
+``scripts/constraints/count_exceptions.tcl`` in sta, one session for each
+mode, at the slow corner, on the rebuild of 9ebd187. That is a full build of
+both levels from the files of commit 9ebd187, read as each level's
+``final.v`` and ``final_slow.spef``, the top with the partition's slow
+timing model. With ``SDC`` set, the script reads another constraint file,
+and it fails when a hold false path has no bound of the same ``-from`` and
+``-to`` or reaches other endpoints than its bound. An endpoint is a pin with
+a timing check (D, SCD, ``RESET_B``, a clock gate's enable, a macro input,
+an output port) or, for a bound from a reset port, the pin where the port's
+path ends.
+
+.. list-table:: dmap_channel, endpoints reached by each exception
+   :header-rows: 1
+
+   * - exception
+     - func
+     - shift
+     - endpoints
+   * - ``odu_rst_n`` release
+     - 8
+     - 1,688
+     - in func, ``RESET_B`` of ``u_odu_reset_sync`` and both link reset
+       synchronizers, and one input of two test-mode reset multiplexers,
+       where case analysis ends the path. In shift, ``RESET_B`` of every
+       odu-side flop with a reset and the enables of ``u_ring_gate`` and
+       ``u_output_gate``
+   * - ``sys_rst_n`` release
+     - 8
+     - 1,788
+     - as for ``odu_rst_n``, on the sys side
+   * - store write pointers
+     - 112
+     - 112
+     - D of ``u_generator.g_wptr_sync*.u_sync.stage1``
+   * - AU-4 failure levels
+     - 16
+     - 16
+     - D of ``u_generator.g_fail_sync*.u_sync.stage1``
+   * - alarm levels
+     - 37
+     - 37
+     - D of ``u_status.g_alarm_sync*.u_sync.stage1``
+   * - event queue write pointer
+     - 6
+     - 6
+     - D of ``u_status.g_write_gray_sync*.u_sync.stage1``
+   * - event queue words
+     - 10
+     - 10
+     - D of ``evt_index`` and ``evt_amount``
+   * - event queue read pointer
+     - 6
+     - 6
+     - D of ``u_status.g_read_gray_sync*.u_sync.stage1``
+   * - configuration request
+     - 1
+     - 1
+     - D of ``u_status.u_request_sync.stage1``
+   * - configuration acknowledge
+     - 1
+     - 1
+     - D of ``u_status.u_acknowledge_sync.stage1``
+   * - configuration bus
+     - 7
+     - 7
+     - D of the ``odu_cfg_*`` shadows
+   * - sum over the exceptions
+     - 212
+     - 3,672
+     -
+   * - distinct endpoints
+     - 207
+     - 3,025
+     - 5 and 647 endpoints are reached by both reset ports
+   * - timed endpoints
+     - 14,003
+     - 14,000
+     -
+
+In func, every one of the 207 excepted endpoints is the first stage of a
+synchronizer (179), a register loaded on a synchronized handshake (17), or a
+reset synchronizer and its test-mode multiplexer (11). The other 13,796
+endpoints, the whole data path included, are timed against their clocks with
+no exception, and none is unconstrained. In shift the reset bounds cover all
+2,827 timed ``RESET_B`` pins, since ``test_mode`` hands every reset pin to
+its port, and the crossings cover the same 196 endpoints as in func.
+
+The partition's sign-off run behind channel-signoff-2 (``--out
+build/signoff/dmap_channel-3``) reports 7,768 excepted endpoints of 28,003.
+The timed figure is the sum over both modes, 14,003 + 14,000. The excepted
+figure equals the sum over both modes of every exception's endpoints, with
+a hold false path counted at the endpoints of its bound, 2 x 212 + 2 x
+3,672 = 7,768 (the script prints this sum for each mode). Both figures
+therefore reconcile with the count above, although that run judged the
+database of channel-final-2 and not the rebuild. Counted by the hold checks that they
+remove, the hold false paths of the crossings remove 196 in each mode and
+those of the reset ports none, because the reset ports have no input delay
+and so no hold check. Distinct endpoints with an exception are 207 + 3,025 =
+3,232 of the 28,003.
+
+.. list-table:: dmap_top, endpoints reached by each exception
+   :header-rows: 1
+
+   * - exception
+     - func
+     - shift
+     - endpoints
+   * - ``sys_rst_n`` release
+     - 24
+     - 805
+     - in func, ``RESET_B`` of the top's sys and link reset synchronizers,
+       the D input of ``u_regs.u_sys_reset_sync.stage1`` (the ``STATUS``
+       reset level), the four partition pins, and gate and antenna diode
+       inputs where the port's path ends. In shift, the reset pin of every
+       sys-side flop
+   * - ``sys_rst_n`` to the partition pins
+     - 4
+     - 4
+     - ``u_channel*/sys_rst_n``
+   * - ``odu_rst_n`` release
+     - 19
+     - 87
+     - as for ``sys_rst_n``, on the odu side
+   * - ``odu_rst_n`` to the partition pins
+     - 4
+     - 4
+     - ``u_channel*/odu_rst_n``
+   * - ``ahb_rst_n`` release
+     - 12
+     - 789
+     - as for ``sys_rst_n``, on the ahb side
+   * - alarm levels from the partitions
+     - 212
+     - 212
+     - D of ``u_regs.g_status_sync*.u_sync.stage1``
+   * - configuration requests
+     - 4
+     - 4
+     - D of ``u_regs.g_config*.u_request_sync.stage1``
+   * - configuration acknowledges
+     - 4
+     - 4
+     - D of ``u_regs.g_config*.u_acknowledge_sync.stage1``
+   * - configuration words
+     - 80
+     - 80
+     - D of the ``cfg_*`` registers beside the partitions
+   * - counter request
+     - 1
+     - 1
+     - D of ``u_event_counters.u_request_sync.stage1``
+   * - counter index and snapshot flag
+     - 11
+     - 11
+     - D of ``u_event_counters.held_index`` (8), and of ``count_ack``,
+       ``serving`` and ``pass_pending``, which take the flag only in the
+       cycle in which the synchronized request arrives
+   * - counter acknowledge, snapshot done, overflow
+     - 3
+     - 3
+     - D of ``u_regs.u_ack_sync``, ``u_done_sync`` and
+       ``u_overflow_sync`` first stages
+   * - counter value
+     - 32
+     - 32
+     - D of ``u_regs.count_result``
+   * - sum over the exceptions
+     - 410
+     - 2,036
+     -
+   * - distinct endpoints
+     - 397
+     - 1,909
+     - the reset bounds end at 26 (func) and 278 (shift) antenna diode
+       inputs, which have no check
+   * - timed endpoints
+     - 6,569
+     - 6,817
+     -
+
+The top's sign-off run top-signoff-1 reports 4,184 excepted endpoints of
+13,098 on the database of top-final-1. Counted in the same way on the
+rebuild (each bound, and each hold false path at its bound's endpoints), the
+figures are 4,876 of 13,386, so they do not reconcile. The two databases
+differ. The rebuild carries the antenna diodes that the tree stage puts at
+the loads of every net over 200 um, and the reset bounds end at their
+inputs. The count
+has to be made again on the database of the top's next sign-off run to
+compare like with like.
