@@ -100,20 +100,8 @@ proc eco_round {body} {
   route_around_clock_trunks \
     -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
 
-  # Rerouted nets can break the antenna rules again. The diodes are
-  # legalised without the rule's padding, so their neighbours are placed
-  # again and their nets routed again. The repair also drops clock trunks'
-  # wires near its diodes, so those are kept out of its reach.
-  if {[check_antennas] > 0} {
-    set trunks [detach_clock_trunks]
-    repair_antennas $kit(diode) -iterations 3 -ratio_margin 30
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    attach_clock_trunks $trunks
-    route_around_clock_trunks \
-      -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
-  }
+  # Rerouted nets that break the antenna rules again are repaired in the
+  # session after this one (flow/lib/antenna.tcl).
   foreach inst $trunk_cells {
     $inst setPlacementStatus PLACED
   }
