@@ -327,14 +327,15 @@ include scripts/layout_checks.mk
 include scripts/handoff.mk
 
 # Whole sign-off, outside CI: every level rebuilt to GDS and views, the
-# command's whole run on each level, then the project's own checks. Every
-# step is listed in the summary, which fails when any step fails. The steps
+# command's whole run on each level, then the project's own checks and the
+# hand-off folder. Each whole run records its figures in runs/signoff.csv,
+# which is committed with the run's record. Every step is listed in the summary, which fails when any step fails. The steps
 # call make through SUBMAKE rather than $(MAKE), so that make -n signoff
 # lists them without starting the build.
 SUBMAKE = $(MAKE)
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
 SIGNOFF_CHECKS := check-rules check-x check-scan check-flat-timing check-clock check-ir
-SIGNOFF_STEPS := build signoff-dmap_channel signoff-dmap_top $(SIGNOFF_CHECKS)
+SIGNOFF_STEPS := build signoff-dmap_channel signoff-dmap_top $(SIGNOFF_CHECKS) handoff
 
 # One step, with its log in SIGNOFF_DIR. A step with a third argument also
 # needs that line in its log, since a sign-off run exits 0 on SIGNOFF OPEN.
@@ -350,7 +351,7 @@ signoff_step = log=$(SIGNOFF_DIR)/$(1).log; started=$$(date +%s); \
   echo "$$verdict"; echo "$$verdict" >> $(SIGNOFF_DIR)/summary.txt; \
   grep -h '^SIGNOFF \|^PASS\|^FAIL' $$log 2>/dev/null | sed 's/^/  /' >> $(SIGNOFF_DIR)/summary.txt || true
 
-signoff_run = signoff run signoff/$(1).toml --out $(BUILD_ROOT)/signoff/$(1) -j $(THREADS)
+signoff_run = signoff run signoff/$(1).toml --out $(BUILD_ROOT)/signoff/$(1) -j $(THREADS) --record
 
 .PHONY: signoff
 signoff:
@@ -360,6 +361,7 @@ signoff:
 	@$(call signoff_step,signoff-dmap_channel,$(call signoff_run,dmap_channel),^SIGNOFF PASS)
 	@$(call signoff_step,signoff-dmap_top,$(call signoff_run,dmap_top),^SIGNOFF PASS)
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(SUBMAKE) $(check));)
+	@$(call signoff_step,handoff,$(SUBMAKE) handoff)
 	@echo "make signoff summary"; sed 's/^/  /' $(SIGNOFF_DIR)/summary.txt; \
 	  passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/summary.txt || true); \
 	  echo "make signoff: $$passed of $(words $(SIGNOFF_STEPS)) steps passed"; \
