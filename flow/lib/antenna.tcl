@@ -9,18 +9,80 @@ apply_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock [lindex $rules(clock_layers) 0]-[lindex $rules(clock_layers) end]
 
-# Nets that still break the antenna rule after the ECO get diodes and are
+# gate pins over the rule, as {net pin} pairs from check_antennas' report
+proc antenna_pins {} {
+  global build
+  set file $build/reports/antenna_pins.txt
+  check_antennas -report_file $file
+  set report [open $file]
+  set pins {}
+  set net ""
+  set pin ""
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && [list $net $pin] ni $pins} {
+      lappend pins [list $net $pin]
+    }
+  }
+  close $report
+  return $pins
+}
+
+# Nets that still break the antenna rule after the ECO are repaired and
 # routed again here, in a session of its own, since a second detailed route
-# in the ECO's session stops the router. The repair drops clock trunks'
-# wires near its diodes, so the trunks are detached meanwhile.
-set violations [check_antennas]
+# in the ECO's session stops the router. The make stage runs this session
+# twice at most. A net that already carries a diode and still breaks the
+# rule has its long wire on the gate's side of the diode, so the gate gets
+# a buffer of size 8 beside it instead, whose own gate is large enough for
+# the wire. The repair drops clock trunks' wires near its diodes, so the
+# trunks are detached meanwhile.
+set pins [antenna_pins]
+set violations [llength [lsort -unique [lmap pair $pins {lindex $pair 0}]]]
 puts "antenna: $violations nets over the rule after the ECO"
 if {$violations > 0} {
+  set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
+  set buffered 0
+  foreach pair $pins {
+    lassign $pair name pin
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set diodes [lmap iterm [$net getITerms] {
+      expr {[[[$iterm getInst] getMaster] getName] eq $kit(diode) ? $iterm : [continue]}}]
+    if {[llength $diodes] == 0} {
+      continue
+    }
+    set load [get_pins -quiet [string map {\\ {}} $pin]]
+    if {$load eq ""} {
+      set load [get_pins -quiet $pin]
+    }
+    if {$load eq ""} {
+      continue
+    }
+    set box [[sta::sta_to_db_pin $load] getBBox]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [list [get_full_name $load]] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name antenna_buffer -net_name antenna_buffer_net
+    incr buffered
+  }
+  puts "antenna: $buffered gates given a buffer"
   set trunks [detach_clock_trunks]
   repair_antennas $kit(diode) -iterations 3 -ratio_margin 30
   attach_clock_trunks $trunks
+  if {$buffered > 0} {
+    detailed_placement
+  }
   global_route -end_incremental -allow_congestion
   route_around_clock_trunks -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 4 -verbose 1
   filler_placement $kit(fill_cells)
