@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/rules.tcl
 source flow/lib/trunks.tcl
+source flow/lib/trees.tcl
 
 load_design $build/final.odb
 set ::clock_tree_built 1
@@ -77,11 +78,18 @@ if {$violations > 0} {
     incr buffered
   }
   puts "antenna: $buffered gates given a buffer"
+  set before [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $kit(diode) ? $inst : [continue]}}]
   set trunks [detach_clock_trunks]
   repair_antennas $kit(diode) -iterations 3 -ratio_margin 30
   attach_clock_trunks $trunks
-  if {$buffered > 0} {
-    detailed_placement
+
+  # The repair places its diodes without the padding rule, so they and the
+  # new buffers are legalised again with every other cell held.
+  set added [lmap inst [$block getInsts] {
+    expr {([[$inst getMaster] getName] eq $kit(diode) && $inst ni $before)
+      || [string match antenna_buffer* [$inst getName]] ? $inst : [continue]}}]
+  if {[llength $added] > 0} {
+    legalise_only $added
   }
   global_route -end_incremental -allow_congestion
   route_around_clock_trunks -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 4 -verbose 1

@@ -39,9 +39,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 pull_leaf_buffers 100
 apply_clock_rule
-if {[protect_trunk_loads] > 0} {
-  detailed_placement
-}
+protect_trunk_loads
 check_placement -verbose
 
 estimate_parasitics -placement

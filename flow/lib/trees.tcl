@@ -495,13 +495,15 @@ proc pull_leaf_buffers {limit} {
 
 # Trunk nets are routed alone, before the antenna repair sees any wire, and
 # the repair later leaves them alone, so every gate on a trunk net gets a
-# diode beside it here. A delay cell of the balancing has a gate of only
-# 0.11 um2, which a few hundred microns of Metal4 already break.
+# diode abutting it here. A delay cell of the balancing has a gate of only
+# 0.11 um2, which a few hundred microns of Metal4 already break. The diode
+# must stand within a row of its gate, or the wire between them leaves the
+# trunk's layers outside the reach of either pin.
 proc protect_trunk_loads {} {
   global kit
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $kit(diode)]
-  set count 0
+  set diodes {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
       continue
@@ -510,15 +512,34 @@ proc protect_trunk_loads {} {
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
         continue
       }
-      set box [$iterm getBBox]
-      set diode [odb::dbInst_create $block $master trunk_diode_$count]
-      $diode setLocation [$box xMin] [$box yMin]
+      set box [[$iterm getInst] getBBox]
+      set diode [odb::dbInst_create $block $master trunk_diode_[llength $diodes]]
+      $diode setLocation [$box xMax] [$box yMin]
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect $net
-      incr count
+      lappend diodes $diode
     }
   }
   global_connect
-  puts "trunk loads: $count diodes"
-  return $count
+  if {[llength $diodes] > 0} {
+    legalise_only $diodes
+  }
+  puts "trunk loads: [llength $diodes] diodes"
+  return [llength $diodes]
+}
+
+# Legalises the given cells alone, every other placed cell held, so that
+# each takes the nearest free site that keeps the padding of its neighbours
+# and no other cell or wire moves.
+proc legalise_only {insts} {
+  set block [ord::get_db_block]
+  set held [lmap inst [$block getInsts] {
+    expr {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts ? $inst : [continue]}}]
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
