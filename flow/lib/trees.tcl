@@ -241,8 +241,18 @@ set delay_stages {
   sg13g2_buf_1 0.08
 }
 
+# The stage in front of a tap sits on a clock trunk, whose wire the router
+# may join to that stage's gate on Metal4 alone, without the trunk diode
+# beside it: the diode then joins only on Metal5. A delay cell's gate
+# (0.11 um2) takes 22 um2 of such wire; the closure run's antenna reports
+# read 26 um2 at the partition and 123 um2 at the top. So the first stage
+# in front of a tap is this buffer, whose gate (1.45 um2) takes 290 um2, and
+# the delay cells of later rounds go behind it.
+set trunk_front_stage sg13g2_buf_16
+
 proc balance_taps {taps {tolerance 0.08} {rounds 12}} {
-  global delay_stages tree_buffers
+  global delay_stages tree_buffers trunk_front_stage
+  set fronted {}
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set means [lmap tap $taps {mean [leaf_arrivals $tap]}]
@@ -262,6 +272,11 @@ proc balance_taps {taps {tolerance 0.08} {rounds 12}} {
         continue
       }
       set name [$tap getName]_delay$round
+      if {$tap ni $fronted} {
+        set stage $trunk_front_stage
+        set name [$tap getName]_front
+        lappend fronted $tap
+      }
       set box [$tap getBBox]
       insert_buffer -buffer_cell $stage -net [[[$tap findITerm A] getNet] getName] \
         -load_pins [list [$tap getName]/A] -buffer_name $name -net_name ${name}_out \
