@@ -25,3 +25,6 @@ top-final-1,uncommitted,dmap_top,route,-0.297,-0.667,0.008,0,0,,
 top-signoff-1,uncommitted,dmap_top,final,0.702,0.000,0.047,0,136,283161,14272
 rebuild-1,trial: working tree on 9ebd187,dmap_top,final,0.008,0.000,0.022,0,,309340,
 top-trial-A,trial: working tree on a2da44a,dmap_top,final,0.401,0.000,0.045,0,,293390,
+rebuild-2,ba6f7e9,dmap_channel,final,,,,0,,,
+rebuild-2,ba6f7e9,dmap_top,final,,,,0,,,
+channel-signoff-3,5d4bd48 (built from its tree before the commit),dmap_channel,final,0.987,0.000,0.076,0,0,594728,21767
