@@ -17,7 +17,10 @@ Result
 
   A third try with ``repair_antennas -iterations 1`` in that session (the
   router warns with GRT-0121 that a repair on detailed wires should run
-  once) stopped at the same place; that change was not kept.
+  once) stopped at the same place; that change was not kept. A fourth,
+  on a copy of the ECO's database with ``-droute_end_iter 3`` in the
+  session's router call, stopped at the same place as well: the guides
+  pass runs after the last numbered pass regardless of that setting.
 
 Not done
   The cause inside the router has not been found. The session's own
