@@ -192,7 +192,7 @@ $(BUILD_ROOT)/dmap_top/final.inputs: $(BUILD_ROOT)/dmap_channel/final.gds
 
 $(BUILD_ROOT)/%/final.inputs: $(BUILD_ROOT)/%/route.odb flow/lib/final.tcl flow/lib/extract.tcl \
     flow/lib/parasitics.tcl flow/lib/gds.py flow/%/eco.tcl flow/lib/antenna.tcl flow/lib/rules.tcl flow/lib/trunks.tcl \
-    flow/lib/trees.tcl \
+    flow/lib/trees.tcl flow/lib/guides.tcl \
     $(FLOW_LIB) FORCE
 	$(hash_inputs)
 

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/rules.tcl
 source flow/lib/trunks.tcl
+source flow/lib/guides.tcl
 source flow/lib/trees.tcl
 
 load_design $build/final.odb
@@ -92,7 +93,9 @@ if {$violations > 0} {
     legalise_only $added
   }
   global_route -end_incremental -allow_congestion
+  guide_local_nets
   route_around_clock_trunks -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 4 -verbose 1
+  check_routed_nets
   filler_placement $kit(fill_cells)
   global_connect
   puts "antenna: [check_antennas] nets over the rule after repair"
@@ -100,4 +103,5 @@ if {$violations > 0} {
   write_def $build/final.def
   write_verilog $build/final.v
 }
+check_routed_nets
 check_antennas -report_file $build/reports/final_antennas.txt

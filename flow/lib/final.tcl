@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/rules.tcl
 source flow/lib/trunks.tcl
+source flow/lib/guides.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/trees.tcl
 
@@ -97,8 +98,10 @@ proc eco_round {body} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental -allow_congestion
+  guide_local_nets
   route_around_clock_trunks \
     -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
+  check_routed_nets
 
   # Rerouted nets that break the antenna rules again are repaired in the
   # session after this one (flow/lib/antenna.tcl).
