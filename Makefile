@@ -97,7 +97,13 @@ $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.inputs
 
 # floorplan: scan replacement, outline, tracks, macros and pins
 
-$(BUILD_ROOT)/dmap_top/floorplan.inputs: $(BUILD_ROOT)/dmap_channel/views/views.sha256
+# The top's stages read the partition's views: the floorplan its abstract,
+# and placement, the tree and every repair its timing models. Each stage
+# counts them, since a floorplan that comes out the same would otherwise
+# keep a placement made with the partition's earlier models.
+TOP_STAGES := floorplan pdn gplace place cts grt route final
+$(foreach stage,$(TOP_STAGES),$(BUILD_ROOT)/dmap_top/$(stage).inputs): \
+    $(BUILD_ROOT)/dmap_channel/views/views.sha256
 
 $(BUILD_ROOT)/%/floorplan.inputs: $(BUILD_ROOT)/%/synth.v $(BUILD_ROOT)/rules/rules.tcl \
     flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/rules.tcl $(FLOW_LIB) \
