@@ -324,8 +324,9 @@ every shift path is timed at 40 ns.
 
 The endpoints that each exception reaches were counted with
 ``scripts/constraints/count_exceptions.tcl`` in sta, one session for each
-mode, at the slow corner, on the build that ``make signoff`` made from a
-clean checkout of be0132b (run clean-signoff-1), read as each level's
+mode, at the slow corner, on the build of final-guides-1 (the build that
+``make signoff`` made from a clean checkout of f826836, with the final
+stage and views redone at d4a4bda), read as each level's
 ``final.v`` and ``final_slow.spef``, the top with the partition's slow
 timing model. With ``SDC`` set, the script reads another constraint file,
 and it fails when a hold false path has no bound of the same ``-from`` and
@@ -410,9 +411,9 @@ no exception, and none is unconstrained. In shift the reset bounds cover all
 2,827 timed ``RESET_B`` pins, since ``test_mode`` hands every reset pin to
 its port, and the crossings cover the same 196 endpoints as in func.
 
-The partition's whole run in clean-signoff-1 reports 7,768 excepted
-endpoints of 28,003, as did the earlier runs channel-signoff-2 and
-channel-signoff-3.
+The partition's whole run in clean-signoff-2 and its release run in
+final-guides-1 report 7,768 excepted endpoints of 28,003, as did the
+earlier runs clean-signoff-1, channel-signoff-2 and channel-signoff-3.
 The timed figure is the sum over both modes, 14,003 + 14,000. The excepted
 figure equals the sum over both modes of every exception's endpoints, with
 a hold false path counted at the endpoints of its bound, 2 x 212 + 2 x
@@ -432,7 +433,7 @@ and so no hold check. Distinct endpoints with an exception are 207 + 3,025 =
      - endpoints
    * - ``sys_rst_n`` release
      - 17
-     - 651
+     - 650
      - in func, ``RESET_B`` of the top's sys and link reset synchronizers,
        the D input of ``u_regs.u_sys_reset_sync.stage1`` (the ``STATUS``
        reset level), the four partition pins, and gate inputs where the
@@ -452,7 +453,7 @@ and so no hold check. Distinct endpoints with an exception are 207 + 3,025 =
      - ``u_channel*/odu_rst_n``
    * - ``ahb_rst_n`` release
      - 8
-     - 645
+     - 644
      - as for ``sys_rst_n``, on the ahb side
    * - alarm levels from the partitions
      - 212
@@ -491,16 +492,16 @@ and so no hold check. Distinct endpoints with an exception are 207 + 3,025 =
      - D of ``u_regs.count_result``
    * - sum over the exceptions
      - 392
-     - 1,710
+     - 1,708
      -
    * - distinct endpoints
      - 379
-     - 1,641
+     - 1,639
      - 13 (func) and 69 (shift) endpoints are reached by more than one
        exception
    * - timed endpoints
      - 6,551
-     - 6,549
+     - 6,547
      -
 
 In func, every one of the 379 excepted endpoints is the first stage of a
@@ -511,7 +512,7 @@ none is unconstrained. The build carries no antenna diodes at the loads of
 long nets any more, so no reset bound ends at a diode input, unlike the
 count on the rebuild of 9ebd187 (4,876 of 13,386), which was made on such a
 database. Counted as for the partition, each bound and each hold false path
-at its bound's endpoints, the excepted figure is 776 in func and 3,412 in
+at its bound's endpoints, the excepted figure is 776 in func and 3,408 in
 shift (the two bounds to the partitions' reset pins have no hold pair),
-4,188 in all, against the figure that the top's whole run of
-clean-signoff-1 reports (see that record).
+4,184 in all, the figure that the top's whole run of final-guides-1
+reports, with 13,098 = 6,551 + 6,547 timed endpoints.

@@ -485,3 +485,11 @@ routing run in one session stops the router. Long top nets get repeaters
 (above), which with this repair left one net of 63 over the rule, where
 diodes at every load of every net over 200 um had needed 3,884 diodes
 (runs/top-antenna-1.rst).
+
+Each incremental global route of the final stage (the ECO and each antenna
+session) gives route guides to any net of two terminals or more that has
+neither a wire nor a guide, since the global router leaves a new net whose
+pins lie in one routing cell without one and the detailed router then
+leaves it unrouted. Each of those sessions stops when a signal net of two
+terminals or more has no wire after its detailed route
+(runs/clean-signoff-2.rst, runs/final-guides-1.rst).

@@ -33,3 +33,7 @@ clean-signoff-1,be0132b,dmap_channel,final,0.987,0.000,0.076,0,0,594728,21767
 clean-signoff-1,be0132b,dmap_top,final,0.706,0.000,0.128,0,0,301490,9629
 trunk-layers-1,trial: built from the tree of the commit that records it,dmap_channel,final,0.988,0.000,0.076,0,,,
 trunk-layers-1,trial: built from the tree of the commit that records it,dmap_top,final,0.653,0.000,0.123,0,,,
+clean-signoff-2,f826836,dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+clean-signoff-2,f826836,dmap_top,final,0.631,0.000,0.130,0,0,302506,9629
+final-guides-1,d4a4bda (final stage and views on the build of clean-signoff-2),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+final-guides-1,d4a4bda (final stage and views on the build of clean-signoff-2),dmap_top,final,0.631,0.000,0.130,0,0,302506,9629
