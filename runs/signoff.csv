@@ -4,34 +4,34 @@ dmap_channel,bench_cycles,354458
 dmap_channel,bench_fp_latency_cycles,5
 dmap_channel,bench_workload_from_ns,1.08403e+06
 dmap_channel,bench_workload_to_ns,1.33383e+06
-dmap_channel,cell_area_um2,594728
+dmap_channel,cell_area_um2,594695
 dmap_channel,core_area_um2,1.93656e+06
 dmap_channel,die_area_um2,2.01318e+06
 dmap_channel,excepted_endpoints,7768
 dmap_channel,exceptions,26
-dmap_channel,hold_slack_ns,0.076206
+dmap_channel,hold_slack_ns,0.076038
 dmap_channel,max_delays_ns,39.1685
 dmap_channel,period_ns,9.645
-dmap_channel,power_mw,44.7465
-dmap_channel,setup_slack_ns,0.987418
+dmap_channel,power_mw,44.7468
+dmap_channel,setup_slack_ns,0.988131
 dmap_channel,synth_cells,21767
 dmap_channel,timed_endpoints,28003
-dmap_channel,wire_length_um,1.4218e+06
+dmap_channel,wire_length_um,1.42184e+06
 dmap_top,bench_channel_bytes_per_cycle,3
 dmap_top,bench_cycles,354458
 dmap_top,bench_fp_latency_cycles,5
 dmap_top,bench_workload_from_ns,1.08403e+06
 dmap_top,bench_workload_to_ns,1.33383e+06
-dmap_top,cell_area_um2,301490
+dmap_top,cell_area_um2,302506
 dmap_top,core_area_um2,9.82191e+06
 dmap_top,die_area_um2,1.00339e+07
-dmap_top,excepted_endpoints,4188
+dmap_top,excepted_endpoints,4184
 dmap_top,exceptions,28
-dmap_top,hold_slack_ns,0.127531
+dmap_top,hold_slack_ns,0.129899
 dmap_top,max_delays_ns,49.2495
 dmap_top,period_ns,9.645
-dmap_top,power_mw,204.424
-dmap_top,setup_slack_ns,0.706218
+dmap_top,power_mw,204.788
+dmap_top,setup_slack_ns,0.630725
 dmap_top,synth_cells,9629
-dmap_top,timed_endpoints,13100
-dmap_top,wire_length_um,1.63145e+06
+dmap_top,timed_endpoints,13098
+dmap_top,wire_length_um,1.63583e+06
