@@ -1,5 +1,5 @@
 Final stage with route guides for local nets, on the clean build of f826836
-==========================================================================
+===========================================================================
 
 What was run
 ------------

@@ -1,5 +1,5 @@
 Top timing model against sign-off, on the build of final-guides-1
-================================================================
+=================================================================
 
 The comparison of liberty-compare-2 was made again on the build of
 final-guides-1 (the clean build of f826836 with the final stage and views
