@@ -37,3 +37,7 @@ clean-signoff-2,f826836,dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
 clean-signoff-2,f826836,dmap_top,final,0.631,0.000,0.130,0,0,302506,9629
 final-guides-1,d4a4bda (final stage and views on the build of clean-signoff-2),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
 final-guides-1,d4a4bda (final stage and views on the build of clean-signoff-2),dmap_top,final,0.631,0.000,0.130,0,0,302506,9629
+clean-signoff-3,92b13ca,dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+clean-signoff-3,92b13ca,dmap_top,final,0.631,0.000,0.130,0,0,302506,9629
+release-2,92b13ca (release runs on the build of clean-signoff-3),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+release-2,92b13ca (release runs on the build of clean-signoff-3),dmap_top,final,0.631,0.000,0.130,0,0,302506,9629
