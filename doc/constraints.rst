@@ -411,8 +411,8 @@ no exception, and none is unconstrained. In shift the reset bounds cover all
 2,827 timed ``RESET_B`` pins, since ``test_mode`` hands every reset pin to
 its port, and the crossings cover the same 196 endpoints as in func.
 
-The partition's whole run in clean-signoff-2 and its release run in
-final-guides-1 report 7,768 excepted endpoints of 28,003, as did the
+The partition's whole runs in clean-signoff-2 and clean-signoff-3 and its
+release runs in final-guides-1 and release-2 report 7,768 excepted endpoints of 28,003, as did the
 earlier runs clean-signoff-1, channel-signoff-2 and channel-signoff-3.
 The timed figure is the sum over both modes, 14,003 + 14,000. The excepted
 figure equals the sum over both modes of every exception's endpoints, with
@@ -514,5 +514,5 @@ count on the rebuild of 9ebd187 (4,876 of 13,386), which was made on such a
 database. Counted as for the partition, each bound and each hold false path
 at its bound's endpoints, the excepted figure is 776 in func and 3,408 in
 shift (the two bounds to the partitions' reset pins have no hold pair),
-4,184 in all, the figure that the top's whole run of final-guides-1
-reports, with 13,098 = 6,551 + 6,547 timed endpoints.
+4,184 in all, the figure that the top's whole runs of final-guides-1 and
+clean-signoff-3 report, with 13,098 = 6,551 + 6,547 timed endpoints.

@@ -9,20 +9,20 @@ TopMetal2 and on the reserved Metal5 tracks. Ports, registers and behaviour
 are given in the interface document and the register map. This document
 gives what the chip needs to place, connect, clock, test and time the block.
 
-Measured figures name their source, a record in runs/. Most come from
-final-guides-1: the build that ``make signoff`` made from a clean checkout
-of f826836 (clean-signoff-2), with the final stage and the views of both
-levels redone at d4a4bda, on which the top's whole run, the release runs
-of both levels and the project's own checks were made. The partition's
-layout is the same in both. The figures
+Measured figures name their source, a record in runs/. They come from
+clean-signoff-3, the clean ``make signoff`` of 92b13ca that is release 1.0,
+on which the whole run and the release run of each level and the
+project's own checks were made. Its databases, netlists, abstracts, timing
+models and constraints are the same files as those of final-guides-1, the
+build on which the comparison of the top's timing model was made. The figures
 of each section are collected in one table, and
 ``scripts/handoff/integration_figures.tcl`` prints those that it reads from
 a build's views and final databases::
 
    BUILD_ROOT=build openroad -no_init -exit scripts/handoff/integration_figures.tcl
 
-Its output on the build of final-guides-1 is kept in
-runs/integration-figures-3.txt.
+Its output on the build of clean-signoff-3 is kept in
+runs/integration-figures-4.txt.
 
 Outline and placement
 ---------------------
@@ -39,16 +39,16 @@ counter memories lie in the north band with their pins facing south.
      - source
    * - outline of ``dmap_top``
      - 2,010.96 x 4,989.60 um
-     - final-guides-1 (LEF and ``final.odb``)
+     - clean-signoff-3 (LEF and ``final.odb``)
    * - outline of ``dmap_channel``
      - 1,799.28 x 1,118.88 um
-     - final-guides-1
+     - clean-signoff-3
    * - ``u_channel3`` to ``u_channel0``, lower left corner
      - x 105.84 um, y 60.48, 1,224.72, 2,388.96 and 3,553.20 um, R0
-     - final-guides-1
+     - clean-signoff-3
    * - ``u_counters`` and ``u_snapshot`` (``RM_IHPSG13_1P_256x32_c2_bm_bist``)
      - (548.64, 4,855.20) and (1,045.44, 4,855.20) um, R0
-     - final-guides-1
+     - clean-signoff-3
    * - placeable core inside the outline
      - 15.12 um from every edge
      - setting in ``flow/dmap_top/setup.tcl``
@@ -92,7 +92,7 @@ block.
      - 104
      - ``odu_clk``, ``odu_data[95:0]``, ``odu_rst_n``, ``odu_sof``,
        ``odu_sof_lane[3:0]`` and ``odu_valid``, y 2,375.9 to 2,613.7 um
-     - final-guides-1 (LEF)
+     - clean-signoff-3 (LEF)
    * - east
      - Metal3
      - 112
@@ -102,24 +102,24 @@ block.
        1,120.1 um, channel 2 at 1,283.9 to 2,284.4 um, channel 1 at 2,448.2
        to 3,448.6 um, channel 0 at 3,611.6 to 4,576.3 um. ``xc_j0`` at
        4,613.7 um
-     - final-guides-1 (LEF)
+     - clean-signoff-3 (LEF)
    * - north
      - Metal2
      - 89
      - ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite slave, x 409.0 to
        1,601.8 um
-     - final-guides-1 (LEF)
+     - clean-signoff-3 (LEF)
    * - south
      - Metal2
      - 40
      - ``scan_in[18:0]`` and ``scan_out[18:0]`` across the width (x 18.2 to
        1,993.0 um), ``scan_en`` at 995.5 um and ``test_mode`` at 1,015.7 um
-     - final-guides-1 (LEF)
+     - clean-signoff-3 (LEF)
    * - supply
      - TopMetal1
      - ``VDD``, ``VSS``
      - 32 straps of each net, 148 and 152 pin shapes (see Power grid)
-     - final-guides-1 (LEF)
+     - clean-signoff-3 (LEF)
 
 The port budgets that the chip must meet outside the block are those of the
 constraints document (Port budgets), and every port is timed with an
@@ -152,28 +152,28 @@ memory clock pin of both levels (section Clock trees and power grid).
      - 2.296 to 2.711 ns, skew 0.415 ns
      - not measured
      - not measured
-     - final-guides-1 (``make check-clock``)
+     - clean-signoff-3 (``make check-clock``)
    * - ``sys_clk`` clock tree path in the top's model, min and max, rise
        and fall
      - 1.949, 1.993 and 2.655, 2.737 ns
      - 1.241, 1.287 and 1.787, 1.827 ns
      - 0.856, 0.876 and 1.324, 1.328 ns
-     - final-guides-1 (``dmap_top_CORNER.lib``)
+     - clean-signoff-3 (``dmap_top_CORNER.lib``)
    * - ``odu_clk``, the same
      - 2.312, 2.380 and 3.371, 3.517 ns
      - 1.490, 1.543 and 2.168, 2.234 ns
      - 1.020, 1.040 and 1.526, 1.518 ns
-     - final-guides-1
+     - clean-signoff-3
    * - ``ahb_clk``, the same
      - 2.460, 2.510 and 2.715, 2.818 ns
      - 1.581, 1.652 and 1.785, 1.881 ns
      - 1.097, 1.138 and 1.274, 1.325 ns
-     - final-guides-1
+     - clean-signoff-3
    * - partition model, ``sys_clk`` and ``odu_clk``, min to max (rise)
      - 1.189 to 1.549 ns and 1.743 to 2.273 ns
      - 0.801 to 1.094 ns and 1.191 to 1.505 ns
      - 0.579 to 0.833 ns and 0.841 to 1.065 ns
-     - final-guides-1 (``dmap_channel_CORNER.lib``)
+     - clean-signoff-3 (``dmap_channel_CORNER.lib``)
 
 Each model is written one corner a session, so its clock tree paths are
 that corner's. The top's ``sys_clk`` and ``odu_clk`` paths run through the
@@ -253,57 +253,57 @@ side.
      - 1,471
      - ``u_demapper.pin_data[0]``
      - ``u_interpreter.ring_ais_count[12]``
-     - final-guides-1
+     - clean-signoff-3
    * - 4k+1
      - odu
      - 1,470
      - ``u_status.fifo_event[29][7]``
      - ``u_status.g_alarm_sync[7].u_sync.d``
-     - final-guides-1
+     - clean-signoff-3
    * - 4k+2
      - sys
      - 1,264
      - ``u_generator.filter_table[93]``
      - ``u_generator.g_wptr_sync[30].u_sync.q``
-     - final-guides-1
+     - clean-signoff-3
    * - 4k+3
      - sys
      - 1,264
      - ``u_generator.filter_table[79]``
      - ``sys_cfg_threshold[2]``
-     - final-guides-1
+     - clean-signoff-3
    * - 16
      - odu
      - 630
      - ``u_demux.held[2][12]``
      - ``rx_valid[3]``
-     - final-guides-1
+     - clean-signoff-3
    * - 17
      - sys
      - 1,038
      - ``cfg_bmp[3]``
      - ``u_event_counters.serving``
-     - final-guides-1
+     - clean-signoff-3
    * - 18
      - ahb
      - 735
      - ``u_regs.g_status_sync[189].u_sync.stage1``
      - ``u_regs.count_phase``
-     - final-guides-1
+     - clean-signoff-3
    * - all 19
      -
      - 24,279
      -
      -
-     - final-guides-1
+     - clean-signoff-3
    * - shift through every chain
      -
      - 19 of 19 pass, 1,631 shift cycles
      -
      -
-     - final-guides-1 (``make check-scan``)
+     - clean-signoff-3 (``make check-scan``)
 
-The first and last flops are those of the final netlists of final-guides-1. The
+The first and last flops are those of the final netlists of clean-signoff-3. The
 chains are stitched by placement, so another layout gives other ones. Every
 chain ends on a flop with a reset, so ``scan_out`` is known after reset in
 functional mode.
@@ -334,23 +334,23 @@ the straps comes on top of them.
    * - TopMetal1 straps of ``dmap_top``
      - 2.20 um wide, 60.48 um pitch for each net, 32 of each, first
        ``VSS`` centre at x 70.56 um and first ``VDD`` at 100.80 um
-     - final-guides-1 (``final.odb``)
+     - clean-signoff-3 (``final.odb``)
    * - TopMetal1 straps of ``dmap_channel``
      - the same width and pitch, 30 ``VSS`` and 29 ``VDD``, first centres
        at x 25.20 and 55.44 um from its own origin
-     - final-guides-1
+     - clean-signoff-3
    * - Metal5 straps over the memories
      - 1.00 um wide, 13.44 um pitch, centred between reserved tracks
      - ``flow/lib/pdn.tcl``, ``flow/dmap_top/setup.tcl``
    * - static drop in the partition, ``VDD`` and ``VSS``
      - 0.111% (1.33 mV) and 0.074% (0.89 mV), limit 2%
-     - final-guides-1
+     - clean-signoff-3
    * - static drop at the top, ``VDD`` and ``VSS``
      - 0.284% (3.41 mV) and 0.274% (3.29 mV), limit 1%
-     - final-guides-1
+     - clean-signoff-3
    * - both levels added, ``VDD`` and ``VSS``
      - 0.395% and 0.349%, limit 3%
-     - final-guides-1 (``make check-ir``)
+     - clean-signoff-3 (``make check-ir``)
 
 Reserved Metal5 tracks
 ----------------------
@@ -371,16 +371,16 @@ routed database of the block or of the chip.
      - source
    * - reserved track pitch, first track
      - 1.68 um, at y = 0 of the block
-     - final-guides-1 (``rules.tcl``)
+     - clean-signoff-3 (``rules.tcl``)
    * - keep-out on each side of a track centre
      - 0.34 um
-     - final-guides-1 (``rules.tcl``)
+     - clean-signoff-3 (``rules.tcl``)
    * - reserved tracks over ``dmap_top``
      - 2,970, each across the full width of 2,010.96 um
-     - final-guides-1 (LEF)
+     - clean-signoff-3 (LEF)
    * - block shapes on reserved tracks
      - none at either level (36,648 and 31,545 Metal5 shapes checked)
-     - final-guides-1 (``make check-rules``)
+     - clean-signoff-3 (``make check-rules``)
 
 Timing models and parasitics
 ----------------------------
@@ -421,7 +421,8 @@ parasitics under its instance.
 
 The top's slow model was compared with the top's sign-off timing port by
 port (liberty-compare-1, again in liberty-compare-2, and on the build of
-final-guides-1 in liberty-compare-3). The figures that the chip needs from it are in the
+final-guides-1, whose models clean-signoff-3 wrote again unchanged, in
+liberty-compare-3). The figures that the chip needs from it are in the
 table of open items.
 
 Hand-off views
@@ -441,12 +442,10 @@ Open items
 ----------
 
 Both levels have passed their whole sign-off and their release runs on the
-build of final-guides-1, and the project's rule check is clean at both
-levels there. The block is not released: that build was made by a clean
-``make signoff`` of f826836, whose top failed on two unrouted nets, and by
-the final stage and views redone at d4a4bda, not by one clean ``make
-signoff`` of a single commit. Every open item stands below with its figure
-and the run that found it.
+build of clean-signoff-3, a clean ``make signoff`` of 92b13ca, and the
+project's rule check is clean at both levels there. That commit is release
+1.0. The items below stay open, each with its figure and the run that
+found it.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +453,6 @@ and the run that found it.
    * - item
      - figure
      - source
-   * - one clean ``make signoff`` of the present commit
-     - not made; about 2 h 45 min on this machine
-     - clean-signoff-2, final-guides-1
    * - top model, registered inputs without on-chip variation
      - 0.18 to 0.20 ns optimistic in setup and 0.21 to 0.23 ns in hold at
        the ODU2 inputs, 0.15 and 0.18 ns at ``xc_fp``
@@ -466,11 +462,11 @@ and the run that found it.
      - liberty-compare-3
    * - top model, ``sys_clk`` clock tree path minimum at the slow corner
      - 0.347 ns under the flat earliest insertion, cause not analysed
-     - final-guides-1
+     - clean-signoff-3
    * - surviving mutants of the sign-off draws
      - 5 in the partition's draw (13, 18, 93, 95, 103) and 6 in the top's
        (9, 22, 23, 90, 92, 95), each argued out of reach from the RTL
-     - final-guides-1, mutants-4, mutants-5
+     - clean-signoff-3, mutants-4, mutants-5
    * - the kit's density rules
      - not run (the sign-off's default, and no fill is drawn in the block)
-     - final-guides-1
+     - clean-signoff-3
