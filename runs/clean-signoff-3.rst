@@ -117,7 +117,8 @@ check-ir::
 check-scan passed 4 of 4 chains in the partition and 19 of 19 at the top,
 check-x found 8 of 8 outputs known on the RTL, synthesized and final
 netlists, and check-rules was clean at both levels (reserved tracks, clock
-trunks, padding), with the figures of runs/rule-report-2.rst.
+trunks, padding). Its log, without make's own lines, equals the report in
+runs/rule-report-2.rst line for line, each level's last line saying clean.
 ``scripts/handoff/integration_figures.tcl`` on this build prints the same
 lines as on final-guides-1 (runs/integration-figures-4.txt).
 
