@@ -240,25 +240,40 @@ level_gds = $(if $(filter dmap_top,$(1)),$(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2
   $(KIT_SRAM)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds)
 
 # Views of a level from its final database: the abstract, netlist, SDC,
-# GDS and parasitics, and one timing model for each corner, each corner in
-# a session of its own so that no view gets another corner's delays. The
-# partition's views feed the top; the top's are the hand-off to the chip.
+# GDS and parasitics, and one timing model for each corner. Each corner and
+# mode is timed in a session of its own, so that no figure gets another
+# corner's delays; flow/lib/bound_model.py then writes the corner's model
+# from OpenSTA's raw model and the figures of both modes. The partition's
+# views feed the top; the top's are the hand-off to the chip.
+
+MODEL_MODES := func shift
+MODEL_PARTITIONS = $(if $(filter dmap_top,$(1)),--partition dmap_channel=$(BUILD_ROOT)/dmap_channel/views/dmap_channel_$(2).lib)
 
 $(BUILD_ROOT)/%/views.inputs: $(BUILD_ROOT)/%/final.gds \
-    $(BUILD_ROOT)/rules/rules.tcl flow/lib/views.tcl flow/lib/timing_model.tcl $(FLOW_LIB) FORCE
+    $(BUILD_ROOT)/rules/rules.tcl flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/bound_model.py \
+    flow/lib/liberty.py constraints/%.func.sdc constraints/%.shift.sdc constraints/%.common.sdc $(FLOW_LIB) FORCE
 	$(hash_inputs)
+
+# the top's model adds each partition's own clock insertion from its model
+$(BUILD_ROOT)/dmap_top/views.inputs: $(BUILD_ROOT)/dmap_channel/views/views.sha256
 
 # views.sha256 holds the hashes of the written views, so the top reruns when
 # their content changes
 $(BUILD_ROOT)/%/views/views.sha256: $(BUILD_ROOT)/%/views.inputs
 	@mkdir -p $(@D)
 	$(call run_stage,$*,views)
+	@rm -rf $(@D)/model
 	@for corner in slow typ fast; do \
-	  echo "$* timing model $$corner"; \
-	  BLOCK=$* BUILD_DIR=$(BUILD_ROOT)/$* SDC=$(call sdc,$*) \
-	    CORNER=$$corner $(OPENROAD) -no_init -exit flow/lib/timing_model.tcl \
-	    > $(BUILD_ROOT)/$*/logs/timing_model_$$corner.log 2>&1 \
-	    || { tail -40 $(BUILD_ROOT)/$*/logs/timing_model_$$corner.log; exit 1; }; \
+	  for mode in $(MODEL_MODES); do \
+	    echo "$* timing model $$corner $$mode"; \
+	    BLOCK=$* BUILD_DIR=$(BUILD_ROOT)/$* CORNER=$$corner MODE=$$mode \
+	      $(OPENROAD) -no_init -exit flow/lib/timing_model.tcl \
+	      > $(BUILD_ROOT)/$*/logs/timing_model_$${corner}_$$mode.log 2>&1 \
+	      || { tail -40 $(BUILD_ROOT)/$*/logs/timing_model_$${corner}_$$mode.log; exit 1; }; \
+	  done; \
+	  $(PYTHON) flow/lib/bound_model.py --raw $(@D)/model/raw_$$corner.lib \
+	    --figures $(foreach mode,$(MODEL_MODES),$(@D)/model/$${corner}_$(mode).tsv) \
+	    $(call MODEL_PARTITIONS,$*,$$corner) --out $(@D)/$*_$$corner.lib; \
 	  cp $(BUILD_ROOT)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; \
 	done
 	@cp $(BUILD_ROOT)/$*/final.v $(@D)/$*.v
@@ -343,7 +358,7 @@ include scripts/handoff.mk
 # lists them without starting the build.
 SUBMAKE = $(MAKE)
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
-SIGNOFF_CHECKS := check-rules check-x check-scan check-flat-timing check-clock check-ir
+SIGNOFF_CHECKS := check-rules check-x check-scan check-flat-timing check-clock check-ir check-models check-models-faults
 SIGNOFF_STEPS := build signoff-dmap_channel signoff-dmap_top $(SIGNOFF_CHECKS) handoff
 
 # One step, with its log in SIGNOFF_DIR. A step with a third argument also

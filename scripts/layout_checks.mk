@@ -8,7 +8,8 @@ RULES_STAGE ?= final
 RULES_FILE ?= $(BUILD_ROOT)/rules/rules.tcl
 STA ?= sta
 
-.PHONY: check-rules check-rules-faults check-flat-timing check-flat-timing-faults check-clock check-ir check-ir-faults
+.PHONY: check-rules check-rules-faults check-flat-timing check-flat-timing-faults check-clock check-ir check-ir-faults \
+  check-models check-models-faults
 
 # manufacturability rules on each level's routed database, with the rules
 # written by the flow
@@ -141,3 +142,42 @@ check-ir-faults:
 	  fi; \
 	done; \
 	[ $$missed -eq 0 ]
+
+# Each level's timing model against its sign-off, at every corner and in
+# both modes: scripts/handoff/compare_models.py times the model as a chip
+# would and fails where any port's setup or hold slack is more than 0.010 ns
+# over sign-off's. The whole sign-off runs of both levels come first.
+MODEL_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+MODEL_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff
+compare_model = $(PYTHON) scripts/handoff/compare_models.py --level $(1) --mode $(2) --corner $(3) \
+  --model $(or $(6),$(BUILD_ROOT)/$(1)/views/$(1)_$(3).lib) --netlist $(BUILD_ROOT)/$(1)/views/$(1).v \
+  --figures $(BUILD_ROOT)/$(1)/views/model/$(3)_$(2).tsv \
+  --signoff $(MODEL_SIGNOFF_DIR)/$(1)/timing/$(2)/$(4)/sta.tsv \
+  --cells $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(4).lib \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(BUILD_ROOT)/$(1)/views/$(1).lef \
+  --out $(5)
+
+check-models:
+	@mkdir -p $(LAYOUT_CHECKS_DIR)/models
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(foreach entry,$(MODEL_CORNERS), \
+	  out=$(LAYOUT_CHECKS_DIR)/models/$(level)_$(mode)_$(word 1,$(subst :, ,$(entry)));  \
+	  $(call compare_model,$(level),$(mode),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$$out) \
+	    > $$out.log 2>&1 || failed=1; \
+	  grep '^PASS\|^FAIL' $$out.log || { tail -5 $$out.log; failed=1; };))) \
+	exit $$failed
+
+# The comparison must fail on a model with one hold arc made longer by hand:
+# tests/cases/model_hold_longer.py writes that copy of a built model.
+check-models-faults:
+	@out=$(LAYOUT_CHECKS_DIR)/models/faults; mkdir -p $$out; \
+	$(PYTHON) tests/cases/model_hold_longer.py $(BUILD_ROOT)/dmap_channel/views/dmap_channel_fast.lib \
+	  $$out/dmap_channel_fast.lib > $$out/plant.log 2>&1 || { cat $$out/plant.log; echo "MISS: the fault could not be planted"; exit 1; }; \
+	expect=$$(sed -n 's/^expect: //p' $$out/plant.log); \
+	if $(call compare_model,dmap_channel,func,fast,fast_1p32V_m40C,$$out/compare,$$out/dmap_channel_fast.lib) > $$out/compare.log 2>&1; then \
+	  echo "MISS: the comparison passed the longer hold arc"; exit 1; \
+	elif [ -n "$$expect" ] && grep -qF "$$expect" $$out/compare.log; then \
+	  echo "caught: $$(grep -m1 -F "$$expect" $$out/compare.log)"; \
+	else \
+	  echo "MISS: the comparison failed elsewhere"; tail -3 $$out/compare.log; exit 1; \
+	fi

@@ -144,11 +144,12 @@ set place_density 0.45
 # to spare from the tree on.
 set setup_margin 0.4
 
-# The partition's timing model carries no derate (write_timing_model drops
-# set_timing_derate), so a hold check at a partition pin misses the 5% on
-# the partition's own clock tree that flat timing applies, about 0.07 ns at
-# the fast corner (runs/liberty-compare-1.rst). Hold is repaired with that
-# much more to spare.
+# Hold is repaired with 0.15 ns to spare. The margin was set when the
+# partition's timing model carried no derate and missed about 0.07 ns of
+# the partition's own clock tree at the fast corner (runs/liberty-compare-1.rst);
+# the model now carries the derates (runs/liberty-compare-4.rst). The
+# margin is kept as it was, and flat timing (check-flat-timing) stays the
+# cross-check of hold across the partitions' edges.
 set hold_margin 0.15
 set eco_hold_margin 0.12
 

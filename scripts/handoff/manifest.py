@@ -31,7 +31,11 @@ def hand_off_items(level):
            "scripts/handoff/antenna.py")
     for corner in CORNERS:
         yield (f"{level}_{corner}.lib", f"{views}/{level}_{corner}.lib",
-               f"make views: write_timing_model in flow/lib/timing_model.tcl, CORNER={corner}" + copied)
+               f"make views: written by OpenSTA write_timing_model in flow/lib/timing_model.tcl, CORNER={corner}, "
+               "then edited by flow/lib/bound_model.py from the boundary figures of the func and shift modes: "
+               "setup, hold and clock-to-output values with the derates in them, a longest and a shortest path arc "
+               "at each output, clock tree paths from every sink's insertion; the chip applies no derate to its arcs"
+               + copied)
     for corner in CORNERS:
         yield (f"{level}_{corner}.spef", f"{views}/{level}_{corner}.spef",
                f"make final: flow/lib/extract.tcl on final.odb, capacitance scaled for {corner}" + copied)

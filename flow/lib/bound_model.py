@@ -1,0 +1,312 @@
+"""Writes a level's timing model for one corner from OpenSTA's raw model and
+the boundary figures of each mode (flow/lib/timing_model.tcl):
+
+    python3 flow/lib/bound_model.py --raw views/model/raw_slow.lib \
+        --figures views/model/slow_func.tsv views/model/slow_shift.tsv \
+        [--partition dmap_channel=build/dmap_channel/views/dmap_channel_slow.lib] \
+        --out views/dmap_top_slow.lib
+
+The raw model gives the pins, their capacitance and limits, and the load
+axis of each output's tables. Its values are replaced, so that a timer that
+reads the model with the level's constraints finds each port's sign-off
+slack, and never more, in every mode:
+
+- a clocked input gets one setup and one hold check against its own clock,
+  rise and fall, each the worst over the modes of
+      setup = T - setup uncertainty + clock arrival - data arrival - worst setup slack
+      hold  = data arrival - clock arrival - hold uncertainty - worst hold slack
+  with the arrivals taken at the pins the ports load, so that the
+  constraints' drivers and the port wires stay outside the model and the
+  chip's own drivers are added by its timer. The worst slack covers every
+  check that the port's paths reach, crossings and bounded paths too.
+- a clocked output gets two clock-to-output arcs: the longest path's
+  (latest arrival) and the shortest path's (earliest arrival), the second
+  marked min_delay_flag. Each keeps the raw table's rise of delay with
+  load, scaled by the late or early cell derate, and is moved to pass
+  through the sign-off delay at the sign-off load.
+- each clock pin's min_clock_tree_path and max_clock_tree_path are the
+  earliest and latest insertion over every register and memory clock pin,
+  and for a partition its pin's arrival plus that partition's own model's
+  insertion, with no derates, as the flat clock check takes it.
+- the on-chip variation of the constraints' derates is in these values, so
+  the chip applies no derate to the model's arcs.
+
+Inputs that no mode times against a clock (asynchronous resets, and
+test_mode and scan_en, which each mode sets) keep the raw model's arcs.
+Anything else the raw model holds that this script does not know stops it.
+"""
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty  # noqa: E402
+
+RISE, FALL = 0, 1
+
+
+def stop(message):
+    print(f"FAIL bound model: {message}")
+    sys.exit(1)
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def read_figures(path):
+    figures = {"clocks": {}, "inputs": {}, "outputs": {}, "unclocked": set(), "sinks": [], "derates": {}}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        stop(f"{path}: {error}")
+    for line in lines:
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        kind = fields[0]
+        try:
+            if kind == "clock":
+                name, period, setup, hold, port = fields[1:6]
+                late_min, late_max, early_min, early_max = map(number, fields[6:10])
+                figures["clocks"][name] = dict(period=float(period), setup=float(setup), hold=float(hold), port=port,
+                                               late_min=late_min, late_max=late_max,
+                                               early_min=early_min, early_max=early_max)
+            elif kind == "derates":
+                for entry in fields[1:]:
+                    words = entry.split()
+                    if "-cell_delay" in words:
+                        side = "late" if "-late" in words else "early"
+                        figures["derates"][side] = float(next(word for word in words if word[0].isdigit()))
+            elif kind in ("input", "output"):
+                port, clock = fields[1:3]
+                values = list(map(number, fields[3:19]))
+                figures[kind + "s"][port] = dict(
+                    clock=clock, arrival=values[0:4], load_arrival=values[4:12], slack=values[12:16],
+                    load=number(fields[19]))
+            elif kind == "driver":
+                pass
+            elif kind == "unclocked":
+                figures["unclocked"].add(fields[1])
+            elif kind == "sink":
+                clock, sink_kind, pin, early, late = fields[1:6]
+                figures["sinks"].append((clock, sink_kind, pin, number(early), number(late)))
+            else:
+                stop(f"{path}: unknown line '{kind}'")
+        except (ValueError, IndexError) as error:
+            stop(f"{path}: unread line '{line}': {error}")
+    for side in ("late", "early"):
+        if side not in figures["derates"]:
+            stop(f"{path}: no {side} cell derate")
+    if not figures["clocks"]:
+        stop(f"{path}: no clock")
+    return figures
+
+
+def input_checks(figures, port):
+    """Setup and hold values of one mode, rise and fall (None where no path)."""
+    entry = figures["inputs"][port]
+    clock = figures["clocks"][entry["clock"]]
+    # arrivals at the loaded pins: late rise and fall, then early, each least and most
+    late_least = [entry["load_arrival"][0], entry["load_arrival"][2]]
+    early_most = [entry["load_arrival"][5], entry["load_arrival"][7]]
+    setup, hold = [None, None], [None, None]
+    for edge in (RISE, FALL):
+        slack_setup, slack_hold = entry["slack"][edge], entry["slack"][2 + edge]
+        if slack_setup is not None:
+            if late_least[edge] is None or clock["early_max"] is None:
+                stop(f"{port} has a setup slack and no arrival at its loads")
+            setup[edge] = (clock["period"] - clock["setup"] + clock["early_max"] - late_least[edge] - slack_setup)
+        if slack_hold is not None:
+            if early_most[edge] is None or clock["late_min"] is None:
+                stop(f"{port} has a hold slack and no arrival at its loads")
+            hold[edge] = early_most[edge] - clock["late_min"] - clock["hold"] - slack_hold
+    return setup, hold
+
+
+def output_delays(figures, port):
+    """Clock-to-output of one mode, latest and earliest, rise and fall."""
+    entry = figures["outputs"][port]
+    clock = figures["clocks"][entry["clock"]]
+    latest, earliest = [None, None], [None, None]
+    for edge in (RISE, FALL):
+        if entry["arrival"][edge] is not None:
+            latest[edge] = entry["arrival"][edge] - clock["late_min"]
+        if entry["arrival"][2 + edge] is not None:
+            earliest[edge] = entry["arrival"][2 + edge] - clock["early_max"]
+    return latest, earliest
+
+
+def merged(values, pick):
+    present = [value for value in values if value is not None]
+    return pick(present) if present else None
+
+
+def partition_insertion(path):
+    """min and max clock tree path of each clock pin of a partition's model."""
+    try:
+        library = liberty.parse(open(path).read())
+    except (OSError, liberty.LibertyError) as error:
+        stop(f"{path}: {error}")
+    cell = next((child for child in library[3] if child[0] == "cell"), None)
+    insertion = {}
+    for pin in liberty.pins_of(cell):
+        for timing in pin[3]:
+            kind = liberty.attribute(timing, "timing_type")
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                values = [liberty.table_numbers(table)[0] for table in timing[3]
+                          if table[0] in ("cell_rise", "cell_fall")]
+                pick = min if kind.startswith("min") else max
+                insertion.setdefault(liberty.unquote(pin[1][0]), {})[kind[:3]] = pick(values)
+    if not insertion:
+        stop(f"{path} has no clock tree path")
+    return insertion
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--raw", required=True)
+    parser.add_argument("--figures", nargs="+", required=True, help="one file for each mode")
+    parser.add_argument("--partition", action="append", default=[], help="MASTER=its model at this corner")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        library = liberty.parse(open(args.raw).read())
+    except (OSError, liberty.LibertyError) as error:
+        stop(f"{args.raw}: {error}")
+    modes = [read_figures(path) for path in args.figures]
+    partitions = {}
+    for entry in args.partition:
+        master, _, path = entry.partition("=")
+        partitions[master] = partition_insertion(path)
+
+    cells = [child for child in library[3] if child[0] == "cell"]
+    if len(cells) != 1:
+        stop(f"{args.raw} holds {len(cells)} cells")
+    cell = cells[0]
+    late = max(mode["derates"]["late"] for mode in modes)
+    early = min(mode["derates"]["early"] for mode in modes)
+
+    clocked_inputs = set().union(*(mode["inputs"] for mode in modes))
+    clocked_outputs = set().union(*(mode["outputs"] for mode in modes))
+    clock_ports = {clock["port"]: name for mode in modes for name, clock in mode["clocks"].items()}
+    port_clock = {}
+    for mode in modes:
+        for kind in ("inputs", "outputs"):
+            for port, entry in mode[kind].items():
+                if port_clock.setdefault(port, entry["clock"]) != entry["clock"]:
+                    stop(f"{port} is timed against {port_clock[port]} and {entry['clock']} in different modes")
+
+    # clock insertion over every mode
+    insertion = {}
+    for mode in modes:
+        for clock, kind, pin, early_value, late_value in mode["sinks"]:
+            if early_value is None or late_value is None:
+                stop(f"no arrival of {clock} at {pin}")
+            if kind.startswith("partition:"):
+                master = kind.split(":", 1)[1]
+                if master not in partitions:
+                    stop(f"{pin} is a pin of partition {master}, whose model was not given")
+                inner = partitions[master].get(pin.rsplit("/", 1)[-1])
+                if inner is None or "min" not in inner or "max" not in inner:
+                    stop(f"the model of {master} gives no clock tree path at {pin}")
+                early_value += inner["min"]
+                late_value += inner["max"]
+            port = mode["clocks"][clock]["port"]
+            least, most = insertion.get(port, (early_value, late_value))
+            insertion[port] = (min(least, early_value), max(most, late_value))
+
+    seen = set()
+    for pin in liberty.pins_of(cell):
+        name = liberty.unquote(pin[1][0])
+        seen.add(name)
+        timings = [child for child in pin[3] if child[0] == "timing"]
+        others = [child for child in pin[3] if child[0] != "timing"]
+        if name in clock_ports:
+            if name not in insertion:
+                stop(f"clock {clock_ports[name]} reaches no sink")
+            least, most = insertion[name]
+            pin[3] = others + [
+                ["timing", [], [("timing_sense", ":", "positive_unate"), ("timing_type", ":", kind)],
+                 [liberty.scalar_table("cell_rise", value), liberty.scalar_table("cell_fall", value)]]
+                for kind, value in (("min_clock_tree_path", least), ("max_clock_tree_path", most))]
+        elif name in clocked_inputs:
+            clock = port_clock[name]
+            setups = [input_checks(mode, name) for mode in modes if name in mode["inputs"]]
+            checks = []
+            for kind, index in (("setup_rising", 0), ("hold_rising", 1)):
+                values = [merged([entry[index][edge] for entry in setups], max) for edge in (RISE, FALL)]
+                tables = [liberty.scalar_table(table, value)
+                          for table, value in zip(("rise_constraint", "fall_constraint"), values) if value is not None]
+                if tables:
+                    checks.append(["timing", [], [("related_pin", ":", f'"{clock}"'), ("timing_type", ":", kind)],
+                                   tables])
+            pin[3] = others + checks
+        elif name in clocked_outputs:
+            clock = port_clock[name]
+            arcs = [timing for timing in timings if liberty.attribute(timing, "timing_type") == "rising_edge"
+                    and liberty.attribute(timing, "related_pin") == clock]
+            unknown = [timing for timing in timings if timing not in arcs and
+                       liberty.attribute(timing, "timing_type") not in ("rising_edge",)]
+            if len(arcs) != 1 or unknown:
+                stop(f"output {name}: the raw model has {len(arcs)} arcs from {clock} and "
+                     f"{len(unknown)} of other kinds")
+            raw = arcs[0]
+            delays = [output_delays(mode, name) for mode in modes if name in mode["outputs"]]
+            latest = [merged([entry[0][edge] for entry in delays], max) for edge in (RISE, FALL)]
+            earliest = [merged([entry[1][edge] for entry in delays], min) for edge in (RISE, FALL)]
+            loads = {modes[index]["outputs"][name]["load"] for index in range(len(modes)) if name in modes[index]["outputs"]}
+            if len(loads) != 1 or None in loads:
+                stop(f"output {name} has loads {sorted(map(str, loads))} over the modes")
+            capacitance = float(liberty.attribute(pin, "capacitance", "0"))
+            reference = loads.pop() + capacitance
+            new_arcs = []
+            for label, values, derate in (("longest", latest, late), ("shortest", earliest, early)):
+                tables = []
+                for table in raw[3]:
+                    kind = table[0]
+                    copy = [table[0], list(table[1]), list(table[2]), list(table[3])]
+                    if kind in ("cell_rise", "cell_fall"):
+                        value = values[RISE if kind == "cell_rise" else FALL]
+                        if value is None:
+                            stop(f"output {name} has no {kind} figure")
+                        axis = liberty.numbers(liberty.attribute(table, "index_1"))
+                        raw_values = liberty.table_numbers(table)
+                        if len(axis) != len(raw_values):
+                            stop(f"output {name}: {kind} is not a table over load alone")
+                        at_reference = liberty.interpolate(axis, raw_values, reference)
+                        liberty.set_table_numbers(copy, [value + derate * (raw_value - at_reference)
+                                                         for raw_value in raw_values])
+                    elif kind not in ("rise_transition", "fall_transition"):
+                        stop(f"output {name}: unknown table {kind}")
+                    tables.append(copy)
+                attributes = [("related_pin", ":", f'"{clock}"'), ("timing_type", ":", "rising_edge")]
+                if label == "shortest":
+                    # a second arc between the same pins: the flag says it is for
+                    # min analysis; sdf_cond keeps it apart from the first arc
+                    attributes += [("min_delay_flag", ":", "true"), ("sdf_cond", ":", '"shortest_path"')]
+                new_arcs.append(["timing", [], attributes, tables])
+            pin[3] = others + [timing for timing in timings if timing not in arcs] + new_arcs
+        elif any(name in mode["unclocked"] for mode in modes):
+            continue
+        else:
+            stop(f"pin {name} is neither a clock, a clocked port nor an unclocked port in the figures")
+    missing = (clocked_inputs | clocked_outputs | set(clock_ports)) - seen
+    if missing:
+        stop(f"ports of the figures not in the raw model: {', '.join(sorted(missing))}")
+
+    comment = ("Timing model written by OpenSTA write_timing_model (flow/lib/timing_model.tcl) and then "
+               "rewritten by flow/lib/bound_model.py from the boundary figures of the modes "
+               + ", ".join(os.path.basename(path) for path in args.figures)
+               + ": setup, hold and clock-to-output values carry the derates; each output has a longest "
+               "and a shortest path arc; clock tree paths as the flat clock check takes them. "
+               "The chip applies no derate to this cell's arcs.")
+    liberty.set_attribute(library, "comment", f'"{comment}"')
+    with open(args.out, "w") as out:
+        out.write(liberty.text_of(library))
+    print(f"timing model: {args.out}")
+
+
+if __name__ == "__main__":
+    main()
