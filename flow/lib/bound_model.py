@@ -13,11 +13,12 @@ slack, and never more, in every mode:
 
 - a clocked input gets one setup and one hold check against its own clock,
   rise and fall, each the worst over the modes of
-      setup = T - setup uncertainty + clock arrival - data arrival - worst setup slack
-      hold  = data arrival - clock arrival - hold uncertainty - worst hold slack
-  with the arrivals taken at the pins the ports load, so that the
-  constraints' drivers and the port wires stay outside the model and the
-  chip's own drivers are added by its timer. The worst slack covers every
+      setup = T - setup uncertainty + clock driver - data arrival - data driver - worst setup slack
+      hold  = data arrival + data driver - clock driver - hold uncertainty - worst hold slack
+  where the arrival is sign-off's at the port and a driver's delay is the
+  arrival at the port's loads with the constraints' driver less that with
+  none: the port wires stay inside the model, the drivers outside, and the
+  chip's timer adds its own. The worst slack covers every
   check that the port's paths reach, crossings and bounded paths too.
 - a clocked output gets two clock-to-output arcs: the longest path's
   (latest arrival) and the shortest path's (earliest arrival), the second
@@ -32,7 +33,8 @@ slack, and never more, in every mode:
   the chip applies no derate to the model's arcs.
 
 Inputs that no mode times against a clock (asynchronous resets, and
-test_mode and scan_en, which each mode sets) keep the raw model's arcs.
+test_mode and scan_en, which each mode sets), and inputs that load nothing,
+keep the raw model's arcs.
 Anything else the raw model holds that this script does not know stops it.
 """
 import argparse
@@ -55,7 +57,8 @@ def number(text):
 
 
 def read_figures(path):
-    figures = {"clocks": {}, "inputs": {}, "outputs": {}, "unclocked": set(), "sinks": [], "derates": {}}
+    figures = {"clocks": {}, "inputs": {}, "outputs": {}, "unclocked": set(), "sinks": [], "derates": {},
+               "ideal": {}}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -86,7 +89,9 @@ def read_figures(path):
                     load=number(fields[19]))
             elif kind == "driver":
                 pass
-            elif kind == "unclocked":
+            elif kind == "ideal":
+                figures["ideal"][fields[1]] = list(map(number, fields[2:14]))
+            elif kind in ("unclocked", "unloaded"):
                 figures["unclocked"].add(fields[1])
             elif kind == "sink":
                 clock, sink_kind, pin, early, late = fields[1:6]
@@ -103,37 +108,66 @@ def read_figures(path):
     return figures
 
 
+def driver_delays(figures, port, arrival, loaded):
+    """The constraints' driver delay at a port, late rise and fall, early rise
+    and fall: the delay from the port to its latest load with the driver set,
+    less that with none (each from the port's own arrival, since the port
+    budgets' reference register moves with the clock's driver)."""
+    if port not in figures["ideal"]:
+        stop(f"{port} has no arrival without its driver")
+    ideal_arrival, ideal_loaded = figures["ideal"][port][0:4], figures["ideal"][port][4:12]
+    delays = []
+    for index in range(4):
+        values = (loaded[2 * index + 1], arrival[index], ideal_loaded[2 * index + 1], ideal_arrival[index])
+        delays.append(None if None in values else (values[0] - values[1]) - (values[2] - values[3]))
+    return delays
+
+
+def clock_drivers(figures, clock):
+    """The driver delay at a clock's port, late and early (rise)."""
+    entry = figures["clocks"][clock]
+    loaded = [None, entry["late_max"], None, None, None, entry["early_max"], None, None]
+    delays = driver_delays(figures, entry["port"], [0.0, None, 0.0, None], loaded)
+    if delays[0] is None or delays[2] is None:
+        stop(f"clock {clock} has no arrival at its port's loads")
+    return delays[0], delays[2]
+
+
 def input_checks(figures, port):
-    """Setup and hold values of one mode, rise and fall (None where no path)."""
+    """Setup and hold values of one mode, rise and fall (None where no path),
+    relative to the pins, the wires inside, the drivers outside:
+        setup = T - setup uncertainty + clock driver (early) - arrival (late) - data driver (late) - slack
+        hold  = arrival (early) + data driver (early) - clock driver (late) - hold uncertainty - slack"""
     entry = figures["inputs"][port]
+    clock_late, clock_early = clock_drivers(figures, entry["clock"])
     clock = figures["clocks"][entry["clock"]]
-    # arrivals at the loaded pins: late rise and fall, then early, each least and most
-    late_least = [entry["load_arrival"][0], entry["load_arrival"][2]]
-    early_most = [entry["load_arrival"][5], entry["load_arrival"][7]]
+    drivers = driver_delays(figures, port, entry["arrival"], entry["load_arrival"])
     setup, hold = [None, None], [None, None]
     for edge in (RISE, FALL):
         slack_setup, slack_hold = entry["slack"][edge], entry["slack"][2 + edge]
         if slack_setup is not None:
-            if late_least[edge] is None or clock["early_max"] is None:
-                stop(f"{port} has a setup slack and no arrival at its loads")
-            setup[edge] = (clock["period"] - clock["setup"] + clock["early_max"] - late_least[edge] - slack_setup)
+            if entry["arrival"][edge] is None or drivers[edge] is None:
+                stop(f"{port} has a setup slack and no arrival")
+            setup[edge] = (clock["period"] - clock["setup"] + clock_early - entry["arrival"][edge]
+                           - drivers[edge] - slack_setup)
         if slack_hold is not None:
-            if early_most[edge] is None or clock["late_min"] is None:
-                stop(f"{port} has a hold slack and no arrival at its loads")
-            hold[edge] = early_most[edge] - clock["late_min"] - clock["hold"] - slack_hold
+            if entry["arrival"][2 + edge] is None or drivers[2 + edge] is None:
+                stop(f"{port} has a hold slack and no arrival")
+            hold[edge] = (entry["arrival"][2 + edge] + drivers[2 + edge] - clock_late - clock["hold"] - slack_hold)
     return setup, hold
 
 
 def output_delays(figures, port):
-    """Clock-to-output of one mode, latest and earliest, rise and fall."""
+    """Clock-to-output of one mode, latest and earliest, rise and fall, from
+    the clock pin with the clock's driver outside."""
     entry = figures["outputs"][port]
-    clock = figures["clocks"][entry["clock"]]
+    clock_late, clock_early = clock_drivers(figures, entry["clock"])
     latest, earliest = [None, None], [None, None]
     for edge in (RISE, FALL):
         if entry["arrival"][edge] is not None:
-            latest[edge] = entry["arrival"][edge] - clock["late_min"]
+            latest[edge] = entry["arrival"][edge] - clock_late
         if entry["arrival"][2 + edge] is not None:
-            earliest[edge] = entry["arrival"][2 + edge] - clock["early_max"]
+            earliest[edge] = entry["arrival"][2 + edge] - clock_early
     return latest, earliest
 
 

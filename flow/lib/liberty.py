@@ -80,12 +80,12 @@ def parse(text):
 
 def write(group, indent=0):
     pad = "  " * indent
-    lines = [f"{pad}{group[0]} ({', '.join(group[1])}) {{"]
+    lines = [f"{pad}{group[0]}({', '.join(group[1])}) {{"]
     for name, kind, value in group[2]:
         if kind == ":":
             lines.append(f"{pad}  {name} : {value};")
         else:
-            lines.append(f"{pad}  {name} ({', '.join(value)});")
+            lines.append(f"{pad}  {name}({', '.join(value)});")
     for child in group[3]:
         lines.extend(write(child, indent + 1))
     lines.append(f"{pad}}}")

@@ -144,13 +144,17 @@ if {$mode eq "func"} {
   write_timing_model -library_name ${top}_$corner -cell_name $top $out/raw_$corner.lib
   puts "raw timing model: $out/raw_$corner.lib"
 }
-foreach arguments $::noted_drivers {
-  set_driving_cell {*}$arguments
-}
 
 # the whole search, before any figure is read
 report_worst_slack -max > /dev/null
 report_worst_slack -min > /dev/null
+
+proc figure {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return "-"
+  }
+  return [format %.5f $value]
+}
 
 # The constraints' driver delay and the port's own wire lie between a
 # port and the pins it loads. The arrival at those pins, least and most
@@ -177,6 +181,32 @@ proc load_arrivals {port property} {
   return [list [figure [tcl::mathfunc::min {*}$values]] [figure [tcl::mathfunc::max {*}$values]]]
 }
 
+# With no driver yet, an input's loads see the port's arrival through its
+# wire alone. Their arrival again once the drivers are set gives each
+# driver's own delay, which the model leaves out, since the chip's timer
+# adds its own driver's.
+report_worst_slack -max > /dev/null
+set ideal [dict create]
+foreach object [get_ports *] {
+  set port [get_name $object]
+  if {[get_property $object direction] ne "input"} {
+    continue
+  }
+  set pin [sta::get_port_pin $object]
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    dict lappend ideal $port [figure [get_property $pin $property]]
+  }
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    dict lappend ideal $port {*}[load_arrivals $port $property]
+  }
+}
+
+foreach arguments $::noted_drivers {
+  set_driving_cell {*}$arguments
+}
+report_worst_slack -max > /dev/null
+report_worst_slack -min > /dev/null
+
 set tsv [open $out/${corner}_$mode.tsv w]
 puts $tsv "# boundary figures of $top, corner $corner, mode $mode, from flow/lib/timing_model.tcl"
 puts $tsv "# times in ns. clock: name, period, setup and hold uncertainty, port, arrival at"
@@ -184,14 +214,10 @@ puts $tsv "# the pins the port loads, least and most over them, late then early.
 puts $tsv "# output: port, clock, arrival at the port pin (late rise, late fall, early rise,"
 puts $tsv "# early fall), the same at the pins an input loads as least and most, worst slack"
 puts $tsv "# (setup rise, fall, hold rise, fall), load in pF."
+puts $tsv "# ideal: an input's arrival at its port pin and at its loads, as above, before the"
+puts $tsv "# drivers are set (the port budgets' reference moves with the clock's driver)."
 puts $tsv "# sink: clock, kind, pin, insertion from the port pin early and late, no derates."
 
-proc figure {value} {
-  if {![string is double -strict $value] || abs($value) > 1e20} {
-    return "-"
-  }
-  return [format %.5f $value]
-}
 
 # each clock: period, uncertainty and its arrival at its own port, which is
 # the driver's delay, late and early
@@ -210,6 +236,7 @@ foreach clock [all_clocks] {
       fail "clock $name has no $check uncertainty"
     }
   }
+  puts $tsv [join [list ideal $port {*}[dict get $ideal $port]] \t]
   puts $tsv [join [list clock $name [figure [get_property $clock period]] \
     [dict get $::noted_uncertainty $name setup] [dict get $::noted_uncertainty $name hold] $port \
     {*}[load_arrivals $port arrival_max_rise] {*}[load_arrivals $port arrival_min_rise]] \t]
@@ -245,6 +272,15 @@ foreach port [lsort [lmap object [get_ports *] {get_name $object}]] {
   if {![dict exists $::port_clock $port]} {
     puts $tsv [join [list unclocked $port $direction] \t]
     continue
+  }
+  # an input that loads nothing (an unused bit) has no path to model
+  if {$direction eq "input" && [load_arrivals $port arrival_max_rise] eq {- -}
+      && [load_arrivals $port arrival_max_fall] eq {- -}} {
+    puts $tsv [join [list unloaded $port $direction] \t]
+    continue
+  }
+  if {$direction eq "input"} {
+    puts $tsv [join [list ideal $port {*}[dict get $ideal $port]] \t]
   }
   set fields [list [expr {$direction eq "input" ? "input" : "output"}] $port [dict get $::port_clock $port]]
   set arrivals {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall}

@@ -18,10 +18,12 @@ sign-off's arrival at the port, and each output's external delay as the
 one that gives sign-off's required time. The figures file of the level's
 own OpenSTA session (flow/lib/timing_model.tcl) holds both.
 
-Reference: sign-off's slack where its report names the port (the worst path
-of each endpoint, so a port that is never an endpoint's worst start is not
-named), and otherwise the level's own OpenSTA session on the routed
-database, with the same constraints, parasitics and derates. Each row says
+Reference: sign-off's slack where its report names the port on the port's
+worst path, and otherwise the level's own OpenSTA session on the routed
+database, with the same constraints, parasitics and derates. Sign-off
+reports the worst path of each endpoint, so it names a port only where the
+port is some endpoint's worst start, and not always on the port's own worst
+path; there the own session's figure is lower and is taken. Each row says
 which. The comparison fails where the model's slack exceeds the reference
 by more than the tolerance, or where anything cannot be read or run.
 """
@@ -66,7 +68,7 @@ def number(text):
 
 
 def read_figures(path):
-    figures = {"clocks": {}, "ports": {}, "drivers": [], "derates": [], "unclocked": []}
+    figures = {"clocks": {}, "ports": {}, "drivers": [], "derates": [], "unclocked": [], "unloaded": []}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -85,6 +87,8 @@ def read_figures(path):
         elif fields[0] == "unclocked":
             if fields[2] in ("input", "output"):
                 figures["unclocked"].append(fields[1])
+        elif fields[0] == "unloaded":
+            figures["unloaded"].append(fields[1])
         elif fields[0] == "driver":
             figures["drivers"].append((fields[1], fields[2], fields[3:]))
         elif fields[0] == "derates":
@@ -276,8 +280,12 @@ def main():
             timed = [value for value in model[port][offset:offset + 2] if value is not None]
             own_worst = min(own) if own else None
             model_worst = min(timed) if timed else None
-            if (port, check) in signoff:
-                reference, source = signoff[(port, check)], "sign-off"
+            # sign-off's figure where it names the port on the port's worst
+            # path; the own session's where sign-off names it on a better
+            # path only (each endpoint keeps its worst start) or not at all
+            named = signoff.get((port, check))
+            if named is not None and (own_worst is None or named <= own_worst + 0.0005):
+                reference, source = named, "sign-off"
             else:
                 reference, source = own_worst, "own session"
             if reference is None:
@@ -287,7 +295,7 @@ def main():
             if model_worst is None:
                 fail(f"{port} {check}: the reference has a path ({reference:.3f} ns) and the model none")
             rows.append(dict(interface=interface, port=port, check=check, clock=entry["clock"], model=model_worst,
-                             reference=reference, source=source, own=own_worst,
+                             reference=reference, source=source, own=own_worst, named=named,
                              difference=model_worst - reference))
 
     print(f"model {args.model}")
@@ -312,15 +320,20 @@ def main():
             print(f"{name:22} {check:5} {len(members):5} {sum(row['source'] == 'sign-off' for row in members):8} "
                   f"{min(differences):+7.3f} {max(differences):+7.3f} {len(optimistic):10} {clock:8} {period:7.3f} "
                   f"{'over' if pessimism > 0.05 * period else '':>6}")
-    cross = [row for row in rows if row["source"] == "sign-off" and row["own"] is not None]
+    cross = [row for row in rows if row["named"] is not None and row["own"] is not None]
     if cross:
-        spread = [row["own"] - row["reference"] for row in cross]
+        spread = [row["own"] - row["named"] for row in cross]
+        lower = sum(1 for value in spread if value < -0.0005)
         print()
         print(f"own session less sign-off, where sign-off names the port: {min(spread):+.3f} to {max(spread):+.3f} ns "
-              f"over {len(cross)} port checks")
+              f"over {len(cross)} port checks; {len(cross) - lower} equal within 0.0005 ns, {lower} lower (sign-off "
+              f"names the port on a path that is not its worst)")
+    print(f"reference: sign-off on {sum(row['source'] == 'sign-off' for row in rows)} port checks, own session on "
+          f"{sum(row['source'] == 'own session' for row in rows)}")
     print()
     print("not compared, since neither mode times them against a clock (the model keeps OpenSTA's arcs): "
           + (", ".join(sorted(figures["unclocked"])) or "none"))
+    print("not compared, since they load nothing: " + (", ".join(sorted(figures["unloaded"])) or "none"))
     with open(f"{args.out}/ports.tsv", "w") as out:
         out.write("interface\tport\tcheck\tclock\tmodel\treference\tsource\town\tdifference\n")
         for row in rows:
