@@ -13,7 +13,11 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
   if {[split_wide_clock_nets] > 0} {
     apply_clock_rule
   }
-  repair_design -cap_margin 15
+  # The ECO and the antenna sessions after it reroute long wires, so slew
+  # and capacitance are repaired with 15% to spare: with the slew limit
+  # alone, a 2.5 ns edge on the AHB read path (a sg13g2_a221oi_1 on a long
+  # net) came out 15 ps over it at sign-off.
+  repair_design -cap_margin 15 -slew_margin 15
 
   # Repair leaves some drivers over their capacitance limit on the
   # extracted nets (port buffers of the smallest drive on the long AHB
@@ -39,7 +43,12 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
       puts "capacitance: $name/$pin gets a sg13g2_buf_8"
     }
   }
-  buffer_slow_macro_pins
+  # Memory pins get a buffer of their own from 0.45 ns, a quarter under the
+  # memories' 0.595 ns limit: the ECO's reroute and the antenna sessions
+  # after it lengthen wires, and a placement buffer (sg13g2_buf_1) at a
+  # counter memory's address pin, at 0.55 ns or less here, reached 0.608 ns
+  # at sign-off.
+  buffer_slow_macro_pins 0.45
 
   # The AHB read path reads about 0.4 ns worse at sign-off than on the
   # routed parasitics that the ECO starts from, since the ECO reroutes its

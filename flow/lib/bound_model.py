@@ -14,11 +14,12 @@ slack, and never more, in every mode:
 - a clocked input gets one setup and one hold check against its own clock,
   rise and fall, each the worst over the modes of
       setup = T - setup uncertainty + clock driver - data arrival - data driver - worst setup slack
-      hold  = data arrival + data driver - clock driver - hold uncertainty - worst hold slack
+      hold  = arrival at the latest load - clock driver - hold uncertainty - worst hold slack
   where the arrival is sign-off's at the port and a driver's delay is the
   arrival at the port's loads with the constraints' driver less that with
-  none: the port wires stay inside the model, the drivers outside, and the
-  chip's timer adds its own. The worst slack covers every
+  none: for setup the port wires stay inside the model and the drivers
+  outside, and the chip's timer adds its own; for hold the data port's wire
+  stays outside too, which makes the model pessimistic by that wire's delay. The worst slack covers every
   check that the port's paths reach, crossings and bounded paths too.
 - a clocked output gets two clock-to-output arcs: the longest path's
   (latest arrival) and the shortest path's (earliest arrival), the second
@@ -137,7 +138,7 @@ def input_checks(figures, port):
     """Setup and hold values of one mode, rise and fall (None where no path),
     relative to the pins, the wires inside, the drivers outside:
         setup = T - setup uncertainty + clock driver (early) - arrival (late) - data driver (late) - slack
-        hold  = arrival (early) + data driver (early) - clock driver (late) - hold uncertainty - slack"""
+        hold  = arrival at the latest load (early) - clock driver (late) - hold uncertainty - slack"""
     entry = figures["inputs"][port]
     clock_late, clock_early = clock_drivers(figures, entry["clock"])
     clock = figures["clocks"][entry["clock"]]
@@ -153,7 +154,12 @@ def input_checks(figures, port):
         if slack_hold is not None:
             if entry["arrival"][2 + edge] is None or drivers[2 + edge] is None:
                 stop(f"{port} has a hold slack and no arrival")
-            hold[edge] = (entry["arrival"][2 + edge] + drivers[2 + edge] - clock_late - clock["hold"] - slack_hold)
+            # for hold the port's wire is left outside too: a chip's timer
+            # lumps the wire's capacitance onto its own driver, which is then
+            # slower than on the wire itself, and would otherwise find up to
+            # 0.010 ns more hold slack than sign-off on the long AHB inputs
+            latest_load = entry["load_arrival"][5 + 2 * edge]
+            hold[edge] = latest_load - clock_late - clock["hold"] - slack_hold
     return setup, hold
 
 
