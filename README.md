@@ -89,9 +89,12 @@ that the whole runs' reports stay in place (runs/release-2.rst):
 The project's own checks of the routed levels are `make check-rules`
 (reserved tracks, clock trunks, padding), `check-flat-timing`,
 `check-clock` (flat sys_clk insertion and skew), `check-ir` (both levels'
-drop added), `check-scan` (shift through every chain) and `check-x`
-(four-state simulation after reset). Each has a `-faults` target that shows
-it failing on bad inputs.
+drop added), `check-scan` (shift through every chain), `check-x`
+(four-state simulation after reset) and `check-models` (each level's timing
+model against its sign-off at every corner, mode and port, at most
+0.010 ns optimistic; it reads the whole runs' timing reports). Each has a
+`-faults` target that shows it failing on bad inputs; `make signoff` runs
+`check-models-faults` too.
 
 `build/` is the build folder. It may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
