@@ -149,41 +149,44 @@ memory clock pin of both levels (section Clock trees and power grid).
      - source
    * - ``sys_clk`` insertion over all 11,150 registers and 10 memory clock
        pins, both levels flat
-     - 2.296 to 2.711 ns, skew 0.415 ns
+     - 2.285 to 2.841 ns, skew 0.556 ns
      - not measured
      - not measured
-     - clean-signoff-3 (``make check-clock``)
-   * - ``sys_clk`` clock tree path in the top's model, min and max, rise
-       and fall
-     - 1.949, 1.993 and 2.655, 2.737 ns
-     - 1.241, 1.287 and 1.787, 1.827 ns
-     - 0.856, 0.876 and 1.324, 1.328 ns
-     - clean-signoff-3 (``dmap_top_CORNER.lib``)
+     - liberty-compare-4, development build of 3c3f986 (``make check-clock``)
+   * - ``sys_clk`` clock tree path in the top's model, min and max
+     - 2.321 and 2.841 ns
+     - 1.532 and 1.865 ns
+     - 1.082 and 1.373 ns
+     - the same build (``dmap_top_CORNER.lib``)
    * - ``odu_clk``, the same
-     - 2.312, 2.380 and 3.371, 3.517 ns
-     - 1.490, 1.543 and 2.168, 2.234 ns
-     - 1.020, 1.040 and 1.526, 1.518 ns
-     - clean-signoff-3
+     - 2.883 and 3.553 ns
+     - 1.925 and 2.318 ns
+     - 1.352 and 1.620 ns
+     - the same build
    * - ``ahb_clk``, the same
-     - 2.460, 2.510 and 2.715, 2.818 ns
-     - 1.581, 1.652 and 1.785, 1.881 ns
-     - 1.097, 1.138 and 1.274, 1.325 ns
-     - clean-signoff-3
-   * - partition model, ``sys_clk`` and ``odu_clk``, min to max (rise)
-     - 1.189 to 1.549 ns and 1.743 to 2.273 ns
-     - 0.801 to 1.094 ns and 1.191 to 1.505 ns
-     - 0.579 to 0.833 ns and 0.841 to 1.065 ns
-     - clean-signoff-3 (``dmap_channel_CORNER.lib``)
+     - 2.558 and 2.720 ns
+     - 1.641 and 1.788 ns
+     - 1.134 and 1.278 ns
+     - the same build
+   * - partition model, ``sys_clk`` and ``odu_clk``, min to max
+     - 1.243 to 1.604 ns and 1.798 to 2.329 ns
+     - 0.833 to 1.126 ns and 1.224 to 1.538 ns
+     - 0.598 to 0.852 ns and 0.861 to 1.084 ns
+     - partition's final database, 6d5e75c3 (``dmap_channel_CORNER.lib``)
 
-Each model is written one corner a session, so its clock tree paths are
-that corner's. The top's ``sys_clk`` and ``odu_clk`` paths run through the
-partitions' models to their registers. At the slow corner the top model's
-``sys_clk`` maximum (2.655 ns rise, 2.737 ns fall) lies 0.056 ns under and
-0.026 ns over the flat check's latest insertion (2.711 ns, at a top
-register), and its minimum (1.949 ns) lies 0.347 ns under the flat check's
-earliest (2.296 ns, at a partition register). The cause of that difference at the minimum has not been
-analysed, so the flat insertion above is the figure to match the
-cross-connect's tree to.
+Each model's clock tree paths are the earliest and latest insertion over
+the registers and memory clock pins that the clock reaches, with no
+derates, rise and fall alike (see Timing models and parasitics). The top's
+paths count a partition's registers as the partition pin's arrival plus the
+partition model's own paths. At the slow corner the top model's ``sys_clk``
+maximum (2.841 ns) equals the flat check's latest insertion, and its
+minimum (2.321 ns) lies 0.036 ns over the flat check's earliest (2.285 ns):
+the partition's model counts its tree from the edge of its own sign-off
+driver, not from the top's trunk (liberty-compare-4). Release 1.0's models
+gave a minimum 0.347 ns under the flat figure, since they counted clock
+gates as sinks.
+The flat insertion above is the figure to match the cross-connect's tree
+to.
 
 Resets
 ------
@@ -387,14 +390,74 @@ Timing models and parasitics
 
 Each level has a timing model and parasitics for the slow (1.08 V, 125 C),
 typical (1.20 V, 25 C) and fast (1.32 V, -40 C, the memories at -55 C)
-corners. The models are written by ``write_timing_model``
-(``flow/lib/timing_model.tcl``) from the final database, one corner a
-session, with that corner's parasitics, the functional constraints and
-propagated clocks, and without the port drivers. The parasitics are
+corners. One model serves both modes at its corner. The parasitics are
 extracted with the kit's nominal rules and their capacitance is scaled by
 1.12 at the slow corner and 0.88 at the fast corner. The top's parasitics
 cover its own nets only, so a flat analysis reads each partition's
 parasitics under its instance.
+
+A model is made in two steps (``make views``):
+
+#. ``flow/lib/timing_model.tcl`` times the level once for each corner and
+   mode, each in a session of its own, as sign-off times it: the final
+   database, that corner's parasitics read before the constraints (so that
+   the port budgets count from the same reference register as at
+   sign-off), the mode's constraints with their drivers, loads and 5%
+   derates, clocks propagated, memories and partitions by their own models.
+   It writes OpenSTA's ``write_timing_model`` output (functional mode, the
+   raw model) and, for each mode, each clocked port's arrival and worst
+   setup and hold slack (rise and fall), each clock's period, uncertainty
+   and arrival where its port net ends, and the insertion of every clock at
+   every register and memory clock pin.
+#. ``flow/lib/bound_model.py`` keeps the raw model's pins, capacitances,
+   limits and the load axis of each output's tables, and replaces its
+   values, taking the worse of the two modes each time:
+
+   - each clocked input: one setup and one hold check against its own
+     clock, rise and fall, set so that a timer finds the port's sign-off
+     slack. The slack is the worst over every check that the port's paths
+     reach, crossings and bounded paths too, so the check against the
+     port's clock also guards them. Arrivals are taken at the pins that the
+     port's net loads, so the drivers of the constraints stay outside the
+     model and the chip's timer adds its own.
+   - each clocked output: two clock-to-output arcs, the longest path's and
+     the shortest path's (``min_delay_flag : true``, told apart from the
+     first by ``sdf_cond : "shortest_path"``). Each passes through the
+     sign-off delay at the sign-off load (20 fF and the pin capacitance) and
+     keeps the raw table's rise of delay with load, scaled by the late or
+     early derate.
+   - each clock pin: ``min_clock_tree_path`` and ``max_clock_tree_path``
+     are the earliest and latest insertion over every register and memory
+     clock pin that the clock reaches, with no derates, as the flat clock
+     check counts it. At the top a partition's registers count as the
+     partition pin's arrival plus that partition's own model's insertion.
+     Clock gates are not sinks: release 1.0's models took the insertion
+     from ``write_timing_model``, which counts the clock gates' clock pins,
+     and so gave a minimum 0.347 ns under the flat check's earliest
+     register at the slow corner (the top's ``sys_clk`` gates sit at
+     1.916 ns; runs/liberty-compare-4.rst).
+   - inputs that no mode times against a clock (``sys_rst_n``,
+     ``odu_rst_n``, ``ahb_rst_n``, ``test_mode`` and ``scan_en``) keep the
+     raw model's arcs, which carry no derate. Sign-off bounds the resets by
+     ``set_max_delay`` without a clock (see Resets), and the two test
+     controls are constants in each mode.
+
+The file's ``comment`` and the hand-off ``MANIFEST`` both say that the model
+was rewritten after OpenSTA wrote it. The top's model is written over the
+partitions' own models, as the top's sign-off times the partitions.
+
+What the chip applies. The derates are inside the values, because a
+setup or hold value is a difference between a late data path and an early
+clock path (or the reverse), which no single factor on the arc reproduces.
+The chip therefore applies **no derate to the model's arcs**
+(``set_timing_derate -cell_delay 1.0`` on the instance, for the early and
+the late side) and its usual derates everywhere else. It times the model with
+propagated clocks: with an ideal clock, OpenSTA takes the ideal time as
+the arrival at registers and moves the model's clock pin earlier by its
+clock tree path ("macro clock tree delay" in its reports), which is meant
+for the time before the chip's tree is built. A timer that ignores
+``min_delay_flag`` still finds the right figure, since for each analysis
+it takes the larger or the smaller of the two arcs.
 
 .. list-table::
    :header-rows: 1
@@ -403,13 +466,14 @@ parasitics under its instance.
      - covers
      - does not cover
    * - ``dmap_top_CORNER.lib``
-     - functional mode, every port's setup and hold or clock-to-output
-       arc, the partitions through their own models
-     - shift mode, on-chip variation (the model is written without
-       derates), the shortest path to each output, the partitions' trees
-       in the clock tree paths (see Clocks)
+     - both modes, every clocked port's setup and hold or longest and
+       shortest clock-to-output arc with on-chip variation inside, clock
+       tree paths through the partitions to their registers
+     - the reset and test-control inputs beyond the raw model's arcs; a
+       driver or load far from the constraints' (the values are exact at
+       those, and follow the raw tables elsewhere)
    * - ``dmap_channel_CORNER.lib``
-     - the partition in functional mode, as the top reads it
+     - the partition in both modes, as the top reads it
      - as above
    * - ``LEVEL_CORNER.spef``
      - every routed net of the level
@@ -419,11 +483,22 @@ parasitics under its instance.
        routed level's registers
      -
 
-The top's slow model was compared with the top's sign-off timing port by
-port (liberty-compare-1, again in liberty-compare-2, and on the build of
-final-guides-1, whose models clean-signoff-3 wrote again unchanged, in
-liberty-compare-3). The figures that the chip needs from it are in the
-table of open items.
+``make check-models`` compares each model with sign-off at every corner
+and in both modes, port by port, for both levels, and fails where a port's
+slack under the model exceeds sign-off's by more than 0.010 ns
+(``scripts/handoff/compare_models.py``). It times the model in OpenROAD's
+timer, as the chip would (above), with each port constrained as sign-off
+constrained it, and takes as reference sign-off's slack where sign-off's
+report names the port and otherwise the level's own session of step 1,
+whose slacks equal sign-off's wherever both name a port.
+``make check-models-faults`` shows it failing on a copy of the
+partition's fast model with one shortest-path arc made 0.050 ns longer
+(``tests/cases/model_hold_longer.py``). On the build step of a clean
+``make signoff`` of 6be375d, against ``signoff run --only timing`` of each
+level on that build, every one of the 294 partition and 652 top port checks
+at each of the 3 corners and 2 modes is within +0.001 ns of the reference,
+and the longer hold arc is caught (+0.050 ns); per interface, before and
+after, in runs/liberty-compare-4.rst.
 
 Hand-off views
 --------------
@@ -441,11 +516,11 @@ database of the chip with the same rules.
 Open items
 ----------
 
-Both levels have passed their whole sign-off and their release runs on the
-build of clean-signoff-3, a clean ``make signoff`` of 92b13ca, and the
-project's rule check is clean at both levels there. That commit is release
-1.0. The items below stay open, each with its figure and the run that
-found it.
+Release 1.0 (92b13ca) is the released block. The models of this document
+are those of release 1.1, which is not declared yet: a clean ``make
+signoff`` of 6be375d passed its build step, and the whole sign-off runs and
+release runs on that build have not been completed. The items below stay
+open, each with its figure and the run that found it.
 
 .. list-table::
    :header-rows: 1
@@ -453,16 +528,22 @@ found it.
    * - item
      - figure
      - source
-   * - top model, registered inputs without on-chip variation
-     - 0.18 to 0.20 ns optimistic in setup and 0.21 to 0.23 ns in hold at
-       the ODU2 inputs, 0.15 and 0.18 ns at ``xc_fp``
-     - liberty-compare-3
-   * - top model, hold at the fabric's registers on ``ahb_hrdata``
-     - 3.2 to 7.0 ns optimistic
-     - liberty-compare-3
-   * - top model, ``sys_clk`` clock tree path minimum at the slow corner
-     - 0.347 ns under the flat earliest insertion, cause not analysed
-     - clean-signoff-3
+   * - model inputs that no mode times against a clock (``sys_rst_n``,
+       ``odu_rst_n``, ``ahb_rst_n``, ``test_mode``, ``scan_en``) and inputs
+       that load nothing (eleven AHB bits at the top)
+     - not compared; they keep OpenSTA's arcs, which carry no derate. The
+       resets are bounded at sign-off by ``set_max_delay`` without a clock
+       (see Resets)
+     - liberty-compare-4
+   * - model values away from the constraints' drivers and loads
+     - exact at ``sg13g2_buf_4`` and 20 fF; elsewhere the outputs follow the
+       raw tables' rise of delay with load, derated, and the inputs' checks
+       do not change with the input edge
+     - liberty-compare-4
+   * - top model, ``sys_clk`` minimum clock tree path at the slow corner
+     - 0.036 ns over the flat check's earliest insertion (2.321 against
+       2.285 ns); the maximum equals the flat latest
+     - liberty-compare-4
    * - surviving mutants of the sign-off draws
      - 5 in the partition's draw (13, 18, 93, 95, 103) and 6 in the top's
        (9, 22, 23, 90, 92, 95), each argued out of reach from the RTL

@@ -129,9 +129,18 @@ again from a clean checkout.
   other checks, and 44.4 s and 41.7 s in the release runs. Over 40 s the
   sign-off notes that gatesim and mutants are slow
   (runs/clean-signoff-3.rst, runs/release-2.rst).
-- The top's timing model is optimistic against sign-off at the registered
-  inputs (no on-chip variation) and in hold on `ahb_hrdata`
-  (runs/liberty-compare-3.rst).
+- Release 1.1 (timing models that bound sign-off) is not declared yet.
+  From 6be375d the models of both levels carry the derates, a shortest-path
+  arc at each output and clock tree paths over registers and memories, and
+  `make check-models` finds every port check of both levels at every corner
+  and mode within +0.001 ns of sign-off on the build step of a clean
+  `make signoff` of 6be375d (runs/liberty-compare-4.rst); release 1.0's
+  models were optimistic at nearly every port, up to 8.08 ns in hold on the
+  AHB outputs. That clean run's whole sign-off runs and the release runs
+  were not completed. The top's build moved with the new partition model
+  (top timing on it: setup +0.495 ns, hold +0.116 ns); its whole run, DRC
+  and LVS on it are still to run. The top model's sys_clk minimum insertion
+  is 0.036 ns over the flat earliest.
 - Why the top's antenna session stopped inside the router on the earlier
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
