@@ -248,5 +248,7 @@ PASS compare models dmap_top shift typ: 652 port checks, none optimistic by more
 PASS compare models dmap_top shift fast: 652 port checks, none optimistic by more than 0.010 ns
   caught: optimistic tx_data[5] hold: model 0.369, sign-off 0.319 (+0.050 ns)
 
-The run's whole sign-off of each level, its own checks and the release runs
-were stopped with the session and are not part of this record.
+The run's next step, the partition's whole run with ``--record``, passed
+(2,648 s): SIGNOFF PASS dmap_channel, 29 passed, DRC 2,644 s of it. The
+top's whole run, the own checks and the release runs were stopped with the
+session and are not part of this record.
