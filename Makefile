@@ -198,11 +198,14 @@ $(BUILD_ROOT)/dmap_top/final.inputs: $(BUILD_ROOT)/dmap_channel/final.gds
 
 $(BUILD_ROOT)/%/final.inputs: $(BUILD_ROOT)/%/route.odb flow/lib/final.tcl flow/lib/extract.tcl \
     flow/lib/parasitics.tcl flow/lib/gds.py flow/%/eco.tcl flow/lib/antenna.tcl flow/lib/rules.tcl flow/lib/trunks.tcl \
-    flow/lib/trees.tcl flow/lib/guides.tcl \
+    flow/lib/trees.tcl flow/lib/guides.tcl flow/lib/router_clean.sh \
     $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
+# The antenna sessions route again the nets that the run before them left
+# in a violation, and the stage fails if the last run left any.
 $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.inputs
+	@rm -f $(@D)/reports/eco_drc.rpt $(@D)/reports/antenna_drc.rpt
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/route)
 	$(call run_stage,$*,final)
 	$(call run_stage,$*,antenna)
@@ -210,6 +213,7 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.inputs
 	$(call run_stage,$*,antenna)
 	@mv $(@D)/logs/antenna.log $(@D)/logs/antenna_2.log
 	$(call run_stage,$*,antenna)
+	@flow/lib/router_clean.sh $(@D)/reports
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/final)
 	@head -4 $(@D)/reports/route.txt
 	@echo "$* gds"

@@ -181,3 +181,14 @@ check-models-faults:
 	else \
 	  echo "MISS: the comparison failed elsewhere"; tail -3 $$out/compare.log; exit 1; \
 	fi
+
+# The final stage's check of the last routing run (flow/lib/router_clean.sh)
+# must fail on a report with one violation left (the one that the top's
+# last antenna session of b073e84 left beside a clock trunk), pass on an
+# empty report and fail without a folder. The cases are in tests/cases/router.
+.PHONY: check-router-faults
+check-router-faults:
+	@if flow/lib/router_clean.sh tests/cases/router/left; then echo "FAIL router check passed a report with a violation"; exit 1; fi
+	@flow/lib/router_clean.sh tests/cases/router/clean || { echo "FAIL router check failed an empty report"; exit 1; }
+	@if flow/lib/router_clean.sh tests/cases/router/missing; then echo "FAIL router check passed without a folder"; exit 1; fi
+	@echo "PASS router check: caught the left violation, passed the empty report, failed without a folder"

@@ -43,10 +43,54 @@ proc antenna_pins {} {
 set pins [antenna_pins]
 set violations [llength [lsort -unique [lmap pair $pins {lindex $pair 0}]]]
 puts "antenna: $violations nets over the rule after the ECO"
-if {$violations > 0} {
+
+# Signal nets named in a violation that the stage's last routing run left:
+# this session's before it, or else the ECO's. The make stage removes both
+# reports before the ECO, so neither is left from another build.
+proc leftover_nets {build} {
+  set file $build/reports/antenna_drc.rpt
+  if {![file exists $file]} {
+    set file $build/reports/eco_drc.rpt
+  }
+  set nets {}
+  if {[file exists $file]} {
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+      if {[regexp {srcs:(.*)} $line -> sources]} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+          if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+    close $report
+  }
+  puts "antenna: [llength $nets] nets in a violation left by the last routing run ($file)"
+  return $nets
+}
+
+# Such a net loses its wire and is routed again from its guides. The
+# router's iterations can end on a violation that they do not clear: on the
+# top, a signal wire on Metal4 ended 0.216 um from a clock trunk's corner
+# inside the trunk's widened shadow (the clock rule wants 0.42 um), and the
+# next session's run, which did not reroute that net, kept it.
+set leftover [leftover_nets $build]
+if {$violations > 0 || [llength $leftover] > 0} {
   set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
+  foreach name $leftover {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "antenna: [$net getName] routed again"
+  }
   set buffered 0
   foreach pair $pins {
     lassign $pair name pin
@@ -94,7 +138,7 @@ if {$violations > 0} {
   }
   global_route -end_incremental -allow_congestion
   guide_local_nets
-  route_around_clock_trunks -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 4 -verbose 1
+  route_around_clock_trunks -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 16 -verbose 1
   check_routed_nets
   filler_placement $kit(fill_cells)
   global_connect
