@@ -11,6 +11,9 @@ clock check's earliest insertion (liberty-compare-3, clean-signoff-3).
 Method
 ------
 
+The per-interface tables below were printed from the comparison's logs by
+``scripts/handoff/model_summary.py``.
+
 ``make check-models`` (``scripts/handoff/compare_models.py``) times each
 model in OpenROAD's timer, the one sign-off uses, as a chip would: a wrapper
 netlist with the model as its only instance; the level's clocks, periods and
@@ -252,3 +255,30 @@ The run's next step, the partition's whole run with ``--record``, passed
 (2,648 s): SIGNOFF PASS dmap_channel, 29 passed, DRC 2,644 s of it. The
 top's whole run, the own checks and the release runs were stopped with the
 session and are not part of this record.
+
+In the clean make signoff of b073e84
+------------------------------------
+
+clean-signoff-4 (runs/clean-signoff-4.rst), a clean ``make signoff
+THREADS=12`` of b073e84, built the same databases and views, byte for byte,
+as the build step above. Its whole runs passed at both levels (SIGNOFF
+PASS), and ``make check-models`` and ``make check-models-faults``, steps of
+that target, read the whole runs' timing reports as reference::
+
+  PASS compare models dmap_channel func slow: 294 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_channel func typ: 294 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_channel func fast: 294 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_channel shift slow: 294 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_channel shift typ: 294 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_channel shift fast: 294 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_top func slow: 652 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_top func typ: 652 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_top func fast: 652 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_top shift slow: 652 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_top shift typ: 652 port checks, none optimistic by more than 0.010 ns
+  PASS compare models dmap_top shift fast: 652 port checks, none optimistic by more than 0.010 ns
+  caught: optimistic tx_data[5] hold: model 0.369, sign-off 0.319 (+0.050 ns)
+
+``scripts/handoff/model_summary.py build/checks2/models`` on that run's
+logs prints, line for line, the "after" table above. The run failed its
+rule check at the top, so release 1.1 is not declared from it.

@@ -43,3 +43,5 @@ release-2,92b13ca (release runs on the build of clean-signoff-3),dmap_channel,fi
 release-2,92b13ca (release runs on the build of clean-signoff-3),dmap_top,final,0.631,0.000,0.130,0,0,302506,9629
 liberty-compare-4,6be375d (build step of a clean make signoff; signoff --only timing of each level),dmap_channel,final,0.988,0.000,0.076,0,,,
 liberty-compare-4,6be375d (build step of a clean make signoff; signoff --only timing of each level),dmap_top,final,0.495,0.000,0.116,0,,,
+clean-signoff-4,b073e84 (make signoff 11 of 12 steps; check-rules failed at the top),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+clean-signoff-4,b073e84 (make signoff 11 of 12 steps; check-rules failed at the top),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629

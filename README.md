@@ -17,6 +17,18 @@ checkout of that commit (clean-signoff-3) gave SIGNOFF PASS for
 `dmap_channel` and `dmap_top`, and every own check passed, the rule check
 clean at both levels among them. `signoff run --release` then gave SIGNOFF
 PASS at both levels on that build (runs/release-2.rst).
+Release 1.1 (timing models that never promise more slack than sign-off
+finds) is not declared. `make signoff THREADS=12` from a clean checkout of
+b073e84 (clean-signoff-4) gave SIGNOFF PASS for both levels and passed 11
+of its 12 steps, `make check-models` among them; `make check-rules` failed
+at the top on one signal wire 0.216 um from a `sys_clk` trunk, where the
+clock rule wants 0.42 um. The router had left it as an unresolved
+violation in the final stage. The flow now routes such wires again and
+fails the stage on any violation that the router leaves (fdfe700); on that
+build the rule check is clean at both levels (runs/clean-signoff-4.rst,
+runs/final-router-1.rst).
+A clean `make signoff` of the fixed flow, and the release runs on it, are
+still to run.
 The specification is in doc/ (plan.rst, interface.rst, constraints.rst,
 registers.rst, design_review.rst), the chip team's notes in
 doc/integration.rst, and runs/ records every run that decided something.
@@ -96,6 +108,11 @@ model against its sign-off at every corner, mode and port, at most
 `-faults` target that shows it failing on bad inputs; `make signoff` runs
 `check-models-faults` too.
 
+The final stage of each level ends with `flow/lib/router_clean.sh`, which
+fails when the router's last run in that stage left a violation; `make
+check-router-faults`, a step of `make test`, shows it failing on such a
+report (tests/cases/router).
+
 `build/` is the build folder. It may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
 
@@ -129,18 +146,17 @@ again from a clean checkout.
   other checks, and 44.4 s and 41.7 s in the release runs. Over 40 s the
   sign-off notes that gatesim and mutants are slow
   (runs/clean-signoff-3.rst, runs/release-2.rst).
-- Release 1.1 (timing models that bound sign-off) is not declared yet.
-  From 6be375d the models of both levels carry the derates, a shortest-path
-  arc at each output and clock tree paths over registers and memories, and
-  `make check-models` finds every port check of both levels at every corner
-  and mode within +0.001 ns of sign-off on the build step of a clean
-  `make signoff` of 6be375d (runs/liberty-compare-4.rst); release 1.0's
-  models were optimistic at nearly every port, up to 8.08 ns in hold on the
-  AHB outputs. That clean run's whole sign-off runs and the release runs
-  were not completed. The top's build moved with the new partition model
-  (top timing on it: setup +0.495 ns, hold +0.116 ns); its whole run, DRC
-  and LVS on it are still to run. The top model's sys_clk minimum insertion
-  is 0.036 ns over the flat earliest.
+- Release 1.1 is not declared (above). What it changes from release 1.0:
+  the models of both levels carry the derates, a shortest-path arc at each
+  output and clock tree paths over registers and memories only, and
+  `make check-models` finds no port of either level more than 0.010 ns
+  optimistic at any corner or mode against the whole sign-off runs of
+  clean-signoff-4 (release 1.0's models were optimistic at nearly every
+  port, up to 8.08 ns in hold on the AHB outputs, runs/liberty-compare-4.rst);
+  the top was built again over the new partition models (setup +0.495 ns,
+  hold +0.116 ns, sys_clk 2.285 to 2.841 ns with 0.556 ns of skew against
+  release 1.0's 0.415 ns); the partition's layout is release 1.0's. The
+  top model's sys_clk minimum insertion is 0.036 ns over the flat earliest.
 - Why the top's antenna session stopped inside the router on the earlier
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
