@@ -102,3 +102,14 @@ own output folder, after the partition's run had ended:
 
 The power figure is 204.6 mW with the four partitions, as in
 clean-signoff-4.
+
+::
+
+  signoff run signoff/dmap_top.toml --only drc --out build/signoff/fix-top-drc -j 8
+  PASS  drc          3 of 3 items passed, 4058 s
+  SIGNOFF PARTIAL dmap_top (not signed off): 1 passed
+
+So every group of the top's sign-off has passed on this build, but in
+separate runs, which is not a signed-off result. Release 1.1 needs one clean
+``make signoff`` of fdfe700 or later. Two DRC decks of the top at once fit
+in memory here; three did not.
