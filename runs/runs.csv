@@ -46,3 +46,5 @@ liberty-compare-4,6be375d (build step of a clean make signoff; signoff --only ti
 clean-signoff-4,b073e84 (make signoff 11 of 12 steps; check-rules failed at the top),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
 clean-signoff-4,b073e84 (make signoff 11 of 12 steps; check-rules failed at the top),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629
 final-router-1,fdfe700 (final stage and views rebuilt on a copy of the clean build; signoff runs by group),dmap_top,final,0.495,0.000,0.116,0,,302598,9629
+clean-signoff-5,4d04ae6 (make signoff 12 of 12 steps; release 1.1),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+clean-signoff-5,4d04ae6 (make signoff 12 of 12 steps; release 1.1),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629

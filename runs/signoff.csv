@@ -31,7 +31,7 @@ dmap_top,hold_slack_ns,0.116274
 dmap_top,max_delays_ns,49.2495
 dmap_top,period_ns,9.645
 dmap_top,power_mw,204.628
-dmap_top,setup_slack_ns,0.495009
+dmap_top,setup_slack_ns,0.494986
 dmap_top,synth_cells,9629
 dmap_top,timed_endpoints,13100
 dmap_top,wire_length_um,1.63129e+06
