@@ -10,18 +10,19 @@ are given in the interface document and the register map. This document
 gives what the chip needs to place, connect, clock, test and time the block.
 
 Measured figures name their source, a record in runs/. They come from
-clean-signoff-4, the clean ``make signoff`` of b073e84, on which the whole
-run of each level, the release run of each level and the project's own
-checks were made. That run is not a release: its rule check found one
-signal wire too close to a clock trunk at the top (see Open items). Release
-1.0's figures are in runs/clean-signoff-3.rst. The figures of each section are collected
+clean-signoff-5, the clean ``make signoff`` of 4d04ae6 (release 1.1), on
+which the whole run of each level, the release run of each level and the
+project's own checks were made (runs/clean-signoff-5.rst,
+runs/release-3.rst). Release 1.0's figures are in
+runs/clean-signoff-3.rst. The figures of each section are collected
 in one table, and ``scripts/handoff/integration_figures.tcl`` prints those
 that it reads from a build's views and final databases::
 
    BUILD_ROOT=build openroad -no_init -exit scripts/handoff/integration_figures.tcl
 
 Its output on the build of clean-signoff-4 is kept in
-runs/integration-figures-5.txt.
+runs/integration-figures-5.txt; on the build of clean-signoff-5 it printed
+the same lines.
 
 Outline and placement
 ---------------------
@@ -38,16 +39,16 @@ counter memories lie in the north band with their pins facing south.
      - source
    * - outline of ``dmap_top``
      - 2,010.96 x 4,989.60 um
-     - clean-signoff-4 (LEF and ``final.odb``)
+     - clean-signoff-5 (LEF and ``final.odb``)
    * - outline of ``dmap_channel``
      - 1,799.28 x 1,118.88 um
-     - clean-signoff-4
+     - clean-signoff-5
    * - ``u_channel3`` to ``u_channel0``, lower left corner
      - x 105.84 um, y 60.48, 1,224.72, 2,388.96 and 3,553.20 um, R0
-     - clean-signoff-4
+     - clean-signoff-5
    * - ``u_counters`` and ``u_snapshot`` (``RM_IHPSG13_1P_256x32_c2_bm_bist``)
      - (548.64, 4,855.20) and (1,045.44, 4,855.20) um, R0
-     - clean-signoff-4
+     - clean-signoff-5
    * - placeable core inside the outline
      - 15.12 um from every edge
      - setting in ``flow/dmap_top/setup.tcl``
@@ -91,7 +92,7 @@ block.
      - 104
      - ``odu_clk``, ``odu_data[95:0]``, ``odu_rst_n``, ``odu_sof``,
        ``odu_sof_lane[3:0]`` and ``odu_valid``, y 2,375.9 to 2,613.7 um
-     - clean-signoff-4 (LEF)
+     - clean-signoff-5 (LEF)
    * - east
      - Metal3
      - 112
@@ -101,24 +102,24 @@ block.
        1,120.1 um, channel 2 at 1,283.9 to 2,284.4 um, channel 1 at 2,448.2
        to 3,448.6 um, channel 0 at 3,611.6 to 4,576.3 um. ``xc_j0`` at
        4,613.7 um
-     - clean-signoff-4 (LEF)
+     - clean-signoff-5 (LEF)
    * - north
      - Metal2
      - 89
      - ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite slave, x 409.0 to
        1,601.8 um
-     - clean-signoff-4 (LEF)
+     - clean-signoff-5 (LEF)
    * - south
      - Metal2
      - 40
      - ``scan_in[18:0]`` and ``scan_out[18:0]`` across the width (x 18.2 to
        1,993.0 um), ``scan_en`` at 995.5 um and ``test_mode`` at 1,015.7 um
-     - clean-signoff-4 (LEF)
+     - clean-signoff-5 (LEF)
    * - supply
      - TopMetal1
      - ``VDD``, ``VSS``
      - 32 straps of each net, 148 and 152 pin shapes (see Power grid)
-     - clean-signoff-4 (LEF)
+     - clean-signoff-5 (LEF)
 
 The port budgets that the chip must meet outside the block are those of the
 constraints document (Port budgets), and every port is timed with an
@@ -151,27 +152,27 @@ memory clock pin of both levels (section Clock trees and power grid).
      - 2.285 to 2.841 ns, skew 0.556 ns
      - not measured
      - not measured
-     - clean-signoff-4 (``make check-clock``)
+     - clean-signoff-5 (``make check-clock``)
    * - ``sys_clk`` clock tree path in the top's model, min and max
      - 2.321 and 2.841 ns
      - 1.532 and 1.865 ns
      - 1.082 and 1.373 ns
-     - clean-signoff-4 (``dmap_top_CORNER.lib``)
+     - clean-signoff-5 (``dmap_top_CORNER.lib``)
    * - ``odu_clk``, the same
      - 2.883 and 3.553 ns
      - 1.925 and 2.318 ns
      - 1.352 and 1.620 ns
-     - clean-signoff-4
+     - clean-signoff-5
    * - ``ahb_clk``, the same
      - 2.558 and 2.720 ns
      - 1.641 and 1.788 ns
      - 1.134 and 1.278 ns
-     - clean-signoff-4
+     - clean-signoff-5
    * - partition model, ``sys_clk`` and ``odu_clk``, min to max
      - 1.243 to 1.604 ns and 1.798 to 2.329 ns
      - 0.833 to 1.126 ns and 1.224 to 1.538 ns
      - 0.598 to 0.852 ns and 0.861 to 1.084 ns
-     - clean-signoff-4 (``dmap_channel_CORNER.lib``)
+     - clean-signoff-5 (``dmap_channel_CORNER.lib``)
 
 Each model's clock tree paths are the earliest and latest insertion over
 the registers and memory clock pins that the clock reaches, with no
@@ -258,57 +259,57 @@ side.
      - 1,471
      - ``u_demapper.pin_data[0]``
      - ``u_interpreter.ring_ais_count[12]``
-     - clean-signoff-4
+     - clean-signoff-5
    * - 4k+1
      - odu
      - 1,470
      - ``u_status.fifo_event[29][7]``
      - ``u_status.g_alarm_sync[7].u_sync.d``
-     - clean-signoff-4
+     - clean-signoff-5
    * - 4k+2
      - sys
      - 1,264
      - ``u_generator.filter_table[93]``
      - ``u_generator.g_wptr_sync[30].u_sync.q``
-     - clean-signoff-4
+     - clean-signoff-5
    * - 4k+3
      - sys
      - 1,264
      - ``u_generator.filter_table[79]``
      - ``sys_cfg_threshold[2]``
-     - clean-signoff-4
+     - clean-signoff-5
    * - 16
      - odu
      - 630
      - ``u_demux.gear_data[2][13]``
      - ``rx_valid[3]``
-     - clean-signoff-4
+     - clean-signoff-5
    * - 17
      - sys
      - 1,038
      - ``cfg_bmp[3]``
      - ``u_event_counters.serving``
-     - clean-signoff-4
+     - clean-signoff-5
    * - 18
      - ahb
      - 735
      - ``u_regs.g_status_sync[189].u_sync.stage1``
      - ``u_regs.count_phase``
-     - clean-signoff-4
+     - clean-signoff-5
    * - all 19
      -
      - 24,279
      -
      -
-     - clean-signoff-4
+     - clean-signoff-5
    * - shift through every chain
      -
      - 19 of 19 pass, 1,631 shift cycles
      -
      -
-     - clean-signoff-4 (``make check-scan``)
+     - clean-signoff-5 (``make check-scan``)
 
-The first and last flops are those of the final netlists of clean-signoff-4. The
+The first and last flops are those of the final netlists of clean-signoff-5. The
 chains are stitched by placement, so another layout gives other ones. Every
 chain ends on a flop with a reset, so ``scan_out`` is known after reset in
 functional mode.
@@ -339,23 +340,23 @@ the straps comes on top of them.
    * - TopMetal1 straps of ``dmap_top``
      - 2.20 um wide, 60.48 um pitch for each net, 32 of each, first
        ``VSS`` centre at x 70.56 um and first ``VDD`` at 100.80 um
-     - clean-signoff-4 (``final.odb``)
+     - clean-signoff-5 (``final.odb``)
    * - TopMetal1 straps of ``dmap_channel``
      - the same width and pitch, 30 ``VSS`` and 29 ``VDD``, first centres
        at x 25.20 and 55.44 um from its own origin
-     - clean-signoff-4
+     - clean-signoff-5
    * - Metal5 straps over the memories
      - 1.00 um wide, 13.44 um pitch, centred between reserved tracks
      - ``flow/lib/pdn.tcl``, ``flow/dmap_top/setup.tcl``
    * - static drop in the partition, ``VDD`` and ``VSS``
      - 0.111% (1.33 mV) and 0.074% (0.89 mV), limit 2%
-     - clean-signoff-4
+     - clean-signoff-5
    * - static drop at the top, ``VDD`` and ``VSS``
      - 0.284% (3.41 mV) and 0.274% (3.29 mV), limit 1%
-     - clean-signoff-4
+     - clean-signoff-5
    * - both levels added, ``VDD`` and ``VSS``
      - 0.395% and 0.349%, limit 3%
-     - clean-signoff-4 (``make check-ir``)
+     - clean-signoff-5 (``make check-ir``)
 
 Reserved Metal5 tracks
 ----------------------
@@ -376,16 +377,16 @@ routed database of the block or of the chip.
      - source
    * - reserved track pitch, first track
      - 1.68 um, at y = 0 of the block
-     - clean-signoff-4 (``rules.tcl``)
+     - clean-signoff-5 (``rules.tcl``)
    * - keep-out on each side of a track centre
      - 0.34 um
-     - clean-signoff-4 (``rules.tcl``)
+     - clean-signoff-5 (``rules.tcl``)
    * - reserved tracks over ``dmap_top``
      - 2,970, each across the full width of 2,010.96 um
-     - clean-signoff-4 (LEF)
+     - clean-signoff-5 (LEF)
    * - block shapes on reserved tracks
-     - none at either level (36,648 and 30,662 Metal5 shapes checked)
-     - clean-signoff-4 (``make check-rules``)
+     - none at either level (36,648 and 30,659 Metal5 shapes checked)
+     - clean-signoff-5 (``make check-rules``)
 
 Timing models and parasitics
 ----------------------------
@@ -495,13 +496,13 @@ report names the port and otherwise the level's own session of step 1,
 whose slacks equal sign-off's wherever both name a port.
 ``make check-models-faults`` shows it failing on a copy of the
 partition's fast model with one shortest-path arc made 0.050 ns longer
-(``tests/cases/model_hold_longer.py``). In clean-signoff-4, against the
-whole sign-off runs of that build, every one of the 294 partition and 652
-top port checks at each of the 3 corners and 2 modes passed, and the longer
-hold arc was caught (+0.050 ns). On the build step of the earlier clean run
-of 6be375d, whose databases and views are the same files, every port check
-was within +0.001 ns of the reference; per interface, before and after, in
-runs/liberty-compare-4.rst.
+(``tests/cases/model_hold_longer.py``). In clean-signoff-5, as in
+clean-signoff-4, against the whole sign-off runs of that build, every one
+of the 294 partition and 652 top port checks at each of the 3 corners and
+2 modes passed, and the longer hold arc was caught (+0.050 ns). On the
+build step of the earlier clean run of 6be375d, whose databases and views
+are those of clean-signoff-4, every port check was within +0.001 ns of the
+reference; per interface, before and after, in runs/liberty-compare-4.rst.
 
 Hand-off views
 --------------
@@ -519,14 +520,11 @@ database of the chip with the same rules.
 Open items
 ----------
 
-Release 1.0 (92b13ca) is the released block. The models of this document
-are those of release 1.1, which is not declared yet. Its clean ``make
-signoff`` of b073e84 (clean-signoff-4) gave SIGNOFF PASS at both levels and
-passed every own check but the rule check, which found one wire at the top
-inside a clock trunk's spacing; the flow's fix (fdfe700) reroutes such wires
-and fails the final stage on any violation that the router leaves, and a
-clean ``make signoff`` of it has not been run. The items below stay open,
-each with its figure and the run that found it.
+Release 1.1 (4d04ae6) is the released block, and this document gives its
+figures: its clean ``make signoff`` (clean-signoff-5) gave SIGNOFF PASS at
+both levels and passed every own check, and both release runs on its build
+gave SIGNOFF PASS (runs/release-3.rst). The items below stay open, each
+with its figure and the run that found it.
 
 .. list-table::
    :header-rows: 1
@@ -534,11 +532,6 @@ each with its figure and the run that found it.
    * - item
      - figure
      - source
-   * - release 1.1
-     - not declared: clean-signoff-4's top has one signal wire on Metal4
-       0.216 um from a ``sys_clk`` trunk, under the clock rule's 0.42 um;
-       the flow is fixed, and its clean ``make signoff`` is still to run
-     - clean-signoff-4
    * - model inputs that no mode times against a clock (``sys_rst_n``,
        ``odu_rst_n``, ``ahb_rst_n``, ``test_mode``, ``scan_en``) and inputs
        that load nothing (eleven AHB bits at the top)
@@ -558,7 +551,7 @@ each with its figure and the run that found it.
    * - surviving mutants of the sign-off draws
      - 5 in the partition's draw (13, 18, 93, 95, 103) and 6 in the top's
        (9, 22, 23, 90, 92, 95), each argued out of reach from the RTL
-     - clean-signoff-4, mutants-4, mutants-5
+     - clean-signoff-5, mutants-4, mutants-5
    * - the kit's density rules
      - not run (the sign-off's default, and no fill is drawn in the block)
-     - clean-signoff-4
+     - clean-signoff-5

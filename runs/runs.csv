@@ -48,3 +48,5 @@ clean-signoff-4,b073e84 (make signoff 11 of 12 steps; check-rules failed at the 
 final-router-1,fdfe700 (final stage and views rebuilt on a copy of the clean build; signoff runs by group),dmap_top,final,0.495,0.000,0.116,0,,302598,9629
 clean-signoff-5,4d04ae6 (make signoff 12 of 12 steps; release 1.1),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
 clean-signoff-5,4d04ae6 (make signoff 12 of 12 steps; release 1.1),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629
+release-3,4d04ae6 (release runs on the build of clean-signoff-5; release 1.1),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+release-3,4d04ae6 (release runs on the build of clean-signoff-5; release 1.1),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629

@@ -12,23 +12,17 @@ handles one ODU1 and is hardened once and placed four times in the top
 <img src="runs/dmap_top-final.png" alt="dmap_top routed" width="220">
 <img src="runs/dmap_channel-final.png" alt="dmap_channel routed" width="360">
 
-Release 1.0 is commit 92b13ca. `make signoff THREADS=12` from a clean
-checkout of that commit (clean-signoff-3) gave SIGNOFF PASS for
-`dmap_channel` and `dmap_top`, and every own check passed, the rule check
-clean at both levels among them. `signoff run --release` then gave SIGNOFF
-PASS at both levels on that build (runs/release-2.rst).
-Release 1.1 (timing models that never promise more slack than sign-off
-finds) is not declared. `make signoff THREADS=12` from a clean checkout of
-b073e84 (clean-signoff-4) gave SIGNOFF PASS for both levels and passed 11
-of its 12 steps, `make check-models` among them; `make check-rules` failed
-at the top on one signal wire 0.216 um from a `sys_clk` trunk, where the
-clock rule wants 0.42 um. The router had left it as an unresolved
-violation in the final stage. The flow now routes such wires again and
-fails the stage on any violation that the router leaves (fdfe700); on that
-build the rule check is clean at both levels (runs/clean-signoff-4.rst,
-runs/final-router-1.rst).
-A clean `make signoff` of the fixed flow, and the release runs on it, are
-still to run.
+Release 1.1 is commit 4d04ae6. `make signoff THREADS=12` from a clean
+checkout of that commit (clean-signoff-5) gave SIGNOFF PASS for
+`dmap_channel` and `dmap_top` and passed all 12 of its steps, the rule
+check and the comparison of the timing models with sign-off among them.
+`signoff run --release` then gave SIGNOFF PASS at both levels on that build
+(runs/release-3.rst). Release 1.1 hands over timing models that never
+promise more than 0.010 ns of slack over sign-off at any corner or mode,
+at any port that a mode times against a clock, at either level; a top
+built again over those models of the partition; and a final stage that
+fails when the router leaves a violation. Release 1.0 is commit 92b13ca
+(runs/release-2.rst).
 The specification is in doc/ (plan.rst, interface.rst, constraints.rst,
 registers.rst, design_review.rst), the chip team's notes in
 doc/integration.rst, and runs/ records every run that decided something.
@@ -37,38 +31,39 @@ RTL freeze is declared at commit 05e2460 (see "RTL freeze" below).
 
 ## Targets and results
 
-Every figure comes from clean-signoff-3 (runs/clean-signoff-3.rst):
-`make signoff THREADS=12` from a clean checkout of 92b13ca, with the whole
+Every figure comes from clean-signoff-5 (runs/clean-signoff-5.rst):
+`make signoff THREADS=12` from a clean checkout of 4d04ae6, with the whole
 run of each level with `--record`, the own checks and the hand-off, and the
-release run of each level after it (runs/release-2.rst). Its layouts,
-netlists and views are the same files as those of final-guides-1, and every
-sign-off figure is the same. A row that names another run comes from it.
-runs/runs.csv gives the commit of each run.
+release run of each level after it (runs/release-3.rst). The partition's
+layout is release 1.0's (the same `final.odb`); the top was built again
+over the partition's new models. A row that names another run comes from
+it, and runs/runs.csv gives the commit of each run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.988 ns, hold +0.076 ns; top setup +0.631 ns, hold +0.130 ns; TNS 0 | clean-signoff-3 |
-| flat timing over both levels, func and shift, slow and fast | setup +0.501 ns (func, slow), hold +0.076 ns (func, fast) | clean-signoff-3 (check-flat-timing) |
-| frame pulse to all four partitions within 35% of a period (3.38 ns) | 3.102 to 3.262 ns, spread 0.160 ns | clean-signoff-3 (check-flat-timing) |
-| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-3 (bench) |
-| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-3 (bench) |
-| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.296 to 2.711 ns, skew 0.415 ns | clean-signoff-3 (check-clock) |
-| clock slew at most 150 ps (typical) | 73.8 ps partition, 53.6 ps top | clean-signoff-3 |
-| static IR drop at most 3% | VDD 0.111% + 0.284% = 0.395%, VSS 0.074% + 0.274% = 0.349% | clean-signoff-3 (check-ir) |
-| power | partition 44.7 mW; top 204.8 mW with the four partitions | clean-signoff-3 |
-| partition outline at most 2,045,000 um2 | 2,013,178 um2 (1,799.28 x 1,118.88 um) | clean-signoff-3 |
-| top outline at most 10,200,000 um2 | 10,033,886 um2 (2,010.96 x 4,989.60 um) | clean-signoff-3 |
+| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.988 ns, hold +0.076 ns; top setup +0.495 ns, hold +0.116 ns; TNS 0 | clean-signoff-5 |
+| flat timing over both levels, func and shift, slow and fast | setup +0.495 ns (func, slow), hold +0.076 ns (func, fast) | clean-signoff-5 (check-flat-timing) |
+| frame pulse to all four partitions within 35% of a period (3.38 ns) | 3.161 to 3.225 ns, spread 0.065 ns | clean-signoff-5 (check-flat-timing) |
+| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-5 (bench) |
+| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-5 (bench) |
+| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.285 to 2.841 ns, skew 0.556 ns | clean-signoff-5 (check-clock) |
+| clock slew at most 150 ps (typical) | 73.8 ps partition, 69.5 ps top | clean-signoff-5 |
+| static IR drop at most 3% | VDD 0.111% + 0.284% = 0.395%, VSS 0.074% + 0.274% = 0.349% | clean-signoff-5 (check-ir) |
+| power | partition 44.7 mW; top 204.6 mW with the four partitions | clean-signoff-5 |
+| partition outline at most 2,045,000 um2 | 2,013,178 um2 (1,799.28 x 1,118.88 um) | clean-signoff-5 |
+| top outline at most 10,200,000 um2 | 10,033,886 um2 (2,010.96 x 4,989.60 um) | clean-signoff-5 |
 | partition 1.5:1 to 2:1 at 52% | 1.608:1 at 51.85% placed | channel-place-1 |
-| about 80,500 cells | 21,767 in the partition and 9,629 at the top after synthesis | clean-signoff-3 |
-| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-3 (check-rules, runs/rule-report-2.rst) |
-| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-3 |
-| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,279 scan flops | clean-signoff-3 (check-scan) |
-| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-3 (check-x) |
-| testbench passes, under 40 s | 3 of 3 runs pass; 39.0 s one run at a time on an idle machine, 35.3 s (top) and 50.5 s (partition, over 40 s, noted by the sign-off) with the three side by side in the whole runs | clean-signoff-3 (bench) |
-| coverage 90% of lines and branches | 98.7% and 97.4% (top), 98.6% and 97.3% (partition) | clean-signoff-3 |
-| mutants: 85% over all modules, 70% in control logic | partition 93.3% and 85%; top 90% and 85% | clean-signoff-3 |
-| sign-off of both levels | SIGNOFF PASS at both levels, whole runs and release runs | clean-signoff-3, release-2 |
-| release | 1.0 at 92b13ca | clean-signoff-3, release-2 |
+| about 80,500 cells | 21,767 in the partition and 9,629 at the top after synthesis | clean-signoff-5 |
+| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-5 (check-rules) |
+| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-5 |
+| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,279 scan flops | clean-signoff-5 (check-scan) |
+| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-5 (check-x) |
+| testbench passes, under 40 s | 3 of 3 runs pass; 36.2 s (partition) and 37.1 s (top) with the three side by side in the whole runs; over 40 s in earlier runs that shared the machine (see Open) | clean-signoff-5 (bench) |
+| coverage 90% of lines and branches | 98.7% and 97.4% (top), 98.6% and 97.3% (partition) | clean-signoff-5 |
+| mutants: 85% over all modules, 70% in control logic | partition 93.3% and 85%; top 90% and 85% | clean-signoff-5 |
+| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 294 partition and 652 top port checks at each of 3 corners and 2 modes; a hold arc made 0.050 ns longer is caught | clean-signoff-5 (check-models, check-models-faults) |
+| sign-off of both levels | SIGNOFF PASS at both levels, whole runs and release runs | clean-signoff-5, release-3 |
+| release | 1.1 at 4d04ae6; 1.0 at 92b13ca | clean-signoff-5, release-3; clean-signoff-3, release-2 |
 
 ## Tools
 
@@ -93,10 +88,17 @@ copied). Only `SIGNOFF PASS` from `signoff run` is sign-off.
     make rule-report ODB=FILE   # the rule script on any routed database
 
 The release runs follow `make signoff`, each with its own output folder so
-that the whole runs' reports stay in place (runs/release-2.rst):
+that the whole runs' reports stay in place (runs/release-3.rst). The
+partition's can start once the build step has passed; the top's needs the
+top's whole run to have ended, since it compares its figures with
+runs/signoff.csv as that run recorded them, and its levels check needs the
+partition's passing run on the same `final.gds`:
 
-    signoff run signoff/dmap_channel.toml --release --out build/signoff/release-dmap_channel -j 8
-    signoff run signoff/dmap_top.toml --release --out build/signoff/release-dmap_top -j 8
+    signoff run signoff/dmap_channel.toml --release --out build/signoff/release-dmap_channel -j 4
+    signoff run signoff/dmap_top.toml --release --out build/signoff/release-dmap_top -j 4
+
+The top's DRC decks take 11 to 16 GB of memory each; on a 47 GB machine no
+more than two runs with DRC go side by side.
 
 The project's own checks of the routed levels are `make check-rules`
 (reserved tracks, clock trunks, padding), `check-flat-timing`,
@@ -128,35 +130,63 @@ simulation from random start states fired them before the reset had acted
 signoff/dmap_top.toml --only lock,design,bench,gatesim`). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The layouts of clean-signoff-3 were built from the frozen RTL, synthesized
-again from a clean checkout.
+The layouts of clean-signoff-3 (release 1.0) and clean-signoff-5 (release
+1.1) were built from the frozen RTL, synthesized again from a clean
+checkout.
+
+## Release 1.1
+
+What release 1.1 changes from release 1.0 (runs/release-3.rst):
+
+- The timing models of both levels carry the derates inside their values,
+  a shortest-path arc beside the longest at each output, and clock tree
+  paths over registers and memory clock pins only
+  (`flow/lib/timing_model.tcl`, `flow/lib/bound_model.py`). `make
+  check-models` compares them with the whole sign-off runs at every corner
+  and mode, port by port; in clean-signoff-5 no port of either level was
+  more than 0.010 ns optimistic. Release 1.0's models were optimistic at
+  nearly every port, up to 8.08 ns in hold on the AHB outputs
+  (runs/liberty-compare-4.rst).
+- The top was built again over the partition's new models: setup
+  +0.495 ns and hold +0.116 ns (release 1.0: +0.631 and +0.130 ns),
+  `sys_clk` 2.285 to 2.841 ns with 0.556 ns of skew (release 1.0: 2.296 to
+  2.711 ns, 0.415 ns), 204.6 mW. The top's ECO repairs slew and
+  capacitance with 15% to spare and buffers memory pins from 0.45 ns.
+- The final stage routes again the wires that the router left in a
+  violation and fails when one is left (`flow/lib/router_clean.sh`); the
+  first clean run of the new models, clean-signoff-4, had failed the rule
+  check on such a wire.
+- The partition's layout, netlist and abstract are release 1.0's.
 
 ## Open
 
 - Surviving mutants: 5 of the partition's draw (13, 18, 93, 95, 103) and 6
-  of the top's (9, 22, 23, 90, 92, 95), the same in clean-signoff-3 as with
-  the bench of d65c54a. Each is argued from the RTL as out of reach of a
-  legal stimulus or of a figure that the specification gives
+  of the top's (9, 22, 23, 90, 92, 95), the same in clean-signoff-3 to
+  clean-signoff-5 as with the bench of d65c54a. Each is argued from the
+  RTL as out of reach of a legal stimulus or of a figure that the
+  specification gives
   (runs/mutants-4.rst, runs/mutants-5.rst); the arguments were not run on
   mutated copies, and 95 of the partition's draw was tried with a case
   that does not catch it.
-- The bench takes 39.0 s with one run at a time on an idle machine, and
-  47.3 s with its three runs side by side there; in the whole runs of
-  clean-signoff-3 it took 35.3 s (top) and 50.5 s (partition), beside the
-  other checks, and 44.4 s and 41.7 s in the release runs. Over 40 s the
-  sign-off notes that gatesim and mutants are slow
-  (runs/clean-signoff-3.rst, runs/release-2.rst).
-- Release 1.1 is not declared (above). What it changes from release 1.0:
-  the models of both levels carry the derates, a shortest-path arc at each
-  output and clock tree paths over registers and memories only, and
-  `make check-models` finds no port of either level more than 0.010 ns
-  optimistic at any corner or mode against the whole sign-off runs of
-  clean-signoff-4 (release 1.0's models were optimistic at nearly every
-  port, up to 8.08 ns in hold on the AHB outputs, runs/liberty-compare-4.rst);
-  the top was built again over the new partition models (setup +0.495 ns,
-  hold +0.116 ns, sys_clk 2.285 to 2.841 ns with 0.556 ns of skew against
-  release 1.0's 0.415 ns); the partition's layout is release 1.0's. The
-  top model's sys_clk minimum insertion is 0.036 ns over the flat earliest.
+- The bench's three runs take about 36 s side by side on a machine with
+  no other run (36.2 s and 37.1 s in the whole runs of clean-signoff-5,
+  36.2 s and 35.3 s in its release runs), and over 40 s when other runs
+  share the machine (50.5 s in clean-signoff-3's partition run, 44.1 s in
+  clean-signoff-4's); over 40 s the sign-off notes that gatesim and
+  mutants are slow (runs/clean-signoff-5.rst, runs/release-3.rst).
+- The timing models leave out inputs that no mode times against a clock
+  (`sys_rst_n`, `odu_rst_n`, `ahb_rst_n`, `test_mode`, `scan_en`), which
+  keep OpenSTA's arcs without derates, and the top's eleven AHB input bits
+  that load nothing; `make check-models` does not compare them. The
+  models are exact at the constraints' driver and load and follow the raw
+  tables elsewhere. The top model's `sys_clk` minimum clock tree path is
+  0.036 ns over the flat earliest insertion at the slow corner (the
+  partition model counts its tree from its own sign-off driver); no port
+  check is optimistic from it (runs/liberty-compare-4.rst).
+- The antenna sessions' reroute of nets that the last routing run left in
+  a violation has not run on a real leftover: in final-router-1 and
+  clean-signoff-5 the router's 16 iterations cleared the violation first
+  (runs/final-router-1.rst).
 - Why the top's antenna session stopped inside the router on the earlier
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
