@@ -9,6 +9,7 @@ LEVEL ?= dmap_channel
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+STA ?= sta
 
 export BUILD_ROOT THREADS
 
@@ -251,15 +252,20 @@ level_gds = $(if $(filter dmap_top,$(1)),$(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2
 # views feed the top; the top's are the hand-off to the chip.
 
 MODEL_MODES := func shift
-MODEL_PARTITIONS = $(if $(filter dmap_top,$(1)),--partition dmap_channel=$(BUILD_ROOT)/dmap_channel/views/dmap_channel_$(2).lib)
+# The top's clock tree paths come from the flat layout of both levels, one
+# sta session for each corner and mode (scripts/flat/insertion.tcl).
+MODEL_FLAT = $(filter dmap_top,$(1))
+MODEL_FLAT_SINKS = $(if $(call MODEL_FLAT,$(1)),--flat-sinks $(foreach mode,$(MODEL_MODES),$(BUILD_ROOT)/$(1)/views/model/flat_$${corner}_$(mode).tsv))
 
 $(BUILD_ROOT)/%/views.inputs: $(BUILD_ROOT)/%/final.gds \
     $(BUILD_ROOT)/rules/rules.tcl flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/bound_model.py \
-    flow/lib/liberty.py constraints/%.func.sdc constraints/%.shift.sdc constraints/%.common.sdc $(FLOW_LIB) FORCE
+    flow/lib/liberty.py scripts/flat/insertion.tcl scripts/flat/design.tcl constraints/%.func.sdc constraints/%.shift.sdc constraints/%.common.sdc $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
-# the top's model adds each partition's own clock insertion from its model
-$(BUILD_ROOT)/dmap_top/views.inputs: $(BUILD_ROOT)/dmap_channel/views/views.sha256
+# the top's model reads the partition's model, and its clock insertion the
+# partition's final netlist and parasitics
+$(BUILD_ROOT)/dmap_top/views.inputs: $(BUILD_ROOT)/dmap_channel/views/views.sha256 \
+    $(BUILD_ROOT)/dmap_channel/final.gds
 
 # views.sha256 holds the hashes of the written views, so the top reruns when
 # their content changes
@@ -274,10 +280,20 @@ $(BUILD_ROOT)/%/views/views.sha256: $(BUILD_ROOT)/%/views.inputs
 	      $(OPENROAD) -no_init -exit flow/lib/timing_model.tcl \
 	      > $(BUILD_ROOT)/$*/logs/timing_model_$${corner}_$$mode.log 2>&1 \
 	      || { tail -40 $(BUILD_ROOT)/$*/logs/timing_model_$${corner}_$$mode.log; exit 1; }; \
+	    if [ -n "$(call MODEL_FLAT,$*)" ]; then \
+	      echo "$* flat clock insertion $$corner $$mode"; \
+	      MODE=$$mode CORNER=$$corner OUT=$(@D)/model/flat_$${corner}_$$mode.tsv \
+	        TOP_NETLIST=$(BUILD_ROOT)/$*/final.v TOP_SPEF=$(BUILD_ROOT)/$*/final_$$corner.spef \
+	        CHANNEL_NETLIST=$(BUILD_ROOT)/dmap_channel/final.v \
+	        CHANNEL_SPEF=$(BUILD_ROOT)/dmap_channel/final_$$corner.spef \
+	        $(STA) -no_init -exit -threads $(THREADS) scripts/flat/insertion.tcl \
+	        > $(BUILD_ROOT)/$*/logs/flat_insertion_$${corner}_$$mode.log 2>&1 \
+	        || { tail -40 $(BUILD_ROOT)/$*/logs/flat_insertion_$${corner}_$$mode.log; exit 1; }; \
+	    fi; \
 	  done; \
 	  $(PYTHON) flow/lib/bound_model.py --raw $(@D)/model/raw_$$corner.lib \
 	    --figures $(foreach mode,$(MODEL_MODES),$(@D)/model/$${corner}_$(mode).tsv) \
-	    $(call MODEL_PARTITIONS,$*,$$corner) --out $(@D)/$*_$$corner.lib; \
+	    $(call MODEL_FLAT_SINKS,$*) --out $(@D)/$*_$$corner.lib || exit 1; \
 	  cp $(BUILD_ROOT)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; \
 	done
 	@cp $(BUILD_ROOT)/$*/final.v $(@D)/$*.v

@@ -104,12 +104,35 @@ check-flat-timing-faults:
 	echo "flat timing faults: $$caught passed, $$missed failed"; \
 	[ $$missed -eq 0 ]
 
+# The flat sys_clk insertion and skew against the specification's limits,
+# and the top's slow model's sys_clk clock tree paths against the flat
+# earliest and latest insertion (scripts/flat/clock_model.py).
+CLOCK_MODEL ?= $(TOP_DIR)/views/dmap_top_slow.lib
+
 check-clock:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)/flat
 	@log=$(LAYOUT_CHECKS_DIR)/flat/clock.log; status=0; \
 	$(call flat_session,func,slow,scripts/flat/clock.tcl) > $$log 2>&1 || status=1; \
 	grep '^PASS\|^FAIL\|^sys_clk\|^latest\|^earliest\|^slew' $$log || { tail -5 $$log; status=1; }; \
+	$(PYTHON) scripts/flat/clock_model.py --clock-log $$log --model $(CLOCK_MODEL) || status=1; \
 	exit $$status
+
+# The model comparison of check-clock must pass the paths of the flat
+# layout, and fail release 1.1's later minimum, a log without its earliest
+# line and a missing model (tests/cases/clock_model).
+.PHONY: check-clock-model-faults
+check-clock-model-faults:
+	@cases=tests/cases/clock_model; out=$(LAYOUT_CHECKS_DIR)/clock_model; mkdir -p $$out; \
+	grep -v '^earliest' $$cases/clock.log > $$out/no_earliest.log; \
+	$(PYTHON) scripts/flat/clock_model.py --clock-log $$cases/clock.log --model $$cases/model_flat.lib \
+	  || { echo "FAIL clock model check failed the flat paths"; exit 1; }; \
+	if $(PYTHON) scripts/flat/clock_model.py --clock-log $$cases/clock.log --model $$cases/model_later.lib; then \
+	  echo "FAIL clock model check passed a minimum 0.036 ns late"; exit 1; fi; \
+	if $(PYTHON) scripts/flat/clock_model.py --clock-log $$out/no_earliest.log --model $$cases/model_flat.lib; then \
+	  echo "FAIL clock model check passed a log without its earliest line"; exit 1; fi; \
+	if $(PYTHON) scripts/flat/clock_model.py --clock-log $$cases/clock.log --model $$cases/missing.lib; then \
+	  echo "FAIL clock model check passed without a model"; exit 1; fi; \
+	echo "PASS clock model check: passed the flat paths, caught the late minimum, the missing line and the missing model"
 
 # static IR drop of both levels from their sign-off reports
 IR_CHANNEL_REPORT ?= $(BUILD_ROOT)/signoff/dmap_channel/report.json

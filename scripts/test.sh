@@ -29,6 +29,7 @@ step function-top signoff run signoff/dmap_top.toml --only lock,design,bench,cov
 step function-channel signoff run signoff/dmap_channel.toml --only lock,design -j "$threads" --out $out/ci-dmap_channel
 step model make model-check
 step router-faults make check-router-faults
+step clock-model-faults make check-clock-model-faults
 step reset-x make check-x XCHECK_NETLISTS=rtl
 step flow-channel make ci-flow THREADS="$threads"
 step early-channel signoff run signoff/dmap_channel.toml --early build/dmap_channel/gplace.odb -j "$threads" --out $out/ci-early-dmap_channel

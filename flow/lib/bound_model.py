@@ -3,7 +3,7 @@ the boundary figures of each mode (flow/lib/timing_model.tcl):
 
     python3 flow/lib/bound_model.py --raw views/model/raw_slow.lib \
         --figures views/model/slow_func.tsv views/model/slow_shift.tsv \
-        [--partition dmap_channel=build/dmap_channel/views/dmap_channel_slow.lib] \
+        [--flat-sinks build/dmap_top/views/model/flat_slow_func.tsv ...] \
         --out views/dmap_top_slow.lib
 
 The raw model gives the pins, their capacitance and limits, and the load
@@ -28,8 +28,12 @@ slack, and never more, in every mode:
   through the sign-off delay at the sign-off load.
 - each clock pin's min_clock_tree_path and max_clock_tree_path are the
   earliest and latest insertion over every register and memory clock pin,
-  and for a partition its pin's arrival plus that partition's own model's
-  insertion, with no derates, as the flat clock check takes it.
+  with no derates, as the flat clock check takes it. A level with
+  partitions gives them from the flat layout of both levels
+  (scripts/flat/insertion.tcl, one file for each mode, --flat-sinks), since
+  a partition's model counts its tree from the edge of its own sign-off
+  driver and the partition's clock pin sees another edge in the level
+  above; a level without gives them from its own session's figures.
 - the on-chip variation of the constraints' derates is in these values, so
   the chip applies no derate to the model's arcs.
 
@@ -182,32 +186,34 @@ def merged(values, pick):
     return pick(present) if present else None
 
 
-def partition_insertion(path):
-    """min and max clock tree path of each clock pin of a partition's model."""
+def read_flat_sinks(path):
+    """(port, kind, pin, early, late) of each line of a flat insertion file."""
+    sinks = []
     try:
-        library = liberty.parse(open(path).read())
-    except (OSError, liberty.LibertyError) as error:
+        lines = open(path).read().splitlines()
+    except OSError as error:
         stop(f"{path}: {error}")
-    cell = next((child for child in library[3] if child[0] == "cell"), None)
-    insertion = {}
-    for pin in liberty.pins_of(cell):
-        for timing in pin[3]:
-            kind = liberty.attribute(timing, "timing_type")
-            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                values = [liberty.table_numbers(table)[0] for table in timing[3]
-                          if table[0] in ("cell_rise", "cell_fall")]
-                pick = min if kind.startswith("min") else max
-                insertion.setdefault(liberty.unquote(pin[1][0]), {})[kind[:3]] = pick(values)
-    if not insertion:
-        stop(f"{path} has no clock tree path")
-    return insertion
+    for number_, line in enumerate(lines, 1):
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[0] != "sink" or fields[2] not in ("register", "memory"):
+            stop(f"{path}:{number_}: not a sink line: {line}")
+        try:
+            sinks.append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
+        except ValueError:
+            stop(f"{path}:{number_}: not a number: {line}")
+    if not sinks:
+        stop(f"{path} holds no sink")
+    return sinks
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True)
     parser.add_argument("--figures", nargs="+", required=True, help="one file for each mode")
-    parser.add_argument("--partition", action="append", default=[], help="MASTER=its model at this corner")
+    parser.add_argument("--flat-sinks", nargs="+", default=[],
+                        help="the flat layout's insertion, one file for each mode (scripts/flat/insertion.tcl)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -216,10 +222,7 @@ def main():
     except (OSError, liberty.LibertyError) as error:
         stop(f"{args.raw}: {error}")
     modes = [read_figures(path) for path in args.figures]
-    partitions = {}
-    for entry in args.partition:
-        master, _, path = entry.partition("=")
-        partitions[master] = partition_insertion(path)
+    flat_sinks = [sink for path in args.flat_sinks for sink in read_flat_sinks(path)]
 
     cells = [child for child in library[3] if child[0] == "cell"]
     if len(cells) != 1:
@@ -238,24 +241,23 @@ def main():
                 if port_clock.setdefault(port, entry["clock"]) != entry["clock"]:
                     stop(f"{port} is timed against {port_clock[port]} and {entry['clock']} in different modes")
 
-    # clock insertion over every mode
+    # clock insertion over every mode: the flat layout's where it is given,
+    # else the level's own session's, which has no partition pin as a sink
     insertion = {}
-    for mode in modes:
-        for clock, kind, pin, early_value, late_value in mode["sinks"]:
-            if early_value is None or late_value is None:
-                stop(f"no arrival of {clock} at {pin}")
-            if kind.startswith("partition:"):
-                master = kind.split(":", 1)[1]
-                if master not in partitions:
-                    stop(f"{pin} is a pin of partition {master}, whose model was not given")
-                inner = partitions[master].get(pin.rsplit("/", 1)[-1])
-                if inner is None or "min" not in inner or "max" not in inner:
-                    stop(f"the model of {master} gives no clock tree path at {pin}")
-                early_value += inner["min"]
-                late_value += inner["max"]
-            port = mode["clocks"][clock]["port"]
-            least, most = insertion.get(port, (early_value, late_value))
-            insertion[port] = (min(least, early_value), max(most, late_value))
+    if flat_sinks:
+        sinks = flat_sinks
+    else:
+        sinks = []
+        for mode in modes:
+            for clock, kind, pin, early_value, late_value in mode["sinks"]:
+                if kind.startswith("partition:"):
+                    stop(f"{pin} is a pin of a partition: the level's insertion needs --flat-sinks")
+                sinks.append((mode["clocks"][clock]["port"], kind, pin, early_value, late_value))
+    for port, kind, pin, early_value, late_value in sinks:
+        if early_value is None or late_value is None:
+            stop(f"no arrival of {port} at {pin}")
+        least, most = insertion.get(port, (early_value, late_value))
+        insertion[port] = (min(least, early_value), max(most, late_value))
 
     seen = set()
     for pin in liberty.pins_of(cell):

@@ -26,7 +26,7 @@ foreach name {TOP_NETLIST CHANNEL_NETLIST TOP_SPEF CHANNEL_SPEF} {
     stop "$name is not set or does not exist"
   }
 }
-if {$corner ni {slow fast}} {
+if {$corner ni {slow typ fast}} {
   stop "no corner $corner"
 }
 set ::clock_tree_built 1

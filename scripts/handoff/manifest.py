@@ -34,7 +34,9 @@ def hand_off_items(level):
                f"make views: written by OpenSTA write_timing_model in flow/lib/timing_model.tcl, CORNER={corner}, "
                "then edited by flow/lib/bound_model.py from the boundary figures of the func and shift modes: "
                "setup, hold and clock-to-output values with the derates in them, a longest and a shortest path arc "
-               "at each output, clock tree paths from every sink's insertion; the chip applies no derate to its arcs"
+               "at each output, clock tree paths from every sink's insertion"
+               + (" in the flat layout of both levels (scripts/flat/insertion.tcl)" if level == "dmap_top" else "")
+               + "; the chip applies no derate to its arcs"
                + copied)
     for corner in CORNERS:
         yield (f"{level}_{corner}.spef", f"{views}/{level}_{corner}.spef",
