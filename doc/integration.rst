@@ -22,7 +22,9 @@ that it reads from a build's views and final databases::
 
 Its output on the build of clean-signoff-4 is kept in
 runs/integration-figures-5.txt; on the build of clean-signoff-5 it printed
-the same lines.
+the same lines. Its output after the top's clock tree paths were taken
+from the flat layout (model-insertion-1) is runs/integration-figures-6.txt,
+which differs in those paths alone.
 
 Outline and placement
 ---------------------
@@ -153,21 +155,22 @@ memory clock pin of both levels (section Clock trees and power grid).
      - not measured
      - not measured
      - clean-signoff-5 (``make check-clock``)
-   * - ``sys_clk`` clock tree path in the top's model, min and max
-     - 2.321 and 2.841 ns
-     - 1.532 and 1.865 ns
-     - 1.082 and 1.373 ns
-     - clean-signoff-5 (``dmap_top_CORNER.lib``)
+   * - ``sys_clk`` clock tree path in the top's model, min and max, from
+       the flat layout
+     - 2.285 and 2.841 ns
+     - 1.509 and 1.843 ns
+     - 1.068 and 1.359 ns
+     - model-insertion-1 (``dmap_top_CORNER.lib``)
    * - ``odu_clk``, the same
-     - 2.883 and 3.553 ns
-     - 1.925 and 2.318 ns
-     - 1.352 and 1.620 ns
-     - clean-signoff-5
+     - 2.845 and 3.516 ns
+     - 1.902 and 2.294 ns
+     - 1.338 and 1.606 ns
+     - model-insertion-1
    * - ``ahb_clk``, the same
      - 2.558 and 2.720 ns
      - 1.641 and 1.788 ns
      - 1.134 and 1.278 ns
-     - clean-signoff-5
+     - model-insertion-1
    * - partition model, ``sys_clk`` and ``odu_clk``, min to max
      - 1.243 to 1.604 ns and 1.798 to 2.329 ns
      - 0.833 to 1.126 ns and 1.224 to 1.538 ns
@@ -177,14 +180,16 @@ memory clock pin of both levels (section Clock trees and power grid).
 Each model's clock tree paths are the earliest and latest insertion over
 the registers and memory clock pins that the clock reaches, with no
 derates, rise and fall alike (see Timing models and parasitics). The top's
-paths count a partition's registers as the partition pin's arrival plus the
-partition model's own paths. At the slow corner the top model's ``sys_clk``
-maximum (2.841 ns) equals the flat check's latest insertion, and its
-minimum (2.321 ns) lies 0.036 ns over the flat check's earliest (2.285 ns):
-the partition's model counts its tree from the edge of its own sign-off
-driver, not from the top's trunk (liberty-compare-4). Release 1.0's models
-gave a minimum 0.347 ns under the flat figure, since they counted clock
-gates as sinks.
+paths are taken from the flat layout of both levels, so at the slow corner
+the ``sys_clk`` paths equal the flat check's figures. Release 1.1's hand-off
+models of the top count a partition's registers as the partition pin's
+arrival plus the partition model's own paths instead, which puts each path
+through a partition 0.014 to 0.038 ns late (``sys_clk`` 2.321 to 2.841,
+``odu_clk`` 2.883 to 3.553 ns at the slow corner), since the partition's
+model counts its tree from the edge of its own sign-off driver; the models
+that the flow writes after that release take the flat figures
+(runs/model-insertion-1.rst). Release 1.0's models gave a minimum 0.347 ns
+under the flat figure, since they counted clock gates as sinks.
 The flat insertion above is the figure to match the cross-connect's tree
 to. It moved with this release: release 1.0's top gave 2.296 to 2.711 ns
 (skew 0.415 ns, clean-signoff-3); the top was built again on the
@@ -432,9 +437,12 @@ A model is made in two steps (``make views``):
    - each clock pin: ``min_clock_tree_path`` and ``max_clock_tree_path``
      are the earliest and latest insertion over every register and memory
      clock pin that the clock reaches, with no derates, as the flat clock
-     check counts it. At the top a partition's registers count as the
-     partition pin's arrival plus that partition's own model's insertion.
-     Clock gates are not sinks: release 1.0's models took the insertion
+     check counts it. At the top they come from a session of the flat
+     layout of both levels for each corner and mode
+     (``scripts/flat/insertion.tcl``); release 1.1's hand-off took a
+     partition's registers as the partition pin's arrival plus that
+     partition's own model's insertion (0.014 to 0.038 ns late,
+     runs/model-insertion-1.rst). Clock gates are not sinks: release 1.0's models took the insertion
      from ``write_timing_model``, which counts the clock gates' clock pins,
      and so gave a minimum 0.347 ns under the flat check's earliest
      register at the slow corner (the top's ``sys_clk`` gates sit at
@@ -544,10 +552,14 @@ with its figure and the run that found it.
        raw tables' rise of delay with load, derated, and the inputs' checks
        do not change with the input edge
      - liberty-compare-4
-   * - top model, ``sys_clk`` minimum clock tree path at the slow corner
-     - 0.036 ns over the flat check's earliest insertion (2.321 against
-       2.285 ns); the maximum equals the flat latest
-     - liberty-compare-4
+   * - release 1.1's top models, clock tree paths through the partitions
+     - 0.014 to 0.038 ns later than the flat layout's, at every corner
+       (``sys_clk`` minimum 2.321 against 2.285 ns at the slow corner); the
+       flow now writes the flat figures, and a release that carries them
+       needs its own clean ``make signoff``. ``make check-clock`` compares
+       the slow model's ``sys_clk`` paths with the flat check; the other
+       clocks and corners are compared by no check
+     - model-insertion-1
    * - surviving mutants of the sign-off draws
      - 5 in the partition's draw (13, 18, 93, 95, 103) and 6 in the top's
        (9, 22, 23, 90, 92, 95), each argued out of reach from the RTL

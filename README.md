@@ -102,13 +102,17 @@ more than two runs with DRC go side by side.
 
 The project's own checks of the routed levels are `make check-rules`
 (reserved tracks, clock trunks, padding), `check-flat-timing`,
-`check-clock` (flat sys_clk insertion and skew), `check-ir` (both levels'
+`check-clock` (flat sys_clk insertion and skew, and the top model's
+sys_clk clock tree paths against them), `check-ir` (both levels'
 drop added), `check-scan` (shift through every chain), `check-x`
 (four-state simulation after reset) and `check-models` (each level's timing
 model against its sign-off at every corner, mode and port, at most
 0.010 ns optimistic; it reads the whole runs' timing reports). Each has a
-`-faults` target that shows it failing on bad inputs; `make signoff` runs
-`check-models-faults` too.
+`-faults` target that shows it failing on bad inputs, except
+`check-clock`, whose `check-clock-model-faults` covers the model
+comparison alone (its insertion and skew limits have no fault case);
+`make signoff` runs `check-models-faults` too, and `make test` runs
+`check-router-faults` and `check-clock-model-faults`.
 
 The final stage of each level ends with `flow/lib/router_clean.sh`, which
 fails when the router's last run in that stage left a violation; `make
@@ -179,10 +183,16 @@ What release 1.1 changes from release 1.0 (runs/release-3.rst):
   keep OpenSTA's arcs without derates, and the top's eleven AHB input bits
   that load nothing; `make check-models` does not compare them. The
   models are exact at the constraints' driver and load and follow the raw
-  tables elsewhere. The top model's `sys_clk` minimum clock tree path is
-  0.036 ns over the flat earliest insertion at the slow corner (the
-  partition model counts its tree from its own sign-off driver); no port
-  check is optimistic from it (runs/liberty-compare-4.rst).
+  tables elsewhere (runs/liberty-compare-4.rst).
+- Release 1.1's top models put each clock tree path through a partition
+  0.014 to 0.038 ns later than the flat layout, at every corner (the
+  partition's model counts its tree from its own sign-off driver). The flow
+  now takes the top's paths from the flat layout of both levels
+  (`scripts/flat/insertion.tcl`), which changes only those values of the
+  top's three models (runs/model-insertion-1.rst); a release with them
+  needs its own clean `make signoff`. `make check-clock` compares the
+  slow model's `sys_clk` paths with the flat insertion; the other clocks
+  and corners are compared by no check.
 - The antenna sessions' reroute of nets that the last routing run left in
   a violation has not run on a real leftover: in final-router-1 and
   clean-signoff-5 the router's 16 iterations cleared the violation first
