@@ -529,9 +529,11 @@ Open items
 ----------
 
 Release 1.1 (4d04ae6) is the released block, and this document gives its
-figures: its clean ``make signoff`` (clean-signoff-5) gave SIGNOFF PASS at
-both levels and passed every own check, and both release runs on its build
-gave SIGNOFF PASS (runs/release-3.rst). The items below stay open, each
+figures, except the top model's clock tree paths, which are those that the
+flow writes from ed4ac65 on (release 1.1's are in the table below): its
+clean ``make signoff`` (clean-signoff-5) gave SIGNOFF PASS at both levels
+and passed every own check, and both release runs on its build gave
+SIGNOFF PASS (runs/release-3.rst). The items below stay open, each
 with its figure and the run that found it.
 
 .. list-table::
