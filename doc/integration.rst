@@ -559,9 +559,9 @@ with its figure and the run that found it.
        (``sys_clk`` minimum 2.321 against 2.285 ns at the slow corner); the
        flow now writes the flat figures, and a release that carries them
        needs its own clean ``make signoff``. ``make check-clock`` compares
-       the slow model's ``sys_clk`` paths with the flat check; the other
-       clocks and corners are compared by no check
-     - model-insertion-1
+       every clock's paths in the three models with the flat layout of
+       their corner, and fails 12 of release 1.1's 18 paths
+     - model-insertion-1, clock-model-check-1
    * - surviving mutants of the sign-off draws
      - 5 in the partition's draw (13, 18, 93, 95, 103) and 6 in the top's
        (9, 22, 23, 90, 92, 95), each argued out of reach from the RTL

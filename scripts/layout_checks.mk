@@ -104,35 +104,63 @@ check-flat-timing-faults:
 	echo "flat timing faults: $$caught passed, $$missed failed"; \
 	[ $$missed -eq 0 ]
 
-# The flat sys_clk insertion and skew against the specification's limits,
-# and the top's slow model's sys_clk clock tree paths against the flat
-# earliest and latest insertion (scripts/flat/clock_model.py).
-CLOCK_MODEL ?= $(TOP_DIR)/views/dmap_top_slow.lib
+# The flat sys_clk insertion and skew against the specification's limits
+# (slow corner, func), and the clock tree paths of the top's model of each
+# corner against the earliest and latest insertion of each clock in the
+# flat layout of that corner, both modes (scripts/flat/clock_model.py). The
+# six sessions run side by side, CLOCK_THREADS each (about 2.2 GB apiece).
+CLOCK_MODEL ?= $(TOP_DIR)/views/dmap_top_CORNER.lib
+CLOCK_CORNERS := slow typ fast
+CLOCK_THREADS ?= 2
 
 check-clock:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)/flat
-	@log=$(LAYOUT_CHECKS_DIR)/flat/clock.log; status=0; \
-	$(call flat_session,func,slow,scripts/flat/clock.tcl) > $$log 2>&1 || status=1; \
-	grep '^PASS\|^FAIL\|^sys_clk\|^latest\|^earliest\|^slew' $$log || { tail -5 $$log; status=1; }; \
-	$(PYTHON) scripts/flat/clock_model.py --clock-log $$log --model $(CLOCK_MODEL) || status=1; \
+	@out=$(LAYOUT_CHECKS_DIR)/flat; status=0; rm -f $$out/clock_*.log $$out/clock_*.rc; \
+	for corner in $(CLOCK_CORNERS); do for mode in func shift; do \
+	  ( MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \
+	    TOP_SPEF=$$(echo $(FLAT_TOP_SPEF) | sed "s/CORNER/$$corner/") \
+	    CHANNEL_SPEF=$$(echo $(FLAT_CHANNEL_SPEF) | sed "s/CORNER/$$corner/") \
+	    $(STA) -no_init -exit -threads $(CLOCK_THREADS) scripts/flat/clock.tcl > $$out/clock_$${corner}_$$mode.log 2>&1; \
+	    echo $$? > $$out/clock_$${corner}_$$mode.rc ) & \
+	done; done; wait; \
+	models=; logs=; \
+	for corner in $(CLOCK_CORNERS); do \
+	  models="$$models --model $$corner=$$(echo $(CLOCK_MODEL) | sed "s/CORNER/$$corner/")"; \
+	  for mode in func shift; do \
+	    log=$$out/clock_$${corner}_$$mode.log; logs="$$logs --log $$corner=$$log"; \
+	    if [ "$$(cat $$out/clock_$${corner}_$$mode.rc 2>/dev/null)" != 0 ]; then \
+	      echo "FAIL flat clock check $$corner $$mode:"; grep '^FAIL' $$log || tail -5 $$log; status=1; fi; \
+	  done; \
+	done; \
+	grep '^PASS\|^FAIL\|^sys_clk\|^latest\|^earliest\|^slew' $$out/clock_slow_func.log || { tail -5 $$out/clock_slow_func.log; status=1; }; \
+	grep -q '^PASS sys_clk skew' $$out/clock_slow_func.log || { echo "FAIL no sys_clk skew figure at slow in func"; status=1; }; \
+	$(PYTHON) scripts/flat/clock_model.py $$models $$logs || status=1; \
 	exit $$status
 
-# The model comparison of check-clock must pass the paths of the flat
-# layout, and fail release 1.1's later minimum, a log without its earliest
-# line and a missing model (tests/cases/clock_model).
+# The model comparison of check-clock must pass the flat layout's paths at
+# the slow corner, and fail each case of tests/cases/clock_model/faults.txt
+# (name|the line it must print|its arguments): release 1.1's later paths, a
+# log without an earliest line, a model without the odu_clk paths, a corner
+# without a log and a missing model.
 .PHONY: check-clock-model-faults
 check-clock-model-faults:
 	@cases=tests/cases/clock_model; out=$(LAYOUT_CHECKS_DIR)/clock_model; mkdir -p $$out; \
-	grep -v '^earliest' $$cases/clock.log > $$out/no_earliest.log; \
-	$(PYTHON) scripts/flat/clock_model.py --clock-log $$cases/clock.log --model $$cases/model_flat.lib \
-	  || { echo "FAIL clock model check failed the flat paths"; exit 1; }; \
-	if $(PYTHON) scripts/flat/clock_model.py --clock-log $$cases/clock.log --model $$cases/model_later.lib; then \
-	  echo "FAIL clock model check passed a minimum 0.036 ns late"; exit 1; fi; \
-	if $(PYTHON) scripts/flat/clock_model.py --clock-log $$out/no_earliest.log --model $$cases/model_flat.lib; then \
-	  echo "FAIL clock model check passed a log without its earliest line"; exit 1; fi; \
-	if $(PYTHON) scripts/flat/clock_model.py --clock-log $$cases/clock.log --model $$cases/missing.lib; then \
-	  echo "FAIL clock model check passed without a model"; exit 1; fi; \
-	echo "PASS clock model check: passed the flat paths, caught the late minimum, the missing line and the missing model"
+	grep -v '^insertion sys_clk earliest' $$cases/clock_slow_func.log > $$out/no_earliest.log; \
+	logs="--log slow=$$cases/clock_slow_func.log --log slow=$$cases/clock_slow_shift.log"; \
+	$(PYTHON) scripts/flat/clock_model.py --model slow=$$cases/model_flat.lib $$logs > $$out/flat.out 2>&1 \
+	  || { cat $$out/flat.out; echo "FAIL clock model check failed the flat paths"; exit 1; }; \
+	missed=0; \
+	while IFS='|' read -r name expect arguments; do \
+	  if $(PYTHON) scripts/flat/clock_model.py $$(eval echo $$arguments) > $$out/$$name.out 2>&1; then \
+	    echo "MISS $$name: the check passed"; missed=$$((missed + 1)); \
+	  elif grep -q "$$expect" $$out/$$name.out; then \
+	    echo "caught $$name: $$(grep -m1 "$$expect" $$out/$$name.out | cut -c1-150)"; \
+	  else \
+	    echo "MISS $$name: failed elsewhere"; tail -3 $$out/$$name.out; missed=$$((missed + 1)); \
+	  fi; \
+	done < $$cases/faults.txt; \
+	[ $$missed -eq 0 ] && echo "PASS clock model check: passed the flat paths and caught $$(grep -c . $$cases/faults.txt) faults" \
+	  || { echo "FAIL clock model check: $$missed faults missed"; exit 1; }
 
 # static IR drop of both levels from their sign-off reports
 IR_CHANNEL_REPORT ?= $(BUILD_ROOT)/signoff/dmap_channel/report.json

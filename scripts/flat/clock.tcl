@@ -1,5 +1,9 @@
 # sta -no_init -exit scripts/flat/clock.tcl, from the project's root, with
-# the variables of scripts/flat/design.tcl set, MODE func and CORNER slow
+# the variables of scripts/flat/design.tcl set. At CORNER slow in MODE func
+# it checks the sys_clk insertion and skew against the specification's
+# limits; at every corner and mode it prints each clock's earliest and
+# latest insertion, which scripts/flat/clock_model.py compares with the
+# clock tree paths of the top's timing model of that corner.
 source scripts/flat/design.tcl
 
 # the specification's targets for sys_clk over both levels, in ns
@@ -85,13 +89,56 @@ foreach name {sys_clk odu_clk ahb_clk} {
   }
 }
 
-set failed 0
-foreach {item value limit} [list insertion $latest $insertion_limit skew $skew $skew_limit] {
-  set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
-  puts [format "%s sys_clk %s %.3f ns, limit %.1f ns" $verdict $item $value $limit]
-  if {$value > $limit} {
-    set failed 1
+# Each clock's earliest and latest insertion at the register and memory
+# clock pins that it reaches: the earliest from the early arrivals, the
+# latest from the late ones, each from the clock's port pin. These are the
+# figures that the top's model must give as min_clock_tree_path and
+# max_clock_tree_path.
+foreach clock_object [all_clocks] {
+  set name [get_name $clock_object]
+  set port_pin [lindex [get_property $clock_object sources] 0]
+  if {$port_pin eq ""} {
+    stop "clock $name has no source pin"
   }
+  set source_min [get_property $port_pin arrival_min_rise]
+  set source_max [get_property $port_pin arrival_max_rise]
+  if {![string is double -strict $source_min] || ![string is double -strict $source_max]} {
+    stop "no arrival at the port of $name"
+  }
+  set early {}
+  set late {}
+  dict for {sink pin} $sinks {
+    if {$clock_object ni [get_property $pin clocks]} {
+      continue
+    }
+    set early_arrival [get_property $pin arrival_min_rise]
+    set late_arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early_arrival] || ![string is double -strict $late_arrival]} {
+      stop "no arrival of $name at $sink"
+    }
+    lappend early [list [expr {$early_arrival - $source_min}] $sink]
+    lappend late [list [expr {$late_arrival - $source_max}] $sink]
+  }
+  if {[llength $early] == 0} {
+    stop "$name reaches no register or memory clock pin"
+  }
+  lassign [lindex [lsort -real -index 0 $early] 0] value pin
+  puts [format "insertion %s earliest %.4f ns at %s (%d sinks)" $name $value $pin [llength $early]]
+  lassign [lindex [lsort -real -index 0 $late] end] value pin
+  puts [format "insertion %s latest %.4f ns at %s (%d sinks)" $name $value $pin [llength $late]]
+}
+
+set failed 0
+if {$corner eq "slow" && $mode eq "func"} {
+  foreach {item value limit} [list insertion $latest $insertion_limit skew $skew $skew_limit] {
+    set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
+    puts [format "%s sys_clk %s %.3f ns, limit %.1f ns" $verdict $item $value $limit]
+    if {$value > $limit} {
+      set failed 1
+    }
+  }
+} else {
+  puts "sys_clk limits: checked at slow in func, not at $corner in $mode"
 }
 if {[llength $unsound] > 0} {
   puts "FAIL $mode $corner: the figures above rest on estimated wires, see the first FAIL line"

@@ -1,11 +1,58 @@
-/* the sys_clk pin of the top's slow model, cut down for make check-clock-model-faults: the paths from the flat layout (model-insertion-1) */
+/* the clock pins of the top's slow model with the paths from the flat layout (model-insertion-1), cut down for make check-clock-model-faults; written by tests/cases/clock_model/cut_model.py from the model dmap_top_slow */
 library(dmap_top_slow) {
   time_unit : "1ns";
-  cell(dmap_top) {
+  cell("dmap_top") {
+    pin("ahb_clk") {
+      direction : input;
+      clock : true;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("2.55818");
+        }
+        cell_fall(scalar) {
+          values("2.55818");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("2.72018");
+        }
+        cell_fall(scalar) {
+          values("2.72018");
+        }
+      }
+    }
+    pin("odu_clk") {
+      direction : input;
+      clock : true;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("2.84536");
+        }
+        cell_fall(scalar) {
+          values("2.84536");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("3.51612");
+        }
+        cell_fall(scalar) {
+          values("3.51612");
+        }
+      }
+    }
     pin("sys_clk") {
       direction : input;
       clock : true;
-      capacitance : 0.0196;
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;

@@ -102,8 +102,9 @@ more than two runs with DRC go side by side.
 
 The project's own checks of the routed levels are `make check-rules`
 (reserved tracks, clock trunks, padding), `check-flat-timing`,
-`check-clock` (flat sys_clk insertion and skew, and the top model's
-sys_clk clock tree paths against them), `check-ir` (both levels'
+`check-clock` (flat sys_clk insertion and skew at the slow corner, and
+every clock tree path of the top's three models against the flat
+insertion of its clock at the model's corner, in both modes), `check-ir` (both levels'
 drop added), `check-scan` (shift through every chain), `check-x`
 (four-state simulation after reset) and `check-models` (each level's timing
 model against its sign-off at every corner, mode and port, at most
@@ -190,9 +191,9 @@ What release 1.1 changes from release 1.0 (runs/release-3.rst):
   now takes the top's paths from the flat layout of both levels
   (`scripts/flat/insertion.tcl`), which changes only those values of the
   top's three models (runs/model-insertion-1.rst); a release with them
-  needs its own clean `make signoff`. `make check-clock` compares the
-  slow model's `sys_clk` paths with the flat insertion; the other clocks
-  and corners are compared by no check.
+  needs its own clean `make signoff`. `make check-clock` compares every
+  clock's paths in the three models with the flat layout of their corner,
+  and fails 12 of release 1.1's 18 paths (runs/clock-model-check-1.rst).
 - The antenna sessions' reroute of nets that the last routing run left in
   a violation has not run on a real leftover: in final-router-1 and
   clean-signoff-5 the router's 16 iterations cleared the violation first
