@@ -64,9 +64,26 @@ except the slow ``sys_clk`` maximum, which ends at a top register:
 +0.0142 to +0.0147 ns at fast. ``ahb_clk``, which reaches no partition,
 passes. These are model-insertion-1's differences.
 
+Limit faults
+------------
+
+``make check-clock-faults`` (new) plants a slow wire at the clock pin of
+``cfg_enable[0]$_DFF_PN1_``, the top register that ``sys_clk`` reaches
+last, in a copy of the top's slow parasitics (tests/cases/flat_faults.tcl,
+which also writes the flat timing check's faults), and runs the clock
+check at slow in func on each copy. On the same build, 117 s::
+
+  caught clock_skew: FAIL sys_clk skew 0.653 ns, limit 0.6 ns
+  caught clock_insertion: FAIL sys_clk insertion 6.530 ns, limit 5.1 ns
+  clock limit faults: 2 passed, 0 failed
+
+In the first copy (1 kohm, 0.1 pF) the insertion limit still passed
+(2.937 ns); in the second (5 kohm, 1 pF) both failed. ``make
+check-flat-timing-faults``, whose script was reorganised for this, caught
+its two faults as before (7.989 ns; no timed path).
+
 Not covered
 -----------
 
-The insertion and skew limits of ``sys_clk`` still have no fault case, and
-the check compares only the top's models: the partition's clock tree paths
+The check compares only the top's models: the partition's clock tree paths
 are compared with no insertion by this check.

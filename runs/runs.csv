@@ -51,4 +51,4 @@ clean-signoff-5,4d04ae6 (make signoff 12 of 12 steps; release 1.1),dmap_top,fina
 release-3,4d04ae6 (release runs on the build of clean-signoff-5; release 1.1),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
 release-3,4d04ae6 (release runs on the build of clean-signoff-5; release 1.1),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629
 model-insertion-1,ed4ac65 (views of both levels made again on the build of clean-signoff-5),dmap_top,views,,,,,,,
-clock-model-check-1,uncommitted (make check-clock on the build of clean-signoff-5 with the models of model-insertion-1),dmap_top,views,,,,,,,
+clock-model-check-1,d81aced (make check-clock on the build of clean-signoff-5 with the models of model-insertion-1),dmap_top,views,,,,,,,

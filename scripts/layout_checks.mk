@@ -137,6 +137,33 @@ check-clock:
 	$(PYTHON) scripts/flat/clock_model.py $$models $$logs || status=1; \
 	exit $$status
 
+# The insertion and skew limits of check-clock must fail on copies of the
+# top with a slow wire planted at the clock pin of its latest sys_clk sink
+# (tests/cases/flat_faults.tcl): a little slower breaks the skew limit, much
+# slower the insertion limit. Each copy is read at slow in func.
+CLOCK_FAULTS := clock_skew clock_insertion
+
+.PHONY: check-clock-faults
+check-clock-faults:
+	@faults=$(LAYOUT_CHECKS_DIR)/flat/clock_faults; mkdir -p $$faults; caught=0; missed=0; \
+	for fault in $(CLOCK_FAULTS); do \
+	  FAULT=$$fault NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(subst CORNER,slow,$(FLAT_TOP_SPEF)) OUT=$$faults/$$fault \
+	    $(STA) -no_init -exit tests/cases/flat_faults.tcl > $$faults/$$fault.plant.log 2>&1 \
+	    || { echo "MISS $$fault: the fault could not be planted"; tail -3 $$faults/$$fault.plant.log; missed=$$((missed + 1)); continue; }; \
+	  expect=$$(sed -n 's/^expect: //p' $$faults/$$fault.plant.log); \
+	  log=$$faults/$$fault.log; status=0; \
+	  $(call flat_session,func,slow,scripts/flat/clock.tcl,$$faults/$$fault.v,$$faults/$$fault.spef) > $$log 2>&1 || status=1; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "MISS $$fault: the clock check passed"; grep '^PASS' $$log; missed=$$((missed + 1)); \
+	  elif [ -n "$$expect" ] && grep -q "$$expect" $$log; then \
+	    echo "caught $$fault: $$(grep -m1 "$$expect" $$log)"; caught=$$((caught + 1)); \
+	  else \
+	    echo "MISS $$fault: failed elsewhere"; grep '^FAIL' $$log || tail -3 $$log; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "clock limit faults: $$caught passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
+
 # The model comparison of check-clock must pass the flat layout's paths at
 # the slow corner, and fail each case of tests/cases/clock_model/faults.txt
 # (name|the line it must print|its arguments): release 1.1's later paths, a

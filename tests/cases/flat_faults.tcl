@@ -1,8 +1,10 @@
 # sta -no_init -exit tests/cases/flat_faults.tcl, with FAULT, NETLIST, SPEF and
 # OUT set. Writes OUT.v and OUT.spef, copies of the top's netlist and slow
-# parasitics with one fault at u_channel2's tx_fp pin, and prints the line
-# "expect: PATTERN", a grep pattern of the line that the flat timing check
-# must then report.
+# parasitics with one fault, and prints the line "expect: PATTERN", a grep
+# pattern of the line that the flat check must then report. The faults late
+# and missing are at u_channel2's tx_fp pin, for the flat timing check;
+# clock_skew and clock_insertion put a slow wire at the clock pin of the
+# top register that sys_clk reaches last, for the flat clock check.
 set instance u_channel2
 
 set file [open $env(NETLIST)]
@@ -12,39 +14,62 @@ set file [open $env(SPEF)]
 set spef [read $file]
 close $file
 
-if {![regexp -line "^\\*(\\d+) $instance\$" $spef -> index]} {
-  error "$instance is not in the name map of $env(SPEF)"
+# The SPEF node of PIN on INSTANCE (a name as the netlist gives it).
+proc spef_node {instance pin} {
+  set escaped [regsub -all {[][$]} $instance {\\&}]
+  if {![regexp -line "^\\*(\\d+) [regsub -all {[][$\\]} $escaped {\\&}]\$" $::spef -> index]} {
+    error "$instance is not in the name map of $::env(SPEF)"
+  }
+  set node "*$index:$pin"
+  if {[string first "*I $node I " $::spef] < 0} {
+    error "no net of $::env(SPEF) reaches $node"
+  }
+  return $node
 }
-set node "*$index:tx_fp"
-if {[string first "*I $node I " $spef] < 0} {
-  error "no net of $env(SPEF) reaches $node"
+
+# RESISTANCE ohm on the last resistor into NODE and CAPACITANCE pF more on it
+proc plant_wire {node resistance capacitance} {
+  set scale [lindex [regexp -inline -line {^\*C_UNIT (\S+) PF$} $::spef] 1]
+  set lines {}
+  set planted 0
+  set section ""
+  set quoted [regsub -all {[*]} $node {\\&}]
+  foreach line [split $::spef "\n"] {
+    regexp {^\*(CONN|CAP|RES|END)} $line -> section
+    if {$section eq "CAP" && [regexp "^(\\d+) $quoted (\\S+)\$" $line -> number value]} {
+      set line "$number $node [expr {$value + $capacitance / $scale}]"
+      incr planted
+    } elseif {$section eq "RES" && [regexp "^(\\d+) (\\S+) $quoted \\S+ *\$" $line -> number from]} {
+      set line "$number $from $node $resistance"
+      incr planted
+    }
+    lappend lines $line
+  }
+  if {$planted != 2} {
+    error "found $planted of the pin's capacitance and resistance lines"
+  }
+  set ::spef [join $lines "\n"]
 }
 
 switch $env(FAULT) {
   late {
     # 2 kohm and 1 pF at the pin: about 2 ns of wire delay, and the launching
     # flop's output slows under the load
-    set scale [lindex [regexp -inline -line {^\*C_UNIT (\S+) PF$} $spef] 1]
-    set capacitance [expr {1.0 / $scale}]
-    set lines {}
-    set planted 0
-    set section ""
-    foreach line [split $spef "\n"] {
-      regexp {^\*(CONN|CAP|RES|END)} $line -> section
-      if {$section eq "CAP" && [regexp "^(\\d+) \\$node (\\S+)\$" $line -> number value]} {
-        set line "$number $node [expr {$value + $capacitance}]"
-        incr planted
-      } elseif {$section eq "RES" && [regexp "^(\\d+) (\\S+) \\$node \\S+ *\$" $line -> number from]} {
-        set line "$number $from $node 2000"
-        incr planted
-      }
-      lappend lines $line
-    }
-    if {$planted != 2} {
-      error "found $planted of the pin's capacitance and resistance lines"
-    }
-    set spef [join $lines "\n"]
+    plant_wire [spef_node $instance tx_fp] 2000 1.0
     puts "expect: ^FAIL frame pulse $instance/tx_fp: \[0-9.\]* ns after the sys_clk edge"
+  }
+  clock_skew {
+    # 1 kohm and 0.1 pF at the clock pin of the latest sys_clk sink (2.841 ns
+    # of 5.1 at clean-signoff-5, skew 0.556 of 0.6): about 0.1 ns later,
+    # which breaks the skew limit and keeps the insertion limit
+    plant_wire [spef_node {cfg_enable[0]$_DFF_PN1_} CLK] 1000 0.1
+    puts "expect: ^FAIL sys_clk skew 0.6\[0-9\]* ns, limit 0.6 ns"
+  }
+  clock_insertion {
+    # 5 kohm and 1 pF at the same pin: several ns later, over the insertion
+    # limit
+    plant_wire [spef_node {cfg_enable[0]$_DFF_PN1_} CLK] 5000 1.0
+    puts "expect: ^FAIL sys_clk insertion \[5-9\]\.\[0-9\]* ns, limit 5.1 ns"
   }
   missing {
     # The pin is tied low in the netlist, so no path reaches it, and its
@@ -57,6 +82,7 @@ switch $env(FAULT) {
       error "no tx_fp connection of $instance in $env(NETLIST)"
     }
     set netlist [string replace $netlist $pin $end ".tx_fp(1'b0)"]
+    set node [spef_node $instance tx_fp]
     set lines [lmap line [split $spef "\n"] {
       expr {[string first "$node " $line] < 0 ? $line : [continue]}
     }]

@@ -110,8 +110,8 @@ drop added), `check-scan` (shift through every chain), `check-x`
 model against its sign-off at every corner, mode and port, at most
 0.010 ns optimistic; it reads the whole runs' timing reports). Each has a
 `-faults` target that shows it failing on bad inputs, except
-`check-clock`, whose `check-clock-model-faults` covers the model
-comparison alone (its insertion and skew limits have no fault case);
+`check-clock`, whose `check-clock-faults` covers its insertion and skew
+limits and `check-clock-model-faults` its model comparison;
 `make signoff` runs `check-models-faults` too, and `make test` runs
 `check-router-faults` and `check-clock-model-faults`.
 
