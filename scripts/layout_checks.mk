@@ -189,6 +189,40 @@ check-clock-model-faults:
 	[ $$missed -eq 0 ] && echo "PASS clock model check: passed the flat paths and caught $$(grep -c . $$cases/faults.txt) faults" \
 	  || { echo "FAIL clock model check: $$missed faults missed"; exit 1; }
 
+# The antenna sessions' reroute of a net that the last routing run left in
+# a violation (flow/lib/antenna.tcl), on a copy of the partition's final
+# database: a violation report of the router's (ANTENNA_LEFTOVER, in
+# tests/cases/antenna) stands in as the ECO's, and the session must name
+# the net, take its wire off, route it again, leave no violation and no
+# unrouted net, and give the net a wire in the database it saves. With
+# tests/cases/antenna/left_unknown.rpt, which names no net of the partition,
+# the check must fail.
+ANTENNA_LEFTOVER ?= tests/cases/antenna/left_held_count.rpt
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-antenna-leftover
+check-antenna-leftover:
+	@out=$(LAYOUT_CHECKS_DIR)/antenna_leftover; rm -rf $$out; mkdir -p $$out/reports $$out/logs; \
+	[ -f $(CHANNEL_DIR)/final.odb ] || { echo "FAIL no $(CHANNEL_DIR)/final.odb"; exit 1; }; \
+	cp $(CHANNEL_DIR)/final.odb $$out/final.odb; cp $(ANTENNA_LEFTOVER) $$out/reports/eco_drc.rpt; \
+	net=$$(sed -n 's/^.*srcs: net:\(\S*\).*$$/\1/p' $(ANTENNA_LEFTOVER) | head -1); \
+	[ -n "$$net" ] || { echo "FAIL no net in $(ANTENNA_LEFTOVER)"; exit 1; }; \
+	echo "antenna leftover: $$net from $(ANTENNA_LEFTOVER)"; \
+	BLOCK=dmap_channel BUILD_DIR=$$out BUILD_ROOT=$(BUILD_ROOT) SDC=$(call sdc,dmap_channel) RULES=$(BUILD_ROOT)/rules/rules.tcl \
+	  THREADS=$(ANTENNA_THREADS) \
+	  $(OPENROAD) -no_init -exit -threads $(ANTENNA_THREADS) flow/lib/antenna.tcl > $$out/logs/antenna.log 2>&1 \
+	  || { tail -20 $$out/logs/antenna.log; echo "FAIL the antenna session stopped"; exit 1; }; \
+	grep '^antenna:' $$out/logs/antenna.log; failed=0; \
+	grep -qxF "antenna: 1 nets in a violation left by the last routing run ($$out/reports/eco_drc.rpt)" $$out/logs/antenna.log \
+	  || { echo "FAIL the session did not read the one net of the report"; failed=1; }; \
+	grep -qxF "antenna: $$net routed again" $$out/logs/antenna.log \
+	  || { echo "FAIL the session did not route $$net again"; failed=1; }; \
+	flow/lib/router_clean.sh $$out/reports || failed=1; \
+	[ -f $$out/reports/antenna_drc.rpt ] || { echo "FAIL the session ran no detailed route"; failed=1; }; \
+	NET="$$net" ODB=$$out/final.odb $(OPENROAD) -no_init -exit tests/cases/antenna/net_wire.tcl > $$out/logs/net_wire.log 2>&1 || failed=1; \
+	cat $$out/logs/net_wire.log | grep '^PASS\|^FAIL'; \
+	[ $$failed -eq 0 ] && echo "PASS antenna leftover: $$net routed again, no violation left" || exit 1
+
 # static IR drop of both levels from their sign-off reports
 IR_CHANNEL_REPORT ?= $(BUILD_ROOT)/signoff/dmap_channel/report.json
 IR_TOP_REPORT ?= $(BUILD_ROOT)/signoff/dmap_top/report.json

@@ -118,7 +118,13 @@ limits and `check-clock-model-faults` its model comparison;
 The final stage of each level ends with `flow/lib/router_clean.sh`, which
 fails when the router's last run in that stage left a violation; `make
 check-router-faults`, a step of `make test`, shows it failing on such a
-report (tests/cases/router).
+report (tests/cases/router). The antenna sessions before it route again
+each net that the stage's last routing run left in a violation; `make
+check-antenna-leftover` runs that session on a copy of the partition's
+final database with a router's report in the ECO's place, and fails
+unless the named net is routed again with no violation left (about 8
+minutes; with `ANTENNA_LEFTOVER=tests/cases/antenna/left_unknown.rpt` it
+fails).
 
 `build/` is the build folder. It may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
@@ -195,9 +201,11 @@ What release 1.1 changes from release 1.0 (runs/release-3.rst):
   clock's paths in the three models with the flat layout of their corner,
   and fails 12 of release 1.1's 18 paths (runs/clock-model-check-1.rst).
 - The antenna sessions' reroute of nets that the last routing run left in
-  a violation has not run on a real leftover: in final-router-1 and
-  clean-signoff-5 the router's 16 iterations cleared the violation first
-  (runs/final-router-1.rst).
+  a violation has run only on a report taken from the route stage and put
+  where the ECO's would be (`make check-antenna-leftover`, one net of the
+  partition, runs/antenna-leftover-1.rst): in final-router-1 and
+  clean-signoff-5 the router's 16 iterations cleared every violation
+  before the sessions.
 - Why the top's antenna session stopped inside the router on the earlier
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
