@@ -52,4 +52,4 @@ release-3,4d04ae6 (release runs on the build of clean-signoff-5; release 1.1),dm
 release-3,4d04ae6 (release runs on the build of clean-signoff-5; release 1.1),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629
 model-insertion-1,ed4ac65 (views of both levels made again on the build of clean-signoff-5),dmap_top,views,,,,,,,
 clock-model-check-1,d81aced (make check-clock on the build of clean-signoff-5 with the models of model-insertion-1),dmap_top,views,,,,,,,
-antenna-leftover-1,uncommitted (make check-antenna-leftover on the build of clean-signoff-6),dmap_channel,final,,,,,0,,
+antenna-leftover-1,c1d089f (make check-antenna-leftover on the build of clean-signoff-6),dmap_channel,final,,,,,0,,
