@@ -447,11 +447,20 @@ A model is made in two steps (``make views``):
      and so gave a minimum 0.347 ns under the flat check's earliest
      register at the slow corner (the top's ``sys_clk`` gates sit at
      1.916 ns; runs/liberty-compare-4.rst).
-   - inputs that no mode times against a clock (``sys_rst_n``,
-     ``odu_rst_n``, ``ahb_rst_n``, ``test_mode`` and ``scan_en``) keep the
-     raw model's arcs, which carry no derate. Sign-off bounds the resets by
-     ``set_max_delay`` without a clock (see Resets), and the two test
-     controls are constants in each mode.
+   - the resets (``sys_rst_n``, ``odu_rst_n``, ``ahb_rst_n``), which no
+     mode times against a clock and which sign-off bounds by
+     ``set_max_delay -ignore_clock_latency`` from the port (see Resets):
+     release 1.2's models (and earlier ones) keep the raw model's checks,
+     which count the level's clock insertion and carry no derate, and are
+     0.8 to 2.6 ns optimistic under that bound in func and 1.9 to 8.6 ns in
+     shift (runs/reset-model-1.rst). The flow from the commit that records
+     reset-model-1 on gives each raw check the value that returns the
+     level's slack under the bound (``bound - arrival - driver - slack``,
+     derated), one set for each mode, told apart by ``when :
+     "!scan_en & !test_mode"`` (func) and ``when : "scan_en & test_mode"``
+     (shift).
+   - ``test_mode`` and ``scan_en``, constants in each mode, keep the raw
+     model's arcs.
 
 The file's ``comment`` and the hand-off ``MANIFEST`` both say that the model
 was rewritten after OpenSTA wrote it. The top's model is written over the
@@ -468,7 +477,13 @@ the arrival at registers and moves the model's clock pin earlier by its
 clock tree path ("macro clock tree delay" in its reports), which is meant
 for the time before the chip's tree is built. A timer that ignores
 ``min_delay_flag`` still finds the right figure, since for each analysis
-it takes the larger or the smaller of the two arcs.
+it takes the larger or the smaller of the two arcs. For the models that
+carry per-mode reset checks, the chip sets ``test_mode`` and ``scan_en`` by
+case analysis in each mode (0 in func, 1 in shift), which chooses that
+mode's checks; with neither set it reads the worse of the two. Those checks
+give the level's slack under a bound that ignores the clock's latency, as
+sign-off applies it; a chip that checks the resets against their clocks
+instead finds them pessimistic by the level's clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +495,10 @@ it takes the larger or the smaller of the two arcs.
      - both modes, every clocked port's setup and hold or longest and
        shortest clock-to-output arc with on-chip variation inside, clock
        tree paths through the partitions to their registers
-     - the reset and test-control inputs beyond the raw model's arcs; a
-       driver or load far from the constraints' (the values are exact at
-       those, and follow the raw tables elsewhere)
+     - in release 1.2, the resets beyond the raw model's checks (the flow
+       now bounds them, see above); the test controls beyond the raw
+       model's arcs; a driver or load far from the constraints' (the values
+       are exact at those, and follow the raw tables elsewhere)
    * - ``dmap_channel_CORNER.lib``
      - the partition in both modes, as the top reads it
      - as above
@@ -504,7 +520,12 @@ report names the port and otherwise the level's own session of step 1,
 whose slacks equal sign-off's wherever both name a port.
 ``make check-models-faults`` shows it failing on a copy of the
 partition's fast model with one shortest-path arc made 0.050 ns longer
-(``tests/cases/model_hold_longer.py``). In clean-signoff-5, as in
+(``tests/cases/model_hold_longer.py``). From the commit that records
+reset-model-1 on, it also compares the resets under their bounds (the
+interface "reset input"), with the mode's case analysis, and its fault
+target also plants a copy with the functional ``sys_rst_n`` checks
+0.050 ns shorter (``tests/cases/model_reset_shorter.py``); on release
+1.2's models that comparison fails at every reset (runs/reset-model-1.rst). In clean-signoff-5, as in
 clean-signoff-4, against the whole sign-off runs of that build, every one
 of the 294 partition and 652 top port checks at each of the 3 corners and
 2 modes passed, and the longer hold arc was caught (+0.050 ns). On the
@@ -542,12 +563,20 @@ with its figure and the run that found it.
    * - item
      - figure
      - source
-   * - model inputs that no mode times against a clock (``sys_rst_n``,
-       ``odu_rst_n``, ``ahb_rst_n``, ``test_mode``, ``scan_en``) and inputs
-       that load nothing (eleven AHB bits at the top)
-     - not compared; they keep OpenSTA's arcs, which carry no derate. The
-       resets are bounded at sign-off by ``set_max_delay`` without a clock
-       (see Resets)
+   * - the resets in the hand-off models (``sys_rst_n``, ``odu_rst_n``,
+       ``ahb_rst_n``)
+     - release 1.2's models are optimistic under sign-off's reset bounds:
+       partition +1.55 ns, top +2.60 ns at slow in func, up to +8.61 ns in
+       shift. The flow now writes checks within 0.0001 ns (top
+       ``sys_rst_n`` 0.013 ns pessimistic), and ``make check-models``
+       compares them; a release with them needs its own clean ``make
+       signoff``, which also builds the top again over the partition's new
+       model (top ``sys_rst_n`` slack 1.921 ns on the present layout)
+     - reset-model-1
+   * - model inputs that no mode times (``test_mode``, ``scan_en``, constants
+       in each mode) and inputs that load nothing (eleven AHB bits at the
+       top)
+     - not compared; they keep OpenSTA's arcs
      - liberty-compare-4
    * - model values away from the constraints' drivers and loads
      - exact at ``sg13g2_buf_4`` and 20 fF; elsewhere the outputs follow the

@@ -279,20 +279,26 @@ check-models:
 	  grep '^PASS\|^FAIL' $$out.log || { tail -5 $$out.log; failed=1; };))) \
 	exit $$failed
 
-# The comparison must fail on a model with one hold arc made longer by hand:
-# tests/cases/model_hold_longer.py writes that copy of a built model.
+# The comparison must fail on a model with one hold arc made longer by hand
+# and on one with the functional recovery checks of sys_rst_n made shorter:
+# tests/cases/model_hold_longer.py and model_reset_shorter.py write those
+# copies of a built model.
 check-models-faults:
-	@out=$(LAYOUT_CHECKS_DIR)/models/faults; mkdir -p $$out; \
-	$(PYTHON) tests/cases/model_hold_longer.py $(BUILD_ROOT)/dmap_channel/views/dmap_channel_fast.lib \
-	  $$out/dmap_channel_fast.lib > $$out/plant.log 2>&1 || { cat $$out/plant.log; echo "MISS: the fault could not be planted"; exit 1; }; \
-	expect=$$(sed -n 's/^expect: //p' $$out/plant.log); \
-	if $(call compare_model,dmap_channel,func,fast,fast_1p32V_m40C,$$out/compare,$$out/dmap_channel_fast.lib) > $$out/compare.log 2>&1; then \
-	  echo "MISS: the comparison passed the longer hold arc"; exit 1; \
-	elif [ -n "$$expect" ] && grep -qF "$$expect" $$out/compare.log; then \
-	  echo "caught: $$(grep -m1 -F "$$expect" $$out/compare.log)"; \
-	else \
-	  echo "MISS: the comparison failed elsewhere"; tail -3 $$out/compare.log; exit 1; \
-	fi
+	@out=$(LAYOUT_CHECKS_DIR)/models/faults; mkdir -p $$out; missed=0; \
+	for fault in hold_longer reset_shorter; do \
+	  $(PYTHON) tests/cases/model_$$fault.py $(BUILD_ROOT)/dmap_channel/views/dmap_channel_fast.lib \
+	    $$out/$${fault}_fast.lib > $$out/$$fault.plant.log 2>&1 \
+	    || { cat $$out/$$fault.plant.log; echo "MISS $$fault: the fault could not be planted"; missed=$$((missed + 1)); continue; }; \
+	  expect=$$(sed -n 's/^expect: //p' $$out/$$fault.plant.log); \
+	  if $(call compare_model,dmap_channel,func,fast,fast_1p32V_m40C,$$out/$$fault,$$out/$${fault}_fast.lib) > $$out/$$fault.log 2>&1; then \
+	    echo "MISS $$fault: the comparison passed the changed model"; missed=$$((missed + 1)); \
+	  elif [ -n "$$expect" ] && grep -qF "$$expect" $$out/$$fault.log; then \
+	    echo "caught $$fault: $$(grep -m1 -F "$$expect" $$out/$$fault.log)"; \
+	  else \
+	    echo "MISS $$fault: the comparison failed elsewhere"; tail -3 $$out/$$fault.log; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	[ $$missed -eq 0 ]
 
 # The final stage's check of the last routing run (flow/lib/router_clean.sh)
 # must fail on a report with one violation left (the one that the top's

@@ -37,9 +37,18 @@ slack, and never more, in every mode:
 - the on-chip variation of the constraints' derates is in these values, so
   the chip applies no derate to the model's arcs.
 
-Inputs that no mode times against a clock (asynchronous resets, and
-test_mode and scan_en, which each mode sets), and inputs that load nothing,
-keep the raw model's arcs.
+- an input that no mode times against a clock but that the constraints
+  bound by set_max_delay -ignore_clock_latency from its port (the
+  asynchronous resets) keeps the raw model's setup checks against each
+  clock, with the value that gives a timer with the same bound the level's
+  slack: bound - arrival - data driver - worst slack under the bound. Where
+  the modes give different values, each mode's checks carry a 'when' of
+  the ports that the modes hold at different constants (test_mode and
+  scan_en). A timer that checks the pin against its clock instead is
+  pessimistic by the level's clock insertion.
+
+Inputs that no mode times at all (test_mode and scan_en, which each mode
+sets), and inputs that load nothing, keep the raw model's arcs.
 Anything else the raw model holds that this script does not know stops it.
 """
 import argparse
@@ -63,7 +72,7 @@ def number(text):
 
 def read_figures(path):
     figures = {"clocks": {}, "inputs": {}, "outputs": {}, "unclocked": set(), "sinks": [], "derates": {},
-               "ideal": {}}
+               "ideal": {}, "bounded": {}, "case": {}}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -96,6 +105,17 @@ def read_figures(path):
                 pass
             elif kind == "ideal":
                 figures["ideal"][fields[1]] = list(map(number, fields[2:14]))
+            elif kind == "bounded":
+                port = fields[1]
+                values = list(map(number, fields[3:11]))
+                if len(fields) != 11:
+                    raise IndexError(f"{len(fields)} fields, not 11")
+                figures["bounded"][port] = dict(bound=float(fields[2]), arrival=values[0:2],
+                                                load_arrival=values[2:6], slack=values[6:8])
+            elif kind == "case":
+                if fields[2] not in ("0", "1") or len(fields) != 3:
+                    raise ValueError("not a port and 0 or 1")
+                figures["case"][fields[1]] = int(fields[2])
             elif kind in ("unclocked", "unloaded"):
                 figures["unclocked"].add(fields[1])
             elif kind == "sink":
@@ -167,6 +187,30 @@ def input_checks(figures, port):
     return setup, hold
 
 
+def bounded_checks(figures, port):
+    """Setup values of one mode at an input bounded by set_max_delay
+    -ignore_clock_latency alone, rise and fall (None where no path), so that
+    a timer with the same bound finds the level's slack, with the port's
+    wire inside and the driver outside:
+        setup = bound - arrival (late) - data driver (late) - slack
+    With the clock's latency ignored, as the bound ignores it, the value is
+    the level's path to its registers and their recovery time, with the
+    derates; a timer that checks the pin against the clock instead counts
+    the level's clock insertion against it, which is pessimistic by that
+    insertion."""
+    entry = figures["bounded"][port]
+    loaded = entry["load_arrival"] + [None, None, None, None]
+    drivers = driver_delays(figures, port, entry["arrival"] + [None, None], loaded)
+    setup = [None, None]
+    for edge in (RISE, FALL):
+        slack = entry["slack"][edge]
+        if slack is not None:
+            if entry["arrival"][edge] is None or drivers[edge] is None:
+                stop(f"{port} has a slack under its bound and no arrival")
+            setup[edge] = entry["bound"] - entry["arrival"][edge] - drivers[edge] - slack
+    return setup
+
+
 def output_delays(figures, port):
     """Clock-to-output of one mode, latest and earliest, rise and fall, from
     the clock pin with the clock's driver outside."""
@@ -232,6 +276,9 @@ def main():
     early = min(mode["derates"]["early"] for mode in modes)
 
     clocked_inputs = set().union(*(mode["inputs"] for mode in modes))
+    bounded_inputs = set().union(*(mode["bounded"] for mode in modes))
+    if bounded_inputs & clocked_inputs:
+        stop(f"inputs both clocked and bounded: {', '.join(sorted(bounded_inputs & clocked_inputs))}")
     clocked_outputs = set().union(*(mode["outputs"] for mode in modes))
     clock_ports = {clock["port"]: name for mode in modes for name, clock in mode["clocks"].items()}
     port_clock = {}
@@ -330,11 +377,49 @@ def main():
                     attributes += [("min_delay_flag", ":", "true"), ("sdf_cond", ":", '"shortest_path"')]
                 new_arcs.append(["timing", [], attributes, tables])
             pin[3] = others + [timing for timing in timings if timing not in arcs] + new_arcs
+        elif name in bounded_inputs:
+            # the raw model's checks keep their kind and clocks; their values
+            # become the bound's, the worst over the modes
+            checks = [timing for timing in timings if liberty.attribute(timing, "timing_type") == "setup_rising"]
+            unknown = [timing for timing in timings if timing not in checks]
+            if not checks or unknown:
+                stop(f"bounded input {name}: the raw model has {len(checks)} setup checks and "
+                     f"{len(unknown)} arcs of other kinds")
+            # Where the modes' paths differ (in shift the resets reach every
+            # register), each mode's values go into checks of their own,
+            # conditioned by the ports that the modes hold at different
+            # constants; a chip that sets neither reads the worse of the two.
+            timed = [mode for mode in modes if name in mode["bounded"]]
+            setups = [bounded_checks(mode, name) for mode in timed]
+            if all(setup == setups[0] for setup in setups):
+                variants = [(None, setups[0])]
+            else:
+                ports = sorted(port for port in set().union(*(mode["case"] for mode in timed))
+                               if len({mode["case"].get(port) for mode in timed}) > 1
+                               and all(port in mode["case"] for mode in timed))
+                if not ports:
+                    stop(f"bounded input {name}: the modes' values differ and no constant port tells them apart")
+                variants = [(" & ".join(port if mode["case"][port] else f"!{port}" for port in ports), setup)
+                            for mode, setup in zip(timed, setups)]
+            new_checks = []
+            for condition, values in variants:
+                if values == [None, None]:
+                    stop(f"bounded input {name} has no path under its bound")
+                for timing in checks:
+                    tables = [liberty.scalar_table(table, value)
+                              for table, value in zip(("rise_constraint", "fall_constraint"), values)
+                              if value is not None]
+                    attributes = [("related_pin", ":", '"' + liberty.attribute(timing, "related_pin") + '"'),
+                                  ("timing_type", ":", "setup_rising")]
+                    if condition:
+                        attributes.append(("when", ":", f'"{condition}"'))
+                    new_checks.append(["timing", [], attributes, tables])
+            pin[3] = others + new_checks
         elif any(name in mode["unclocked"] for mode in modes):
             continue
         else:
             stop(f"pin {name} is neither a clock, a clocked port nor an unclocked port in the figures")
-    missing = (clocked_inputs | clocked_outputs | set(clock_ports)) - seen
+    missing = (clocked_inputs | clocked_outputs | bounded_inputs | set(clock_ports)) - seen
     if missing:
         stop(f"ports of the figures not in the raw model: {', '.join(sorted(missing))}")
 
@@ -342,7 +427,9 @@ def main():
                "rewritten by flow/lib/bound_model.py from the boundary figures of the modes "
                + ", ".join(os.path.basename(path) for path in args.figures)
                + ": setup, hold and clock-to-output values carry the derates; each output has a longest "
-               "and a shortest path arc; clock tree paths as the flat clock check takes them. "
+               "and a shortest path arc; clock tree paths as the flat clock check takes them; the checks of "
+               "the asynchronous resets give the level's slack under its set_max_delay -ignore_clock_latency "
+               "bound, one set for each mode by test_mode and scan_en. "
                "The chip applies no derate to this cell's arcs.")
     liberty.set_attribute(library, "comment", f'"{comment}"')
     with open(args.out, "w") as out:

@@ -62,6 +62,8 @@ set ::noted_uncertainty {}
 set ::noted_derates {}
 set ::port_clock [dict create]
 set ::port_load [dict create]
+set ::port_bound [dict create]
+set ::port_case [dict create]
 
 proc object_names {objects} {
   set names {}
@@ -110,6 +112,45 @@ proc set_load {args} {
   }
   sdc_set_load {*}$args
 }
+# An input that no clock times, bounded by set_max_delay
+# -ignore_clock_latency from its port (the asynchronous resets): the bound
+# goes into the figures, so that the model's checks at that pin give a timer
+# with the same bound the level's slack.
+# The wrapper passes the command on as OpenSTA's own set_max_delay does:
+# called through a renamed set_max_delay, the command stops with a Tcl list
+# error in this OpenROAD.
+rename set_max_delay sdc_set_max_delay
+proc set_max_delay {args} {
+  set from [lsearch -exact $args -from]
+  if {$from >= 0 && "-ignore_clock_latency" in $args} {
+    set value [lindex [lsearch -all -inline -regexp $args {^-?[0-9.]+$}] 0]
+    foreach object [lindex $args [expr {$from + 1}]] {
+      if {![sta::is_object $object] || [sta::object_type $object] ne "Port"} {
+        continue
+      }
+      set port [get_name $object]
+      if {[dict exists $::port_bound $port] && abs([dict get $::port_bound $port] - $value) > 1e-6} {
+        fail "$port is bounded by [dict get $::port_bound $port] and $value ns"
+      }
+      dict set ::port_bound $port $value
+    }
+  }
+  ::sta::set_path_delay set_max_delay $args max
+}
+# the mode's constant ports, which tell the model's checks of one mode from
+# another's
+rename set_case_analysis sdc_set_case_analysis
+proc set_case_analysis {value pins} {
+  if {$value ni {0 1}} {
+    fail "set_case_analysis $value is not modelled"
+  }
+  foreach object $pins {
+    if {[sta::is_object $object] && [sta::object_type $object] eq "Port"} {
+      dict set ::port_case [get_name $object] $value
+    }
+  }
+  sdc_set_case_analysis $value $pins
+}
 foreach command {set_input_delay set_output_delay} {
   rename $command sdc_$command
   proc $command {args} [string map [list COMMAND $command] {
@@ -135,7 +176,8 @@ read_spef $build/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 
-foreach command {set_driving_cell set_clock_uncertainty set_timing_derate set_load set_input_delay set_output_delay} {
+foreach command {set_driving_cell set_clock_uncertainty set_timing_derate set_load set_max_delay set_case_analysis
+                 set_input_delay set_output_delay} {
   rename $command {}
   rename sdc_$command $command
 }
@@ -217,6 +259,9 @@ puts $tsv "# (setup rise, fall, hold rise, fall), load in pF."
 puts $tsv "# ideal: an input's arrival at its port pin and at its loads, as above, before the"
 puts $tsv "# drivers are set (the port budgets' reference moves with the clock's driver)."
 puts $tsv "# sink: clock, kind, pin, insertion from the port pin early and late, no derates."
+puts $tsv "# bounded: an input bounded by set_max_delay -ignore_clock_latency alone: port, bound,"
+puts $tsv "# late arrival at the port pin (rise, fall), at its loads (least and most, rise then"
+puts $tsv "# fall), worst late slack (rise, fall). case: a port that the mode holds constant, its value."
 
 
 # each clock: period, uncertainty and its arrival at its own port, which is
@@ -240,6 +285,10 @@ foreach clock [all_clocks] {
   puts $tsv [join [list clock $name [figure [get_property $clock period]] \
     [dict get $::noted_uncertainty $name setup] [dict get $::noted_uncertainty $name hold] $port \
     {*}[load_arrivals $port arrival_max_rise] {*}[load_arrivals $port arrival_min_rise]] \t]
+}
+
+dict for {port value} $::port_case {
+  puts $tsv [join [list case $port $value] \t]
 }
 
 set derates {}
@@ -269,6 +318,24 @@ foreach port [lsort [lmap object [get_ports *] {get_name $object}]] {
     continue
   }
   set pin [sta::get_port_pin $object]
+  if {![dict exists $::port_clock $port] && $direction eq "input" && [dict exists $::port_bound $port]} {
+    # bounded: the bound, and the port's arrival, the arrival at its loads
+    # and its worst slack as for a clocked input (late only: the bound has
+    # no hold check)
+    puts $tsv [join [list ideal $port {*}[dict get $ideal $port]] \t]
+    set fields [list bounded $port [dict get $::port_bound $port]]
+    foreach property {arrival_max_rise arrival_max_fall} {
+      lappend fields [figure [get_property $pin $property]]
+    }
+    foreach property {arrival_max_rise arrival_max_fall} {
+      lappend fields {*}[load_arrivals $port $property]
+    }
+    foreach property {slack_max_rise slack_max_fall} {
+      lappend fields [figure [get_property $pin $property]]
+    }
+    puts $tsv [join $fields \t]
+    continue
+  }
   if {![dict exists $::port_clock $port]} {
     puts $tsv [join [list unclocked $port $direction] \t]
     continue

@@ -18,6 +18,12 @@ sign-off's arrival at the port, and each output's external delay as the
 one that gives sign-off's required time. The figures file of the level's
 own OpenSTA session (flow/lib/timing_model.tcl) holds both.
 
+Inputs that no clock times but that the constraints bound by set_max_delay
+-ignore_clock_latency (the asynchronous resets) get the same bound in the
+chip's session, with the mode's case analysis, which chooses the model's
+checks of that mode; they are compared in setup as the interface "reset
+input", whose column gives the bound in place of a clock's period.
+
 Reference: sign-off's slack where its report names the port on the port's
 worst path, and otherwise the level's own OpenSTA session on the routed
 database, with the same constraints, parasitics and derates. Sign-off
@@ -68,7 +74,8 @@ def number(text):
 
 
 def read_figures(path):
-    figures = {"clocks": {}, "ports": {}, "drivers": [], "derates": [], "unclocked": [], "unloaded": []}
+    figures = {"clocks": {}, "ports": {}, "drivers": [], "derates": [], "unclocked": [], "unloaded": [],
+               "bounded": {}, "case": {}}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -84,6 +91,15 @@ def read_figures(path):
             values = [number(field) for field in fields[3:19]]
             figures["ports"][fields[1]] = dict(direction=fields[0], clock=fields[2], arrival=values[0:4],
                                                slack=values[12:16], load=number(fields[19]))
+        elif fields[0] == "bounded":
+            if len(fields) != 11:
+                fail(f"{path}: unread line '{line}'")
+            figures["bounded"][fields[1]] = dict(bound=float(fields[2]),
+                                                 slack=[number(field) for field in fields[9:11]])
+        elif fields[0] == "case":
+            if len(fields) != 3 or fields[2] not in ("0", "1"):
+                fail(f"{path}: unread line '{line}'")
+            figures["case"][fields[1]] = fields[2]
         elif fields[0] == "unclocked":
             if fields[2] in ("input", "output"):
                 figures["unclocked"].append(fields[1])
@@ -197,6 +213,13 @@ def session(args, figures):
                                  f"[get_ports {braces(port)}]")
         if entry["direction"] == "output" and entry["load"] is not None:
             lines.append(f"set_load {entry['load']} [get_ports {braces(port)}]")
+    # the mode's constants, which choose the model's checks of that mode, and
+    # the bounds of the inputs that no clock times, as sign-off applies them
+    for port, value in sorted(figures["case"].items()):
+        lines.append(f"set_case_analysis {value} [get_ports {braces(port)}]")
+    for port, entry in sorted(figures["bounded"].items()):
+        lines.append(f"set_max_delay -ignore_clock_latency {entry['bound']} -from [get_ports {braces(port)}]")
+        lines.append(f"set_false_path -hold -from [get_ports {braces(port)}]")
     lines += [
         "report_worst_slack -max > /dev/null",
         f"set out [open {args.out}/model_slack.tsv w]",
@@ -298,6 +321,31 @@ def main():
                              reference=reference, source=source, own=own_worst, named=named,
                              difference=model_worst - reference))
 
+    # inputs that no clock times, under their bound: setup only, since the
+    # bound has no hold check
+    for port, entry in sorted(figures["bounded"].items()):
+        if port not in model:
+            fail(f"port {port} is not in the model's session")
+        own = [value for value in entry["slack"] if value is not None]
+        timed = [value for value in model[port][0:2] if value is not None]
+        held = [value for value in model[port][2:4] if value is not None]
+        if held:
+            fail(f"{port}: the model times a hold path under a bound that has none")
+        own_worst = min(own) if own else None
+        model_worst = min(timed) if timed else None
+        named = signoff.get((port, "setup"))
+        if named is not None and (own_worst is None or named <= own_worst + 0.0005):
+            reference, source = named, "sign-off"
+        else:
+            reference, source = own_worst, "own session"
+        if reference is None:
+            fail(f"{port}: no slack under its bound of {entry['bound']} ns")
+        if model_worst is None:
+            fail(f"{port} setup: the reference has a path ({reference:.3f} ns) and the model none")
+        rows.append(dict(interface="reset input", port=port, check="setup", clock="bound",
+                         period=entry["bound"], model=model_worst, reference=reference, source=source,
+                         own=own_worst, named=named, difference=model_worst - reference))
+
     print(f"model {args.model}")
     print(f"level {args.level}, mode {args.mode}, corner {args.corner}")
     print(f"sign-off {args.signoff}; own session {args.figures}")
@@ -306,7 +354,7 @@ def main():
     print(f"{'interface':22} {'check':5} {'ports':>5} {'sign-off':>8} {'least':>7} {'most':>7} {'optimistic':>10}"
           f" {'clock':8} {'period':>7} {'5%':>6}")
     failed = []
-    for name, _, _ in INTERFACES[args.level]:
+    for name in [name for name, _, _ in INTERFACES[args.level]] + ["reset input"]:
         for check in ("setup", "hold"):
             members = [row for row in rows if row["interface"] == name and row["check"] == check]
             if not members:
@@ -315,7 +363,9 @@ def main():
             optimistic = [row for row in members if row["difference"] > TOLERANCE]
             failed += optimistic
             clock = members[0]["clock"]
-            period = figures["clocks"][clock]["period"]
+            # a bounded input's column gives its bound in place of a period
+            period = (min(row["period"] for row in members) if "period" in members[0]
+                      else figures["clocks"][clock]["period"])
             pessimism = -min(differences)
             print(f"{name:22} {check:5} {len(members):5} {sum(row['source'] == 'sign-off' for row in members):8} "
                   f"{min(differences):+7.3f} {max(differences):+7.3f} {len(optimistic):10} {clock:8} {period:7.3f} "
@@ -331,8 +381,8 @@ def main():
     print(f"reference: sign-off on {sum(row['source'] == 'sign-off' for row in rows)} port checks, own session on "
           f"{sum(row['source'] == 'own session' for row in rows)}")
     print()
-    print("not compared, since neither mode times them against a clock (the model keeps OpenSTA's arcs): "
-          + (", ".join(sorted(figures["unclocked"])) or "none"))
+    print("not compared, since the mode neither times them against a clock nor bounds them (the model "
+          "keeps OpenSTA's arcs): " + (", ".join(sorted(figures["unclocked"])) or "none"))
     print("not compared, since they load nothing: " + (", ".join(sorted(figures["unloaded"])) or "none"))
     with open(f"{args.out}/ports.tsv", "w") as out:
         out.write("interface\tport\tcheck\tclock\tmodel\treference\tsource\town\tdifference\n")

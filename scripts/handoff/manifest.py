@@ -36,6 +36,8 @@ def hand_off_items(level):
                "setup, hold and clock-to-output values with the derates in them, a longest and a shortest path arc "
                "at each output, clock tree paths from every sink's insertion"
                + (" in the flat layout of both levels (scripts/flat/insertion.tcl)" if level == "dmap_top" else "")
+               + ", recovery checks of the resets that give the level's slack under its set_max_delay "
+               "-ignore_clock_latency bound, one set for each mode by test_mode and scan_en"
                + "; the chip applies no derate to its arcs"
                + copied)
     for corner in CORNERS:

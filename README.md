@@ -107,8 +107,9 @@ every clock tree path of the top's three models against the flat
 insertion of its clock at the model's corner, in both modes), `check-ir` (both levels'
 drop added), `check-scan` (shift through every chain), `check-x`
 (four-state simulation after reset) and `check-models` (each level's timing
-model against its sign-off at every corner, mode and port, at most
-0.010 ns optimistic; it reads the whole runs' timing reports). Each has a
+model against its sign-off at every corner, mode and clocked port, and at
+the resets under their bounds, at most 0.010 ns optimistic; it reads the
+whole runs' timing reports). Each has a
 `-faults` target that shows it failing on bad inputs, except
 `check-clock`, whose `check-clock-faults` covers its insertion and skew
 limits and `check-clock-model-faults` its model comparison;
@@ -185,12 +186,18 @@ What release 1.1 changes from release 1.0 (runs/release-3.rst):
   share the machine (50.5 s in clean-signoff-3's partition run, 44.1 s in
   clean-signoff-4's); over 40 s the sign-off notes that gatesim and
   mutants are slow (runs/clean-signoff-5.rst, runs/release-3.rst).
-- The timing models leave out inputs that no mode times against a clock
-  (`sys_rst_n`, `odu_rst_n`, `ahb_rst_n`, `test_mode`, `scan_en`), which
-  keep OpenSTA's arcs without derates, and the top's eleven AHB input bits
-  that load nothing; `make check-models` does not compare them. The
-  models are exact at the constraints' driver and load and follow the raw
-  tables elsewhere (runs/liberty-compare-4.rst).
+- The hand-off models up to release 1.2 keep OpenSTA's raw checks at the
+  resets (`sys_rst_n`, `odu_rst_n`, `ahb_rst_n`), which under sign-off's
+  `set_max_delay -ignore_clock_latency` bounds are optimistic by up to
+  1.55 ns (partition) and 2.60 ns (top) at slow in func and 8.61 ns in
+  shift. The flow now writes checks that return the level's slack under
+  the bound, one set for each mode by `when` on `test_mode` and `scan_en`,
+  and `make check-models` compares them (runs/reset-model-1.rst); a release
+  with them needs its own clean `make signoff`, which builds the top again
+  over the new partition model. `test_mode`, `scan_en` and the top's eleven
+  unloaded AHB bits are not compared. The models are exact at the
+  constraints' driver and load and follow the raw tables elsewhere
+  (runs/liberty-compare-4.rst).
 - Release 1.1's top models put each clock tree path through a partition
   0.014 to 0.038 ns later than the flat layout, at every corner (the
   partition's model counts its tree from its own sign-off driver). The flow
