@@ -53,4 +53,4 @@ release-3,4d04ae6 (release runs on the build of clean-signoff-5; release 1.1),dm
 model-insertion-1,ed4ac65 (views of both levels made again on the build of clean-signoff-5),dmap_top,views,,,,,,,
 clock-model-check-1,d81aced (make check-clock on the build of clean-signoff-5 with the models of model-insertion-1),dmap_top,views,,,,,,,
 antenna-leftover-1,c1d089f (make check-antenna-leftover on the build of clean-signoff-6),dmap_channel,final,,,,,0,,
-reset-model-1,uncommitted (model stage and check-models in a scratch copy of the build of clean-signoff-6),both,views,,,,,,,
+reset-model-1,d972ad7 (model stage and check-models in a scratch copy of the build of clean-signoff-6),both,views,,,,,,,
