@@ -571,7 +571,10 @@ with its figure and the run that found it.
        ``sys_rst_n`` 0.013 ns pessimistic), and ``make check-models``
        compares them; a release with them needs its own clean ``make
        signoff``, which also builds the top again over the partition's new
-       model (top ``sys_rst_n`` slack 1.921 ns on the present layout)
+       model (top ``sys_rst_n`` slack 1.921 ns on the present layout); a
+       rebuild of the top over it passed sign-off's timing and the model
+       comparison, but its flat ``sys_clk`` skew was 0.614 ns, over the
+       0.6 ns limit
      - reset-model-1
    * - model inputs that no mode times (``test_mode``, ``scan_en``, constants
        in each mode) and inputs that load nothing (eleven AHB bits at the

@@ -104,6 +104,36 @@ sign-off with the raw partition model was therefore optimistic on these
 paths by up to 1.19 ns; the flat timing check, which times both levels'
 netlists without the partition models, was not.
 
+A rebuild of the top
+--------------------
+
+``make top THREADS=4`` in the checkout's own build folder (whose databases
+were clean-signoff-5's) then made the partition's views again with this
+flow and, since the partition's models changed, built the top again from
+its first stage (top ``final.odb`` 744f9ea9; partition models slow, typ,
+fast 9ac79f8c, 8e32f295, 02ff229a). On that build:
+
+- ``signoff run signoff/dmap_top.toml --only
+  lock,design,slack,corners,clocks,constrained,macros -j 2``: 7 of 7
+  passed (SIGNOFF PARTIAL, the rest not run), setup +0.739 ns, hold
+  +0.114 ns, 13,098 timed endpoints. The sign-off read the partition's
+  models with their ``when`` conditions without a note.
+- ``make check-models`` against that run and the partition's whole run of
+  clean-signoff-6: 296 partition and 655 top port checks at each corner
+  and mode, none optimistic by more than 0.010 ns; top resets at slow in
+  func: ``sys_rst_n`` 1.937 ns, ``odu_rst_n`` 1.304 ns, ``ahb_rst_n``
+  8.114 ns. ``make check-models-faults`` caught both faults.
+- ``make check-clock``: the 18 clock tree paths of the top's models equal
+  the flat layout's, and the insertion passes (2.293 to 2.907 ns), but
+  **the sys_clk skew fails: 0.614 ns against the limit of 0.6 ns** (latest
+  at ``cfg_enable[1]$_DFF_PN1_/CLK``). The rebuilt top placed and clocked
+  its registers differently, and the latest top register is 0.066 ns later
+  than in clean-signoff-5. This check's recipe also said "no sys_clk skew
+  figure" where the figure was a FAIL; it now reads either verdict.
+
+So a release with these models needs the top's clock tree brought back
+under the skew limit first.
+
 What this does not settle
 -------------------------
 

@@ -54,3 +54,4 @@ model-insertion-1,ed4ac65 (views of both levels made again on the build of clean
 clock-model-check-1,d81aced (make check-clock on the build of clean-signoff-5 with the models of model-insertion-1),dmap_top,views,,,,,,,
 antenna-leftover-1,c1d089f (make check-antenna-leftover on the build of clean-signoff-6),dmap_channel,final,,,,,0,,
 reset-model-1,d972ad7 (model stage and check-models in a scratch copy of the build of clean-signoff-6),both,views,,,,,,,
+reset-model-1,d972ad7 (make top THREADS=4 and signoff --only slack and others on the rebuilt top; check-clock skew 0.614 ns FAIL),dmap_top,final,0.739,0.000,0.114,,,,

@@ -133,7 +133,7 @@ check-clock:
 	  done; \
 	done; \
 	grep '^PASS\|^FAIL\|^sys_clk\|^latest\|^earliest\|^slew' $$out/clock_slow_func.log || { tail -5 $$out/clock_slow_func.log; status=1; }; \
-	grep -q '^PASS sys_clk skew' $$out/clock_slow_func.log || { echo "FAIL no sys_clk skew figure at slow in func"; status=1; }; \
+	grep -q '^\(PASS\|FAIL\) sys_clk skew' $$out/clock_slow_func.log || { echo "FAIL no sys_clk skew figure at slow in func"; status=1; }; \
 	$(PYTHON) scripts/flat/clock_model.py $$models $$logs || status=1; \
 	exit $$status
 

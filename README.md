@@ -194,7 +194,10 @@ What release 1.1 changes from release 1.0 (runs/release-3.rst):
   the bound, one set for each mode by `when` on `test_mode` and `scan_en`,
   and `make check-models` compares them (runs/reset-model-1.rst); a release
   with them needs its own clean `make signoff`, which builds the top again
-  over the new partition model. `test_mode`, `scan_en` and the top's eleven
+  over the new partition model; such a rebuild passed sign-off's timing
+  (setup +0.739 ns, hold +0.114 ns) and `check-models`, but its flat
+  sys_clk skew was 0.614 ns, over the limit of 0.6 ns, which must be
+  mended first. `test_mode`, `scan_en` and the top's eleven
   unloaded AHB bits are not compared. The models are exact at the
   constraints' driver and load and follow the raw tables elsewhere
   (runs/liberty-compare-4.rst).
