@@ -13,7 +13,11 @@ Measured figures name their source, a record in runs/. They come from
 clean-signoff-5, the clean ``make signoff`` of 4d04ae6 (release 1.1), on
 which the whole run of each level, the release run of each level and the
 project's own checks were made (runs/clean-signoff-5.rst,
-runs/release-3.rst). Release 1.0's figures are in
+runs/release-3.rst). Release 1.2 (a6ac19f) has the same layouts, the same
+files but the top's timing models, and its clean ``make signoff``
+(clean-signoff-6) gave the same figures but the bench's wall time
+(runs/clean-signoff-6.rst, runs/release-4.rst); the top models' clock tree
+paths below are release 1.2's. Release 1.0's figures are in
 runs/clean-signoff-3.rst. The figures of each section are collected
 in one table, and ``scripts/handoff/integration_figures.tcl`` prints those
 that it reads from a build's views and final databases::
@@ -24,7 +28,8 @@ Its output on the build of clean-signoff-4 is kept in
 runs/integration-figures-5.txt; on the build of clean-signoff-5 it printed
 the same lines. Its output after the top's clock tree paths were taken
 from the flat layout (model-insertion-1) is runs/integration-figures-6.txt,
-which differs in those paths alone.
+which differs in those paths alone; on the build of clean-signoff-6
+(release 1.2) it printed the lines of runs/integration-figures-6.txt.
 
 Outline and placement
 ---------------------
@@ -160,17 +165,17 @@ memory clock pin of both levels (section Clock trees and power grid).
      - 2.285 and 2.841 ns
      - 1.509 and 1.843 ns
      - 1.068 and 1.359 ns
-     - model-insertion-1 (``dmap_top_CORNER.lib``)
+     - clean-signoff-6 (``dmap_top_CORNER.lib``, ``make check-clock``)
    * - ``odu_clk``, the same
      - 2.845 and 3.516 ns
      - 1.902 and 2.294 ns
      - 1.338 and 1.606 ns
-     - model-insertion-1
+     - clean-signoff-6
    * - ``ahb_clk``, the same
      - 2.558 and 2.720 ns
      - 1.641 and 1.788 ns
      - 1.134 and 1.278 ns
-     - model-insertion-1
+     - clean-signoff-6
    * - partition model, ``sys_clk`` and ``odu_clk``, min to max
      - 1.243 to 1.604 ns and 1.798 to 2.329 ns
      - 0.833 to 1.126 ns and 1.224 to 1.538 ns
@@ -186,9 +191,10 @@ models of the top count a partition's registers as the partition pin's
 arrival plus the partition model's own paths instead, which puts each path
 through a partition 0.014 to 0.038 ns late (``sys_clk`` 2.321 to 2.841,
 ``odu_clk`` 2.883 to 3.553 ns at the slow corner), since the partition's
-model counts its tree from the edge of its own sign-off driver; the models
-that the flow writes after that release take the flat figures
-(runs/model-insertion-1.rst). Release 1.0's models gave a minimum 0.347 ns
+model counts its tree from the edge of its own sign-off driver; release
+1.2's models take the flat figures (runs/model-insertion-1.rst), and ``make
+check-clock`` found all 18 of their paths within 0.001 ns of the flat
+layout on the build of clean-signoff-6. Release 1.0's models gave a minimum 0.347 ns
 under the flat figure, since they counted clock gates as sinks.
 The flat insertion above is the figure to match the cross-connect's tree
 to. It moved with this release: release 1.0's top gave 2.296 to 2.711 ns
@@ -525,8 +531,8 @@ reset-model-1 on, it also compares the resets under their bounds (the
 interface "reset input"), with the mode's case analysis, and its fault
 target also plants a copy with the functional ``sys_rst_n`` checks
 0.050 ns shorter (``tests/cases/model_reset_shorter.py``); on release
-1.2's models that comparison fails at every reset (runs/reset-model-1.rst). In clean-signoff-5, as in
-clean-signoff-4, against the whole sign-off runs of that build, every one
+1.2's models that comparison fails at every reset (runs/reset-model-1.rst).
+In clean-signoff-6, as in clean-signoff-5 and clean-signoff-4, against the whole sign-off runs of that build, every one
 of the 294 partition and 652 top port checks at each of the 3 corners and
 2 modes passed, and the longer hold arc was caught (+0.050 ns). On the
 build step of the earlier clean run of 6be375d, whose databases and views
@@ -549,12 +555,10 @@ database of the chip with the same rules.
 Open items
 ----------
 
-Release 1.1 (4d04ae6) is the released block, and this document gives its
-figures, except the top model's clock tree paths, which are those that the
-flow writes from ed4ac65 on (release 1.1's are in the table below): its
-clean ``make signoff`` (clean-signoff-5) gave SIGNOFF PASS at both levels
-and passed every own check, and both release runs on its build gave
-SIGNOFF PASS (runs/release-3.rst). The items below stay open, each
+Release 1.2 (a6ac19f) is the released block, and this document gives its
+figures: its clean ``make signoff`` (clean-signoff-6) gave SIGNOFF PASS at
+both levels and passed every own check, and both release runs on its build
+gave SIGNOFF PASS (runs/release-4.rst). The items below stay open, each
 with its figure and the run that found it.
 
 .. list-table::
@@ -588,12 +592,10 @@ with its figure and the run that found it.
      - liberty-compare-4
    * - release 1.1's top models, clock tree paths through the partitions
      - 0.014 to 0.038 ns later than the flat layout's, at every corner
-       (``sys_clk`` minimum 2.321 against 2.285 ns at the slow corner); the
-       flow now writes the flat figures, and a release that carries them
-       needs its own clean ``make signoff``. ``make check-clock`` compares
-       every clock's paths in the three models with the flat layout of
-       their corner, and fails 12 of release 1.1's 18 paths
-     - model-insertion-1, clock-model-check-1
+       (``sys_clk`` minimum 2.321 against 2.285 ns at the slow corner);
+       closed in release 1.2, whose 18 paths ``make check-clock`` finds
+       within 0.001 ns, while it fails 12 of release 1.1's
+     - model-insertion-1, clock-model-check-1, clean-signoff-6
    * - surviving mutants of the sign-off draws
      - 5 in the partition's draw (13, 18, 93, 95, 103) and 6 in the top's
        (9, 22, 23, 90, 92, 95), each argued out of reach from the RTL

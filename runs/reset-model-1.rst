@@ -131,8 +131,14 @@ fast 9ac79f8c, 8e32f295, 02ff229a). On that build:
   than in clean-signoff-5. This check's recipe also said "no sys_clk skew
   figure" where the figure was a FAIL; it now reads either verdict.
 
-So a release with these models needs the top's clock tree brought back
-under the skew limit first.
+The 20 latest ``sys_clk`` registers (2.894 to 2.907 ns, the next at
+2.816 ns) are channel 1's configuration shadow registers (``cfg_*``),
+behind the clock gate ``u_regs.g_config[1].u_shadow_gate.u_gate``, whose
+clock pin the tree reaches at 2.364 ns; channel 3's shadow gate is reached
+at 1.904 ns, and each gated branch adds about 0.3 ns to its registers
+(read in an sta session of the flat layout, derates off). So a release with
+these models needs the top's tree to reach that gate earlier, or its
+branch to be shorter, before the skew passes again.
 
 What this does not settle
 -------------------------

@@ -55,3 +55,7 @@ clock-model-check-1,d81aced (make check-clock on the build of clean-signoff-5 wi
 antenna-leftover-1,c1d089f (make check-antenna-leftover on the build of clean-signoff-6),dmap_channel,final,,,,,0,,
 reset-model-1,d972ad7 (model stage and check-models in a scratch copy of the build of clean-signoff-6),both,views,,,,,,,
 reset-model-1,d972ad7 (make top THREADS=4 and signoff --only slack and others on the rebuilt top; check-clock skew 0.614 ns FAIL),dmap_top,final,0.739,0.000,0.114,,,,
+clean-signoff-6,a6ac19f (make signoff 12 of 12 steps; release 1.2),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+clean-signoff-6,a6ac19f (make signoff 12 of 12 steps; release 1.2),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629
+release-4,a6ac19f (release runs on the build of clean-signoff-6; release 1.2),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+release-4,a6ac19f (release runs on the build of clean-signoff-6; release 1.2),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629
