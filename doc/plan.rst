@@ -440,9 +440,11 @@ long wire whose delay does not scale with the corner. ``sys_clk`` and
 (configuration holds and alarm synchronizers) sit beside the partition they
 serve. A tap drives the partition's clock pin, the nearby registers and
 their clock gates. The branches are balanced to the latest mean arrival by
-delay stages, and a partition pin counts with the partition's own tree
-latency, read from its slow timing model. The sys_clk insertion over both
-levels is limited to 5.1 ns and its skew to 0.6 ns.
+delay stages, and a partition pin counts with the middle of the partition's
+own tree latency, halfway between the minimum and maximum clock tree paths
+of its slow timing model, so that the top's registers sit inside the
+partition's spread and not above it (runs/clock-centre-1.rst). The sys_clk
+insertion over both levels is limited to 5.1 ns and its skew to 0.6 ns.
 
 A leaf buffer that the legaliser leaves more than 100 um from the middle of
 its registers is put back there and legalised again with every other cell

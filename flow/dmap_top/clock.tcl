@@ -8,7 +8,34 @@
 # registers (configuration holds and alarm synchronizers) sit in the east
 # channel beside the partition that they serve, so its trunk runs down the
 # east channel too, with a tap at each partition's mid-height.
-read_partition_insertion dmap_channel
+# The partition's own latency to its registers at the slow corner, as its
+# timing model gives it: the middle of its clock tree paths' rising minimum
+# and maximum. The top's registers are balanced to that middle, so that
+# their own spread sits inside the partition's and not above it. Balanced
+# to the maximum, the top's latest registers came out 0.614 ns after the
+# partition's earliest, past the 0.6 ns limit on sys_clk skew over both
+# levels (runs/clock-centre-1.rst).
+proc read_partition_centre {master} {
+  global partition_insertion
+  set file [open [macro_lib $master slow]]
+  set text [read $file]
+  close $file
+  foreach {match pin} [regexp -all -inline {pin\("?(\w+)"?\)\s*\{\s*direction\s*:\s*input\s*;\s*clock\s*:\s*true} $text] {
+    set start [string first $match $text]
+    set tail [string range $text $start [expr {$start + 4000}]]
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] {KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+      if {![regexp $pattern $tail -> value($kind)]} {
+        error "no $kind clock tree path for $pin in [macro_lib $master slow]"
+      }
+    }
+    set partition_insertion($pin) [expr {($value(min) + $value(max)) / 2}]
+    puts [format "partition %s %s insertion %s to %s ns, balanced to %.5f ns" $master $pin \
+      $value(min) $value(max) $partition_insertion($pin)]
+  }
+}
+
+read_partition_centre dmap_channel
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set partitions [insts_of_master dmap_channel]

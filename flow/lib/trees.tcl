@@ -200,7 +200,8 @@ proc hang_macro_pins {taps} {
 }
 
 # Clock arrivals in ns at the slow corner at the leaves under an instance,
-# and for a partition pin its own tree as its timing model gives it.
+# and for a partition pin the latency that the level reads from the
+# partition's timing model (the middle of its clock tree paths at the top).
 proc leaf_arrivals {inst} {
   set arrivals {}
   foreach net [tree_nets $inst] {
@@ -400,24 +401,6 @@ proc build_branches {tap groups} {
     incr index
   }
   return $branches
-}
-
-# The partition's own latency to its registers at the slow corner, as its
-# timing model gives it (the rising maximum of the clock tree path).
-proc read_partition_insertion {master} {
-  global partition_insertion
-  set file [open [macro_lib $master slow]]
-  set text [read $file]
-  close $file
-  foreach {match pin} [regexp -all -inline {pin\("?(\w+)"?\)\s*\{\s*direction\s*:\s*input\s*;\s*clock\s*:\s*true} $text] {
-    set start [string first $match $text]
-    set tail [string range $text $start [expr {$start + 4000}]]
-    if {![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $tail -> value]} {
-      error "no clock tree path for $pin in [macro_lib $master slow]"
-    }
-    set partition_insertion($pin) $value
-    puts "partition $master $pin insertion $value ns"
-  }
 }
 
 # The tree builder can leave a level of its tree driving 16 buffers, past
