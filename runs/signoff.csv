@@ -22,16 +22,16 @@ dmap_top,bench_cycles,354458
 dmap_top,bench_fp_latency_cycles,5
 dmap_top,bench_workload_from_ns,1.08403e+06
 dmap_top,bench_workload_to_ns,1.33383e+06
-dmap_top,cell_area_um2,302598
+dmap_top,cell_area_um2,302243
 dmap_top,core_area_um2,9.82191e+06
 dmap_top,die_area_um2,1.00339e+07
-dmap_top,excepted_endpoints,4190
+dmap_top,excepted_endpoints,4192
 dmap_top,exceptions,28
-dmap_top,hold_slack_ns,0.116274
+dmap_top,hold_slack_ns,0.119553
 dmap_top,max_delays_ns,49.2495
 dmap_top,period_ns,9.645
-dmap_top,power_mw,204.628
-dmap_top,setup_slack_ns,0.494986
+dmap_top,power_mw,204.5
+dmap_top,setup_slack_ns,0.526533
 dmap_top,synth_cells,9629
-dmap_top,timed_endpoints,13100
-dmap_top,wire_length_um,1.63129e+06
+dmap_top,timed_endpoints,13102
+dmap_top,wire_length_um,1.62691e+06
