@@ -10,26 +10,26 @@ are given in the interface document and the register map. This document
 gives what the chip needs to place, connect, clock, test and time the block.
 
 Measured figures name their source, a record in runs/. They come from
-clean-signoff-5, the clean ``make signoff`` of 4d04ae6 (release 1.1), on
-which the whole run of each level, the release run of each level and the
-project's own checks were made (runs/clean-signoff-5.rst,
-runs/release-3.rst). Release 1.2 (a6ac19f) has the same layouts, the same
-files but the top's timing models, and its clean ``make signoff``
-(clean-signoff-6) gave the same figures but the bench's wall time
-(runs/clean-signoff-6.rst, runs/release-4.rst); the top models' clock tree
-paths below are release 1.2's. Release 1.0's figures are in
-runs/clean-signoff-3.rst. The figures of each section are collected
-in one table, and ``scripts/handoff/integration_figures.tcl`` prints those
-that it reads from a build's views and final databases::
+clean-signoff-7, the clean ``make signoff`` of efe9baa, whose files equal
+those of release 1.3 (eb68217) but the record of that run's own figures; on
+its build the whole run of each level, the release run of each level and
+the project's own checks were made (runs/clean-signoff-7.rst). Release 1.3
+has release 1.2's partition layout and a top built again over the
+partition's bounded reset models. A figure that a section still
+gives from clean-signoff-5 or clean-signoff-6 is that run's: the clock
+figures, the model comparison and the figures of
+runs/integration-figures-7.txt were taken again on release 1.3's build,
+and other figures of the top's layout were not. Release 1.0's figures are in runs/clean-signoff-3.rst. The
+figures of each section are collected in one table, and
+``scripts/handoff/integration_figures.tcl`` prints those that it reads
+from a build's views and final databases::
 
    BUILD_ROOT=build openroad -no_init -exit scripts/handoff/integration_figures.tcl
 
-Its output on the build of clean-signoff-4 is kept in
-runs/integration-figures-5.txt; on the build of clean-signoff-5 it printed
-the same lines. Its output after the top's clock tree paths were taken
-from the flat layout (model-insertion-1) is runs/integration-figures-6.txt,
-which differs in those paths alone; on the build of clean-signoff-6
-(release 1.2) it printed the lines of runs/integration-figures-6.txt.
+Its output on the build of clean-signoff-7 (release 1.3) is
+runs/integration-figures-7.txt, which differs from release 1.2's
+(runs/integration-figures-6.txt, clean-signoff-6) in the top's clock tree
+paths alone.
 
 Outline and placement
 ---------------------
@@ -139,7 +139,9 @@ The three clocks are asynchronous to each other. ``sys_clk`` runs at 103.68
 MHz, ``odu_clk`` at 104.55 MHz and ``ahb_clk`` at 50 MHz. In shift all three
 ports carry the 25 MHz tester clock. Each clock has a trunk from its port
 along a side channel with a tap beside each partition and one for the north
-band, and every partition clock pin counts with the partition's own tree.
+band, and every partition clock pin counts with the middle of the
+partition's own tree (halfway between its model's minimum and maximum clock
+tree paths), so that the top's registers sit inside the partition's spread.
 
 The cross-connect's tree must be matched to the ``sys_clk`` insertion at the
 block's registers. The specification limits that insertion to 5.1 ns and its
@@ -156,26 +158,26 @@ memory clock pin of both levels (section Clock trees and power grid).
      - source
    * - ``sys_clk`` insertion over all 11,150 registers and 10 memory clock
        pins, both levels flat
-     - 2.285 to 2.841 ns, skew 0.556 ns
+     - 2.298 to 2.708 ns, skew 0.410 ns
      - not measured
      - not measured
-     - clean-signoff-5 (``make check-clock``)
+     - clean-signoff-7 (``make check-clock``)
    * - ``sys_clk`` clock tree path in the top's model, min and max, from
        the flat layout
-     - 2.285 and 2.841 ns
-     - 1.509 and 1.843 ns
-     - 1.068 and 1.359 ns
-     - clean-signoff-6 (``dmap_top_CORNER.lib``, ``make check-clock``)
+     - 2.298 and 2.708 ns
+     - 1.516 and 1.850 ns
+     - 1.066 and 1.361 ns
+     - clean-signoff-7 (``dmap_top_CORNER.lib``, ``make check-clock``)
    * - ``odu_clk``, the same
-     - 2.845 and 3.516 ns
-     - 1.902 and 2.294 ns
-     - 1.338 and 1.606 ns
-     - clean-signoff-6
+     - 2.768 and 3.402 ns
+     - 1.852 and 2.229 ns
+     - 1.305 and 1.560 ns
+     - clean-signoff-7
    * - ``ahb_clk``, the same
-     - 2.558 and 2.720 ns
-     - 1.641 and 1.788 ns
-     - 1.134 and 1.278 ns
-     - clean-signoff-6
+     - 2.473 and 2.731 ns
+     - 1.588 and 1.806 ns
+     - 1.100 and 1.293 ns
+     - clean-signoff-7
    * - partition model, ``sys_clk`` and ``odu_clk``, min to max
      - 1.243 to 1.604 ns and 1.798 to 2.329 ns
      - 0.833 to 1.126 ns and 1.224 to 1.538 ns
@@ -194,13 +196,21 @@ through a partition 0.014 to 0.038 ns late (``sys_clk`` 2.321 to 2.841,
 model counts its tree from the edge of its own sign-off driver; release
 1.2's models take the flat figures (runs/model-insertion-1.rst), and ``make
 check-clock`` found all 18 of their paths within 0.001 ns of the flat
-layout on the build of clean-signoff-6. Release 1.0's models gave a minimum 0.347 ns
-under the flat figure, since they counted clock gates as sinks.
+layout on the builds of clean-signoff-6 and clean-signoff-7. Release 1.0's
+models gave a minimum 0.347 ns under the flat figure, since they counted
+clock gates as sinks.
 The flat insertion above is the figure to match the cross-connect's tree
-to. It moved with this release: release 1.0's top gave 2.296 to 2.711 ns
-(skew 0.415 ns, clean-signoff-3); the top was built again on the
-partition's new model, and its latest ``sys_clk`` sink is now one of its own
-registers (``cfg_enable[0]``, 2.841 ns), within the 0.6 ns skew limit.
+to. It moved with release 1.3, whose top was built again over the
+partition's bounded reset models, with the taps balanced to the middle of
+the partition's tree: releases 1.1 and 1.2 gave 2.285 to 2.841 ns (skew
+0.556 ns, latest at the top's own ``cfg_enable[0]``), and release 1.0
+2.296 to 2.711 ns (skew 0.415 ns, clean-signoff-3). In release 1.3 both the
+earliest and the latest ``sys_clk`` sink are partition registers and memory
+pins (``u_channel3/u_generator.filter_table[215]``,
+``u_channel0/u_store.u_store_even/B_CLK``), and the top's own registers lie
+at 2.409 to 2.615 ns (runs/clock-centre-1.rst). A top built over the
+bounded models with its taps balanced to the partition's maximum path
+reached 0.614 ns of skew, over the limit.
 
 Resets
 ------
@@ -456,15 +466,14 @@ A model is made in two steps (``make views``):
    - the resets (``sys_rst_n``, ``odu_rst_n``, ``ahb_rst_n``), which no
      mode times against a clock and which sign-off bounds by
      ``set_max_delay -ignore_clock_latency`` from the port (see Resets):
-     release 1.2's models (and earlier ones) keep the raw model's checks,
-     which count the level's clock insertion and carry no derate, and are
-     0.8 to 2.6 ns optimistic under that bound in func and 1.9 to 8.6 ns in
-     shift (runs/reset-model-1.rst). The flow from the commit that records
-     reset-model-1 on gives each raw check the value that returns the
+     release 1.3's models give each raw check the value that returns the
      level's slack under the bound (``bound - arrival - driver - slack``,
      derated), one set for each mode, told apart by ``when :
      "!scan_en & !test_mode"`` (func) and ``when : "scan_en & test_mode"``
-     (shift).
+     (shift). Release 1.2's models (and earlier ones) keep the raw
+     model's checks, which count the level's clock insertion and carry no
+     derate, and are 0.8 to 2.6 ns optimistic under that bound in func and
+     1.9 to 8.6 ns in shift (runs/reset-model-1.rst).
    - ``test_mode`` and ``scan_en``, constants in each mode, keep the raw
      model's arcs.
 
@@ -501,8 +510,8 @@ instead finds them pessimistic by the level's clock insertion.
      - both modes, every clocked port's setup and hold or longest and
        shortest clock-to-output arc with on-chip variation inside, clock
        tree paths through the partitions to their registers
-     - in release 1.2, the resets beyond the raw model's checks (the flow
-       now bounds them, see above); the test controls beyond the raw
+     - in release 1.2 and earlier, the resets beyond the raw model's
+       checks (release 1.3 bounds them, see above); the test controls beyond the raw
        model's arcs; a driver or load far from the constraints' (the values
        are exact at those, and follow the raw tables elsewhere)
    * - ``dmap_channel_CORNER.lib``
@@ -532,9 +541,11 @@ interface "reset input"), with the mode's case analysis, and its fault
 target also plants a copy with the functional ``sys_rst_n`` checks
 0.050 ns shorter (``tests/cases/model_reset_shorter.py``); on release
 1.2's models that comparison fails at every reset (runs/reset-model-1.rst).
-In clean-signoff-6, as in clean-signoff-5 and clean-signoff-4, against the whole sign-off runs of that build, every one
-of the 294 partition and 652 top port checks at each of the 3 corners and
-2 modes passed, and the longer hold arc was caught (+0.050 ns). On the
+In clean-signoff-7, against the whole sign-off runs of its build, every
+one of the 296 partition and 655 top port checks (the resets among them)
+at each of the 3 corners and 2 modes passed, as did the 294 and 652 of
+clean-signoff-6, clean-signoff-5 and clean-signoff-4, and the fault target
+caught its planted faults. On the
 build step of the earlier clean run of 6be375d, whose databases and views
 are those of clean-signoff-4, every port check was within +0.001 ns of the
 reference; per interface, before and after, in runs/liberty-compare-4.rst.
@@ -555,11 +566,11 @@ database of the chip with the same rules.
 Open items
 ----------
 
-Release 1.2 (a6ac19f) is the released block, and this document gives its
-figures: its clean ``make signoff`` (clean-signoff-6) gave SIGNOFF PASS at
+Release 1.3 (eb68217) is the released block, and this document gives its
+figures: its clean ``make signoff`` (clean-signoff-7) gave SIGNOFF PASS at
 both levels and passed every own check, and both release runs on its build
-gave SIGNOFF PASS (runs/release-4.rst). The items below stay open, each
-with its figure and the run that found it.
+gave SIGNOFF PASS (runs/clean-signoff-7.rst). The items below stay open,
+each with its figure and the run that found it.
 
 .. list-table::
    :header-rows: 1
@@ -567,19 +578,12 @@ with its figure and the run that found it.
    * - item
      - figure
      - source
-   * - the resets in the hand-off models (``sys_rst_n``, ``odu_rst_n``,
-       ``ahb_rst_n``)
-     - release 1.2's models are optimistic under sign-off's reset bounds:
-       partition +1.55 ns, top +2.60 ns at slow in func, up to +8.61 ns in
-       shift. The flow now writes checks within 0.0001 ns (top
-       ``sys_rst_n`` 0.013 ns pessimistic), and ``make check-models``
-       compares them; a release with them needs its own clean ``make
-       signoff``, which also builds the top again over the partition's new
-       model (top ``sys_rst_n`` slack 1.921 ns on the present layout); a
-       rebuild of the top over it passed sign-off's timing and the model
-       comparison, but its flat ``sys_clk`` skew was 0.614 ns, over the
-       0.6 ns limit
-     - reset-model-1
+   * - the resets in release 1.2's and earlier hand-off models
+       (``sys_rst_n``, ``odu_rst_n``, ``ahb_rst_n``)
+     - optimistic under sign-off's reset bounds: partition +1.55 ns, top
+       +2.60 ns at slow in func, up to +8.61 ns in shift; closed in release
+       1.3, whose reset checks ``make check-models`` finds within 0.010 ns
+     - reset-model-1, clean-signoff-7
    * - model inputs that no mode times (``test_mode``, ``scan_en``, constants
        in each mode) and inputs that load nothing (eleven AHB bits at the
        top)

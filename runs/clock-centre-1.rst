@@ -72,10 +72,10 @@ flow does not call it.
 Result
 ------
 
-``make top THREADS=8`` from the CTS stage on (top ``final.odb`` 22a90aad;
-models slow, typ, fast 5c09cbc5, 9f4ae4a3, ce21be08). The partition's CTS
+``make top THREADS=8`` from the CTS stage on (top ``final.odb`` 7d555757;
+models slow, typ, fast eaba885d, 330c99b5, f349d8d9; SHA-256 prefixes). The partition's CTS
 stage ran again on the moved procedure and wrote the same database
-(530b9ca2), so nothing after it ran.
+(bf692ec9), so nothing after it ran.
 
 - CTS report: top ``sys_clk`` sinks 2.465 to 2.740 ns (before 2.663 to
   2.943 ns), ``odu_clk`` 3.087 to 3.324 ns.

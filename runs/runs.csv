@@ -60,3 +60,5 @@ clean-signoff-6,a6ac19f (make signoff 12 of 12 steps; release 1.2),dmap_top,fina
 release-4,a6ac19f (release runs on the build of clean-signoff-6; release 1.2),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
 release-4,a6ac19f (release runs on the build of clean-signoff-6; release 1.2),dmap_top,final,0.495,0.000,0.116,0,0,302598,9629
 clock-centre-1,fe797dc (make top THREADS=8 from cts; check-clock skew 0.410 ns; signoff --only slack and others),dmap_top,final,0.527,0.000,0.120,,,,
+clean-signoff-7,efe9baa (make signoff 12 of 12 steps and both release runs; release 1.3 at eb68217),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
+clean-signoff-7,efe9baa (make signoff 12 of 12 steps and both release runs; release 1.3 at eb68217),dmap_top,final,0.527,0.000,0.120,0,0,302243,9629

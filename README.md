@@ -12,16 +12,16 @@ handles one ODU1 and is hardened once and placed four times in the top
 <img src="runs/dmap_top-final.png" alt="dmap_top routed" width="220">
 <img src="runs/dmap_channel-final.png" alt="dmap_channel routed" width="360">
 
-Release 1.2 is commit a6ac19f. `make signoff THREADS=12` from a clean
-checkout of that commit (clean-signoff-6) gave SIGNOFF PASS for
-`dmap_channel` and `dmap_top` and passed all 12 of its steps, the rule
-check and the comparison of the timing models with sign-off among them.
-`signoff run --release` then gave SIGNOFF PASS at both levels on that build
-(runs/release-4.rst). Release 1.2 is release 1.1's design and layout with
-top timing models whose clock tree paths are the flat layout's at every
-clock and corner; its models promise no more than 0.010 ns of slack over
-sign-off at any port that a mode times against a clock, at either level,
-but not at the resets (see Open). Release 1.1 is commit 4d04ae6
+Release 1.3 is commit eb68217. `make signoff THREADS=12` from a clean
+checkout of efe9baa, whose files equal eb68217's but the record of that
+run's own figures (clean-signoff-7), gave SIGNOFF PASS for `dmap_channel`
+and `dmap_top` and passed all 12 of its steps, the rule check and the
+comparison of the timing models with sign-off among them. `signoff run
+--release` then gave SIGNOFF PASS at both levels on that build
+(runs/clean-signoff-7.rst). Its timing models promise no more than
+0.010 ns of slack over sign-off at any port that a mode times against a
+clock, and at the resets under sign-off's bounds, at either level. Release
+1.2 is commit a6ac19f (runs/release-4.rst), release 1.1 commit 4d04ae6
 (runs/release-3.rst) and release 1.0 commit 92b13ca (runs/release-2.rst).
 The specification is in doc/ (plan.rst, interface.rst, constraints.rst,
 registers.rst, design_review.rst), the chip team's notes in
@@ -31,40 +31,40 @@ RTL freeze is declared at commit 05e2460 (see "RTL freeze" below).
 
 ## Targets and results
 
-Every figure comes from clean-signoff-6 (runs/clean-signoff-6.rst):
-`make signoff THREADS=12` from a clean checkout of a6ac19f, with the whole
+Every figure comes from clean-signoff-7 (runs/clean-signoff-7.rst):
+`make signoff THREADS=12` from a clean checkout of efe9baa, with the whole
 run of each level with `--record`, the own checks and the hand-off, and the
-release run of each level after it (runs/release-4.rst). Both layouts are
-release 1.1's (the same `final.odb` files, 6d5e75c3 and 1e55687d), and
-every sign-off figure equals clean-signoff-5's but the bench's wall time.
+release run of each level after it. The partition's layout is release
+1.2's (`final.odb` 6d5e75c3); the top was built again over the partition's
+bounded reset models (`final.odb` 7d555757).
 A row that names another run comes from
 it, and runs/runs.csv gives the commit of each run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.988 ns, hold +0.076 ns; top setup +0.495 ns, hold +0.116 ns; TNS 0 | clean-signoff-6 |
-| flat timing over both levels, func and shift, slow and fast | setup +0.495 ns (func, slow), hold +0.076 ns (func, fast) | clean-signoff-6 (check-flat-timing) |
-| frame pulse to all four partitions within 35% of a period (3.38 ns) | 3.161 to 3.225 ns, spread 0.065 ns | clean-signoff-6 (check-flat-timing) |
-| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-6 (bench) |
-| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-6 (bench) |
-| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.285 to 2.841 ns, skew 0.556 ns | clean-signoff-6 (check-clock) |
-| clock slew at most 150 ps (typical) | 73.8 ps partition, 69.5 ps top | clean-signoff-6 |
-| static IR drop at most 3% | VDD 0.111% + 0.284% = 0.395%, VSS 0.074% + 0.274% = 0.349% | clean-signoff-6 (check-ir) |
-| power | partition 44.7 mW; top 204.6 mW with the four partitions | clean-signoff-6 |
-| partition outline at most 2,045,000 um2 | 2,013,178 um2 (1,799.28 x 1,118.88 um) | clean-signoff-6 |
-| top outline at most 10,200,000 um2 | 10,033,886 um2 (2,010.96 x 4,989.60 um) | clean-signoff-6 |
+| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.988 ns, hold +0.076 ns; top setup +0.527 ns, hold +0.120 ns; TNS 0 | clean-signoff-7 |
+| flat timing over both levels, func and shift, slow and fast | setup +0.527 ns (func, slow), hold +0.074 ns (func, fast) | clean-signoff-7 (check-flat-timing) |
+| frame pulse to all four partitions within 35% of a period (3.38 ns) | 2.981 to 3.081 ns, spread 0.099 ns | clean-signoff-7 (check-flat-timing) |
+| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-7 (bench) |
+| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-7 (bench) |
+| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.298 to 2.708 ns, skew 0.410 ns | clean-signoff-7 (check-clock) |
+| clock slew at most 150 ps (typical) | 73.8 ps partition, 89.7 ps top | clean-signoff-7 |
+| static IR drop at most 3% | VDD 0.111% + 0.284% = 0.395%, VSS 0.074% + 0.274% = 0.349% | clean-signoff-7 (check-ir) |
+| power | partition 44.7 mW; top 204.5 mW with the four partitions | clean-signoff-7 |
+| partition outline at most 2,045,000 um2 | 2,013,178 um2 (1,799.28 x 1,118.88 um) | clean-signoff-7 |
+| top outline at most 10,200,000 um2 | 10,033,886 um2 (2,010.96 x 4,989.60 um) | clean-signoff-7 |
 | partition 1.5:1 to 2:1 at 52% | 1.608:1 at 51.85% placed | channel-place-1 |
-| about 80,500 cells | 21,767 in the partition and 9,629 at the top after synthesis | clean-signoff-6 |
-| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-6 (check-rules) |
-| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-6 |
-| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,279 scan flops | clean-signoff-6 (check-scan) |
-| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-6 (check-x) |
-| testbench passes, under 40 s | 3 of 3 runs pass; 47.9 s (partition) and 41.8 s (top) in the whole runs, which shared the machine with other runs; 36.2 s and 37.1 s in clean-signoff-5, which did not (see Open) | clean-signoff-6, clean-signoff-5 (bench) |
-| coverage 90% of lines and branches | 98.7% and 97.4% (top), 98.6% and 97.3% (partition) | clean-signoff-6 |
-| mutants: 85% over all modules, 70% in control logic | partition 93.3% and 85%; top 90% and 85% | clean-signoff-6 |
-| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 294 partition and 652 top port checks at each of 3 corners and 2 modes; a hold arc made 0.050 ns longer is caught | clean-signoff-6 (check-models, check-models-faults) |
-| sign-off of both levels | SIGNOFF PASS at both levels, whole runs and release runs | clean-signoff-6, release-4 |
-| release | 1.2 at a6ac19f; 1.1 at 4d04ae6; 1.0 at 92b13ca | clean-signoff-6, release-4; clean-signoff-5, release-3; clean-signoff-3, release-2 |
+| about 80,500 cells | 21,767 in the partition and 9,629 at the top after synthesis | clean-signoff-7 |
+| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-7 (check-rules) |
+| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-7 |
+| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,279 scan flops | clean-signoff-7 (check-scan) |
+| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-7 (check-x) |
+| testbench passes, under 40 s | 3 of 3 runs pass; over 40 s in the partition's whole run (55 s, the run's own groups beside it), under 40 s in the top's whole run and both release runs (no note); 36.2 s and 37.1 s in clean-signoff-5 (see Open) | clean-signoff-7, clean-signoff-5 (bench) |
+| coverage 90% of lines and branches | 98.7% and 97.4% (top), 98.6% and 97.3% (partition) | clean-signoff-7 |
+| mutants: 85% over all modules, 70% in control logic | partition 93.3% and 85%; top 90% and 85% | clean-signoff-7 |
+| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 296 partition and 655 top port checks at each of 3 corners and 2 modes, the resets under their bounds among them; a hold arc made 0.050 ns longer and a reset check 0.050 ns shorter are caught | clean-signoff-7 (check-models, check-models-faults) |
+| sign-off of both levels | SIGNOFF PASS at both levels, whole runs and release runs | clean-signoff-7 |
+| release | 1.3 at eb68217; 1.2 at a6ac19f; 1.1 at 4d04ae6; 1.0 at 92b13ca | clean-signoff-7; clean-signoff-6, release-4; clean-signoff-5, release-3; clean-signoff-3, release-2 |
 
 ## Tools
 
@@ -144,8 +144,26 @@ signoff/dmap_top.toml --only lock,design,bench,gatesim`). Later RTL changes
 need a reason from a report, a review or a failing test.
 
 The layouts of clean-signoff-3 (release 1.0), clean-signoff-5 (release
-1.1) and clean-signoff-6 (release 1.2) were built from the frozen RTL,
-synthesized again from a clean checkout.
+1.1), clean-signoff-6 (release 1.2) and clean-signoff-7 (release 1.3) were
+built from the frozen RTL, synthesized again from a clean checkout.
+
+## Release 1.3
+
+What release 1.3 changes from release 1.2 (runs/clean-signoff-7.rst):
+
+- The timing models of both levels give the resets (`sys_rst_n`,
+  `odu_rst_n`, `ahb_rst_n`) checks that return the level's slack under
+  sign-off's `set_max_delay -ignore_clock_latency` bounds, one set for each
+  mode by `when` on `test_mode` and `scan_en`; release 1.2's raw checks
+  were up to 2.60 ns (func) and 8.61 ns (shift) optimistic
+  (runs/reset-model-1.rst). `make check-models` compares the resets.
+- The top was built again over the partition's new models. Its clock taps
+  count a partition clock pin with the middle of the partition's clock tree
+  paths instead of their maximum, so the top's registers sit inside the
+  partition's spread: flat `sys_clk` 2.298 to 2.708 ns, skew 0.410 ns,
+  where a rebuild with the old rule reached 0.614 ns, over the 0.6 ns limit
+  (runs/clock-centre-1.rst). Top setup +0.527 ns, hold +0.120 ns.
+- The partition's layout, netlist and abstract are release 1.2's.
 
 ## Release 1.2
 
@@ -189,7 +207,7 @@ What release 1.1 changes from release 1.0 (runs/release-3.rst):
 
 - Surviving mutants: 5 of the partition's draw (13, 18, 93, 95, 103) and 6
   of the top's (9, 22, 23, 90, 92, 95), the same in clean-signoff-3 to
-  clean-signoff-6 as with the bench of d65c54a. Each is argued from the
+  clean-signoff-7 as with the bench of d65c54a. Each is argued from the
   RTL as out of reach of a legal stimulus or of a figure that the
   specification gives
   (runs/mutants-4.rst, runs/mutants-5.rst); the arguments were not run on
@@ -203,20 +221,13 @@ What release 1.1 changes from release 1.0 (runs/release-3.rst):
   over 40 s the sign-off notes that gatesim and mutants are slow
   (runs/clean-signoff-5.rst, runs/clean-signoff-6.rst).
 - The hand-off models up to release 1.2 keep OpenSTA's raw checks at the
-  resets (`sys_rst_n`, `odu_rst_n`, `ahb_rst_n`), which under sign-off's
-  `set_max_delay -ignore_clock_latency` bounds are optimistic by up to
-  1.55 ns (partition) and 2.60 ns (top) at slow in func and 8.61 ns in
-  shift. The flow now writes checks that return the level's slack under
-  the bound, one set for each mode by `when` on `test_mode` and `scan_en`,
-  and `make check-models` compares them (runs/reset-model-1.rst); a release
-  with them needs its own clean `make signoff`, which builds the top again
-  over the new partition model; such a rebuild passed sign-off's timing
-  (setup +0.739 ns, hold +0.114 ns) and `check-models`, but its flat
-  sys_clk skew was 0.614 ns, over the limit of 0.6 ns, which must be
-  mended first. `test_mode`, `scan_en` and the top's eleven
+  resets, which are optimistic under sign-off's bounds (runs/reset-model-1.rst);
+  release 1.3's are bounded. `test_mode`, `scan_en` and the top's eleven
   unloaded AHB bits are not compared. The models are exact at the
   constraints' driver and load and follow the raw tables elsewhere
   (runs/liberty-compare-4.rst).
+- The layout pictures in runs/ show release 1.2's top; release 1.3's top
+  picture was not made.
 - Release 1.1's top models put each clock tree path through a partition
   0.014 to 0.038 ns later than the flat layout; release 1.2's take the
   flat figures (runs/model-insertion-1.rst, runs/release-4.rst).
