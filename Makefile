@@ -370,6 +370,9 @@ include scripts/layout_checks.mk
 # hand-off views and the rule report
 include scripts/handoff.mk
 
+# release 1.4's functional ECO on the routed top
+include scripts/eco.mk
+
 # Whole sign-off, outside CI: every level rebuilt to GDS and views, the
 # command's whole run on each level, then the project's own checks and the
 # hand-off folder. Each whole run records its figures in runs/signoff.csv,

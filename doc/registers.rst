@@ -24,10 +24,10 @@ Address map
    * - 0x014 to 0x0FC
      - not used
      - reads 0, writes ignored, OKAY, no wait state
-   * - 0x100 + 0x40k to 0x114 + 0x40k
+   * - 0x100 + 0x40k to 0x11C + 0x40k
      - registers of channel k (k = 0 to 3)
      - OKAY, no wait state
-   * - 0x118 + 0x40k to 0x13C + 0x40k
+   * - 0x120 + 0x40k to 0x13C + 0x40k
      - not used
      - reads 0, writes ignored, OKAY, no wait state
    * - 0x200 to 0x7FC
@@ -105,6 +105,16 @@ Address map
      - W1C
      - 0
      - rising edges of ``ALARM``
+   * - 0x118 + 0x40k
+     - ``LOP_LATCH`` of channel k
+     - W1C
+     - 0
+     - rising edges of ``LOP`` (from release 1.4)
+   * - 0x11C + 0x40k
+     - ``ALARM_ENABLE`` of channel k
+     - RW
+     - 0x0000001F
+     - interrupt enables of the channel's latches (from release 1.4)
    * - 0x800 + 4i
      - ``COUNT`` i
      - RO
@@ -223,9 +233,11 @@ Global registers
    * - 3:0
      - channel alarm
      - RO
-     - Bit k is high while ``ALARM_LATCH`` of channel k is not 0. It is
-       cleared by clearing that register, and a write to it here does
-       nothing.
+     - Bit k is high while a bit of ``ALARM_LATCH`` of channel k is set
+       together with its enable in ``ALARM_ENABLE``, or while any bit of
+       ``LOP_LATCH`` of channel k is set and ``ALARM_ENABLE.LOP`` is 1. It
+       is cleared by clearing those bits or their enables, and a write to it
+       here does nothing.
    * - 4
      - snapshot done
      - W1C
@@ -405,6 +417,112 @@ by ``sys_rst_n``, so these registers read 0 during either reset.
 A rise in the cycle of a write that clears the bit wins over the clear. The
 edge detector restarts from 0 at ``ahb_rst_n``, so an alarm that stands
 through that reset is latched again when the reset ends.
+
+.. list-table:: LOP_LATCH (0x118 + 0x40k), from release 1.4
+   :header-rows: 1
+   :widths: 10 20 10 60
+
+   * - bits
+     - field
+     - access
+     - meaning
+   * - 15:0
+     - as ``LOP``
+     - W1C
+     - Bit n is set when bit n of ``LOP`` rises, as the AHB side sees it.
+
+``LOP_LATCH`` follows ``LOP`` as ``ALARM_LATCH`` follows ``ALARM``. A rise
+in the cycle of a write that clears the bit wins over the clear, and the edge
+detector restarts from 0 at ``ahb_rst_n``. A change of an AU-4's loss of
+pointer in the partition reaches ``LOP`` within three ``sys_clk`` and three
+``ahb_clk`` cycles, ``LOP_LATCH`` one ``ahb_clk`` cycle later and
+``ahb_irq`` one cycle after that. The interpreters change their levels once
+a frame, so a loss of pointer lasts at least 125 us. Every rise is latched,
+whatever its cause. The register does not tell the causes below apart from
+a loss of pointer in the received signal, and software that resets a domain
+is expected to clear ``LOP_LATCH`` after the times given there.
+
+.. list-table:: Rises of ``LOP`` that are not a loss of pointer in the received signal
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - ``LOP`` and ``LOP_LATCH``
+   * - ``odu_rst_n`` alone
+     - The pointer interpreters hold every AU-4 in loss of pointer while the
+       reset is low, so ``LOP`` reads 0xFFFF from at most three ``sys_clk``
+       and three ``ahb_clk`` cycles after ``odu_rst_n`` falls. Each AU-4
+       stays in loss of pointer after the reset until it leaves that state by
+       the pointer rules (Choibalsan-DMAP interface, section "STM-16
+       processing"). Every bit that was 0 when the reset fell is latched.
+   * - ``sys_rst_n`` alone
+     - ``LOP`` reads 0 while the partition's ``sys_clk`` side is in reset and
+       shows the interpreters' levels again within five ``sys_clk`` and three
+       ``ahb_clk`` cycles after ``sys_rst_n`` rises. An AU-4 that is in loss
+       of pointer across the reset is then latched again, one ``ahb_clk``
+       cycle later. A reset shorter than two ``ahb_clk`` periods may leave no
+       0 for the AHB side to see, and the bit is then not latched again. An
+       AU-4 that keeps its pointer is not latched. ``sys_rst_n`` does not
+       reset the interpreters.
+   * - ``ahb_rst_n`` alone
+     - ``LOP_LATCH`` is 0 and ``ALARM_ENABLE`` 0x1F when ``ahb_hreadyout``
+       rises after the reset. A loss of pointer that stands through the reset
+       reads 1 in ``LOP`` from the cycle after the one in which
+       ``ahb_hreadyout`` rises, and is latched at the end of that cycle. A
+       read in the first possible transfer therefore returns the bit in
+       ``LOP`` and 0 in ``LOP_LATCH``, and a later read returns it in both.
+       The reset value of ``CFG`` is loaded into the channels, which acts as
+       the ``CFG`` write below, unless ``CFG`` is written back with the same
+       concatenation before the reset value has taken effect, since writes
+       within 100 cycles of each other are merged.
+   * - ``CFG`` write that changes ``CONCAT_4C`` or ``CONCAT_16C``
+     - Each AU-4 that becomes or stops being a member of a group starts
+       again from loss of pointer. Its bit is latched within one frame and
+       100 ``odu_clk`` cycles after the write, plus the times above. The
+       first member of a group keeps its pointer. Setting or clearing
+       ``CONCAT_16C`` latches AU-4s 1 to 15, and setting bit p of
+       ``CONCAT_4C`` latches AU-4s p + 4, p + 8 and p + 12.
+   * - other ``CFG`` fields
+     - ``BMP``, ``ENABLE``, ``FILTER_SHIFT``, ``THRESHOLD`` and ``MARGIN`` act
+       on the sending side and restart no interpreter. They latch nothing
+       unless the received signal itself loses its pointers.
+   * - concatenated groups
+     - Each member of a group has its own bit, which follows that member's
+       ``LOP`` bit.
+
+.. list-table:: ALARM_ENABLE (0x11C + 0x40k), from release 1.4
+   :header-rows: 1
+   :widths: 10 20 10 10 50
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 4:0
+     - ``ALARM``
+     - RW
+     - 0x1F
+     - Bit j enables bit j of ``ALARM_LATCH`` onto ``IRQ_STATUS`` bit k.
+   * - 8
+     - ``LOP``
+     - RW
+     - 0
+     - Enables any bit of ``LOP_LATCH`` onto ``IRQ_STATUS`` bit k.
+
+The reset value gives the interrupt of release 1.3 for software that never
+wrote 0x118 or 0x11C + 0x40k, which release 1.3 listed as unused. Every
+``ALARM_LATCH`` bit reaches ``IRQ_STATUS`` and ``LOP_LATCH`` does not. A
+driver that wrote those words, for instance with 0 or with all ones, changes
+the channel's interrupt on release 1.4. The enables act after the latches, so
+a disabled bit is still latched and can be read, and enabling it later raises
+``IRQ_STATUS`` bit k in the next cycle. A write to ``ALARM_ENABLE`` and a
+latch bit that sets in the same cycle both take effect at the end of that
+cycle. ``IRQ_STATUS`` bit k shows the result from the next cycle, and
+``ahb_irq`` from the cycle after. One enable covers all 16 ``LOP_LATCH`` bits
+of a channel, so an AU-4 whose pointer comes and goes cannot be masked alone.
+``LOP_LATCH`` and ``ALARM_ENABLE`` are on the ``ahb_clk`` side and are served
+as usual during and after ``sys_rst_n`` and ``odu_rst_n``.
 
 Event counters
 --------------

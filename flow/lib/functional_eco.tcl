@@ -1,0 +1,690 @@
+source flow/lib/common.tcl
+source flow/lib/rules.tcl
+source flow/lib/trunks.tcl
+source flow/lib/guides.tcl
+source flow/lib/parasitics.tcl
+source $env(CONES)
+
+set start_prefix $env(START_PREFIX)
+load_design $env(START_ODB)
+set ::clock_tree_built 1
+read_constraints $env(SDC)
+apply_padding
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock [lindex $rules(clock_layers) 0]-[lindex $rules(clock_layers) end]
+read_corner_spefs $start_prefix
+report_stage eco_start
+
+set block [ord::get_db_block]
+set eco_report [open $build/reports/eco_changes.txt w]
+
+# The edits go in between the two halves of an incremental global route, so
+# that only the nets that they touch are routed again.
+remove_fillers
+global_route -start_incremental
+
+# names as the database keeps them, with escaped brackets
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc signal_loads {net} {
+  global kit
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $kit(diode)} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells $inst [$inst getPlacementStatus]
+}
+set removed {}
+set added {}
+set touched_nets {}
+
+# changed endpoints lose their old driver: a register's pin directly, an
+# output port at the input of its port buffer
+set endpoint_pins {}
+set old_endpoint_nets {}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint kind name pin net
+  switch $kind {
+    register {
+      set inst [find_inst $name]
+      if {$inst eq "NULL"} {
+        fail "endpoint $name is not in the database"
+      }
+      set iterm [$inst findITerm $pin]
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      set driver [[$bterm getNet] getFirstOutput]
+      while {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [signal_loads [$driver getNet]]] <= 1} {
+        set iterm [[$driver getInst] findITerm A]
+        set driver [[$iterm getNet] getFirstOutput]
+      }
+    }
+    new {
+      continue
+    }
+    default {
+      fail "endpoint kind $kind of $name is not handled"
+    }
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched_nets [$old getName]
+    lappend old_endpoint_nets [$old getName]
+    $iterm disconnect
+  }
+  lappend endpoint_pins [list $iterm $net]
+  puts $eco_report "endpoint $kind $name $pin"
+}
+
+# new registers as scan flops under their RTL names
+set net_of [dict create]
+set new_insts {}
+foreach register $eco_new_registers {
+  lassign $register name master pins
+  regsub {^sg13g2_dfrbpq_} $master sg13g2_sdfrbpq_ scan_master
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] [db_name $name]]
+  if {$inst eq "NULL"} {
+    fail "could not create $name"
+  }
+  lappend new_insts $inst
+  lappend added [$inst getName]
+  set q [dict get $pins Q]
+  set net [odb::dbNet_create $block eco_[$inst getId]_q]
+  [$inst findITerm Q] connect $net
+  dict set net_of $q $net
+}
+
+# start nets: a register's, a macro's or a partition's output, or an input
+# port at the output of its port buffer; a newly read port gets a buffer
+set inputs_added 0
+foreach start $eco_starts {
+  lassign $start net kind name pin
+  switch $kind {
+    new {
+      continue
+    }
+    cell {
+      set inst [find_inst $name]
+      if {$inst eq "NULL"} {
+        fail "start $name is not in the database"
+      }
+      set db_net [[$inst findITerm $pin] getNet]
+      if {$db_net eq "NULL"} {
+        fail "start $name/$pin has no net"
+      }
+    }
+    port {
+      set name $pin
+      set bterm [$block findBTerm $name]
+      set db_net [$bterm getNet]
+      if {$db_net eq "NULL"} {
+        set db_net [odb::dbNet_create $block $name]
+        $bterm connect $db_net
+      }
+      set buffers [lmap iterm [signal_loads $db_net] {expr {[is_buffer [$iterm getInst]] ? $iterm : [continue]}}]
+      if {[llength $buffers] > 0} {
+        set db_net [[[lindex $buffers 0] getInst] findITerm X]
+        set db_net [$db_net getNet]
+      } elseif {$name ni {ahb_clk sys_clk odu_clk scan_en test_mode}} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_input_[incr inputs_added]]
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] [expr {[$box yMin] - 20000}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $db_net
+        set db_net [odb::dbNet_create $block eco_input_${inputs_added}_net]
+        [$buffer findITerm X] connect $db_net
+        lappend new_insts $buffer
+        lappend added [$buffer getName]
+        puts $eco_report "port buffer [$buffer getName] on $name"
+      }
+    }
+  }
+  lappend touched_nets [$db_net getName]
+  dict set net_of $net $db_net
+}
+
+# the cones' gates, under new names
+set index 0
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_cell_[incr index]]
+  lappend new_insts $inst
+  lappend added [$inst getName]
+  foreach {pin net} $pins {
+    if {![dict exists $net_of $net]} {
+      dict set net_of $net [odb::dbNet_create $block eco_net_[dict size $net_of]]
+    }
+    [$inst findITerm $pin] connect [dict get $net_of $net]
+  }
+}
+set joined [dict create]
+foreach entry $eco_joined {
+  lassign $entry name pin other
+  dict set joined $name $pin $other
+}
+foreach register $eco_new_registers {
+  lassign $register name master pins
+  set inst [find_inst $name]
+  foreach pin {D RESET_B} {
+    if {[dict exists $joined $name $pin]} {
+      continue
+    }
+    set net [dict get $pins $pin]
+    if {![dict exists $net_of $net]} {
+      fail "$name/$pin: net $net has no source"
+    }
+    [$inst findITerm $pin] connect [dict get $net_of $net]
+  }
+}
+foreach pair $endpoint_pins {
+  lassign $pair iterm net
+  $iterm connect [dict get $net_of $net]
+}
+puts $eco_report "registers added [llength $eco_new_registers], gates added [llength $eco_cells], port buffers added $inputs_added"
+
+# first places: each new cell at the mean of the centres of its nets,
+# repeated so that chains of new gates spread between their fixed ends
+proc net_centre {net skip positions} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $skip} {
+      continue
+    }
+    if {[dict exists $positions $inst]} {
+      lassign [dict get $positions $inst] px py
+    } elseif {[$inst isPlaced]} {
+      lassign [inst_xy $inst] px py
+    } else {
+      continue
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {$x + [$box xMin]}]
+    set y [expr {$y + [$box yMin]}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}] $count]
+}
+
+# a new register goes beside its anchor, the start of its data cone with
+# the fewest loads, and stays there while the gates spread
+set positions [dict create]
+foreach inst $new_insts {
+  if {[$inst isPlaced]} {
+    dict set positions $inst [inst_xy $inst]
+  }
+}
+set anchored {}
+foreach entry [concat [lsearch -all -inline -not -index 1 $eco_anchors new] [lsearch -all -inline -index 1 $eco_anchors new]] {
+  lassign $entry name kind anchor
+  set inst [find_inst $name]
+  if {$kind eq "cell"} {
+    set xy [inst_xy [find_inst $anchor]]
+  } elseif {$kind eq "new"} {
+    set xy [dict get $positions [find_inst $anchor]]
+  } else {
+    set port_net [[$block findBTerm $anchor] getNet]
+    set buffers [lmap iterm [signal_loads $port_net] {expr {[is_buffer [$iterm getInst]] ? [$iterm getInst] : [continue]}}]
+    set xy [inst_xy [lindex $buffers 0]]
+  }
+  dict set positions $inst $xy
+  lappend anchored $inst
+}
+set high_fanout 16
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_insts {
+    if {[string match eco_input_* [$inst getName]] || $inst in $anchored} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set weight 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL"
+          || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
+        continue
+      }
+      set centre [net_centre $net $inst $positions]
+      if {$centre eq {} || [lindex $centre 2] > $high_fanout} {
+        continue
+      }
+      set x [expr {$x + [lindex $centre 0]}]
+      set y [expr {$y + [lindex $centre 1]}]
+      set weight [expr {$weight + 1.0}]
+    }
+    if {$weight > 0} {
+      dict set positions $inst [list [expr {$x / $weight}] [expr {$y / $weight}]]
+    }
+  }
+}
+
+# nothing lands on a partition or memory: such a cell goes to the nearer
+# side of the block
+set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set halo [ord::microns_to_dbu 5.0]
+foreach inst $new_insts {
+  if {![dict exists $positions $inst]} {
+    fail "[$inst getName] has no place"
+  }
+  lassign [dict get $positions $inst] x y
+  foreach box $blocks {
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * $halo : [$box xMax] + 2 * $halo}]
+    }
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# The global placer then spreads the new cells by their nets with every
+# start cell fixed in place.
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]]} {
+    dict set start_status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus FIRM
+  }
+}
+set eco_density 0.6
+set port_buffers [lmap inst $new_insts {expr {[string match eco_input_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
+global_placement -density $eco_density -skip_io
+dict for {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
+
+# Clock, reset and scan enable reach the new registers from the nearest net
+# of the existing buffer tree with a load to spare. Clock leaves are nets
+# that drive register clock pins and no other buffer, and carry no trunk
+# rule.
+proc buffer_tree_nets {root {leaves_only 0}} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffers 0
+    foreach iterm [signal_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm [expr {[is_buffer $inst] ? "X" : "Y"}]] getNet]
+        if {$output ne "NULL" && [is_buffer $inst]} {
+          lappend queue $output
+          incr buffers
+        }
+      }
+    }
+    if {!$leaves_only || ($buffers == 0 && [$net getNonDefaultRule] eq "NULL")} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc nearest_with_room {nets xy limit} {
+  lassign $xy x y
+  set best ""
+  set best_distance ""
+  foreach net $nets {
+    set loads [signal_loads $net]
+    if {[llength $loads] >= $limit} {
+      continue
+    }
+    foreach iterm $loads {
+      lassign [inst_xy [$iterm getInst]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Loads that find no net with room within reach are grouped by eight, by
+# nearest neighbour, and each group gets a buffer of its own on the nearest
+# net of the tree with room.
+proc hang_loads {iterms tree parents reach prefix master} {
+  global new_insts added touched_nets eco_report
+  set block [ord::get_db_block]
+  set left {}
+  foreach iterm $iterms {
+    lassign [nearest_with_room $tree [inst_xy [$iterm getInst]] 8] net distance
+    if {$net ne "" && $distance <= $reach} {
+      $iterm connect $net
+      lappend touched_nets [$net getName]
+    } else {
+      lappend left $iterm
+    }
+  }
+  set count 0
+  while {[llength $left] > 0} {
+    set group [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    while {[llength $group] < 8 && [llength $left] > 0} {
+      lassign [inst_xy [[lindex $group end] getInst]] x y
+      set best 0
+      set best_distance ""
+      foreach iterm $left index [lsearch -all $left *] {
+        lassign [inst_xy [$iterm getInst]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lappend group [lindex $left $best]
+      set left [lreplace $left $best $best]
+    }
+    set xs [lmap iterm $group {lindex [inst_xy [$iterm getInst]] 0}]
+    set ys [lmap iterm $group {lindex [inst_xy [$iterm getInst]] 1}]
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_[incr count]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    lappend added [$buffer getName]
+    lassign [nearest_with_room $parents [list $x $y] 8] net distance
+    if {$net eq ""} {
+      fail "no net of the tree with room for [$buffer getName]"
+    }
+    [$buffer findITerm A] connect $net
+    lappend touched_nets [$net getName]
+    set output [odb::dbNet_create $block ${prefix}_${count}_net]
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+      $iterm connect $output
+    }
+    puts $eco_report "buffer [$buffer getName] for [llength $group] loads on [$net getName]"
+  }
+}
+
+# A new register's clock comes from the nearest leaf of the ahb_clk tree
+# with a load to spare within 100 um. Others get a leaf buffer of their own,
+# fed from the nearest net of the tree with room that carries no trunk rule.
+set reach [ord::microns_to_dbu 100.0]
+set clock_net [[$block findBTerm ahb_clk] getNet]
+set clock_leaves [lmap net [buffer_tree_nets $clock_net 1] {
+  expr {[llength [lmap iterm [signal_loads $net] {expr {[[$iterm getMTerm] getName] eq "CLK" ? 1 : [continue]}}]] > 0 ? $net : [continue]}}]
+set clock_nets [lmap net [buffer_tree_nets $clock_net] {expr {[$net getNonDefaultRule] eq "NULL" ? $net : [continue]}}]
+set clock_pins [lmap register $eco_new_registers {[find_inst [lindex $register 0]] findITerm CLK}]
+set new_sinks [lmap register $eco_new_registers {[find_inst [lindex $register 0]] getName}]
+hang_loads $clock_pins $clock_leaves $clock_nets $reach eco_clock sg13g2_buf_8
+foreach iterm $clock_pins {
+  puts $eco_report "clock sink [[$iterm getInst] getName] on [[$iterm getNet] getName]"
+}
+
+set enable_pins [lmap register $eco_new_registers {[find_inst [lindex $register 0]] findITerm SCE}]
+set enable_nets [buffer_tree_nets [[$block findBTerm scan_en] getNet]]
+hang_loads $enable_pins $enable_nets $enable_nets $reach eco_scan_enable sg13g2_buf_4
+
+set reset_groups [dict create]
+foreach register $eco_new_registers {
+  set name [lindex $register 0]
+  set other [find_inst [dict get $joined $name RESET_B]]
+  set reset [[$other findITerm RESET_B] getNet]
+  set driver [$reset getFirstOutput]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set reset [[[$driver getInst] findITerm A] getNet]
+    set driver [$reset getFirstOutput]
+  }
+  dict lappend reset_groups [$reset getName] [[find_inst $name] findITerm RESET_B]
+}
+dict for {name pins} $reset_groups {
+  set reset_nets [buffer_tree_nets [$block findNet $name]]
+  hang_loads $pins $reset_nets $reset_nets $reach eco_reset sg13g2_buf_4
+}
+
+# Every other load of a new gate on a buffered start net moves to the
+# nearest net of that net's buffer tree.
+foreach start $eco_starts {
+  lassign $start net kind name pin
+  if {$kind eq "new" || ![dict exists $net_of $net]} {
+    continue
+  }
+  set root [dict get $net_of $net]
+  set tree [buffer_tree_nets $root]
+  if {[llength $tree] < 2} {
+    continue
+  }
+  foreach iterm [signal_loads $root] {
+    set inst [$iterm getInst]
+    if {$inst ni $new_insts || [[$iterm getMTerm] getName] in {CLK SCE RESET_B}} {
+      continue
+    }
+    lassign [nearest_with_room $tree [inst_xy $inst] 8] leaf distance
+    if {$leaf ne "" && $leaf ne $root} {
+      $iterm disconnect
+      $iterm connect $leaf
+      lappend touched_nets [$leaf getName]
+    }
+  }
+}
+
+# The new registers join the ahb_clk chain by placement: they are ordered
+# from the north by nearest neighbour, cut where two neighbours lie far
+# apart, and each piece goes in ahead of the nearest chain register that is
+# not a synchronizer's second stage.
+set chain_hosts {}
+foreach leaf $clock_leaves {
+  foreach iterm [signal_loads $leaf] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm SCD] eq "NULL" || $inst in $new_insts} {
+      continue
+    }
+    set scd [[$inst findITerm SCD] getNet]
+    set d [[$inst findITerm D] getNet]
+    if {$scd eq "NULL" || ($d ne "NULL" && [$scd getFirstOutput] ne "NULL" && [$d getFirstOutput] ne "NULL"
+        && [[$scd getFirstOutput] getInst] eq [[$d getFirstOutput] getInst])} {
+      continue
+    }
+    lappend chain_hosts $inst
+  }
+}
+set remaining [lmap register $eco_new_registers {find_inst [lindex $register 0]}]
+set remaining [lsort -command {apply {{a b} {expr {[lindex [inst_xy $b] 1] - [lindex [inst_xy $a] 1]}}}} $remaining]
+set order [list [lindex $remaining 0]]
+set remaining [lrange $remaining 1 end]
+while {[llength $remaining] > 0} {
+  lassign [inst_xy [lindex $order end]] x y
+  set best 0
+  set best_distance ""
+  foreach inst $remaining index [lsearch -all $remaining *] {
+    lassign [inst_xy $inst] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  lappend order [lindex $remaining $best]
+  set remaining [lreplace $remaining $best $best]
+}
+set pieces {}
+set piece {}
+set gap [ord::microns_to_dbu 150.0]
+foreach inst $order {
+  if {[llength $piece] > 0} {
+    lassign [inst_xy [lindex $piece end]] x y
+    lassign [inst_xy $inst] px py
+    if {abs($px - $x) + abs($py - $y) > $gap} {
+      lappend pieces $piece
+      set piece {}
+    }
+  }
+  lappend piece $inst
+}
+lappend pieces $piece
+set used_hosts {}
+foreach piece $pieces {
+  lassign [inst_xy [lindex $piece end]] x y
+  set host ""
+  set host_distance ""
+  foreach inst $chain_hosts {
+    if {$inst in $used_hosts} {
+      continue
+    }
+    lassign [inst_xy $inst] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$host eq "" || $distance < $host_distance} {
+      set host $inst
+      set host_distance $distance
+    }
+  }
+  if {$host eq ""} {
+    fail "no ahb_clk chain register to join"
+  }
+  lappend used_hosts $host
+  set previous [[$host findITerm SCD] getNet]
+  [$host findITerm SCD] disconnect
+  lappend touched_nets [$previous getName]
+  foreach inst $piece {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  [$host findITerm SCD] connect $previous
+  puts $eco_report "chain piece of [llength $piece] registers ahead of [$host getName]"
+}
+
+# Dead gates of the old cones: from each endpoint's old net back, a gate
+# whose outputs no longer reach a load goes, with the antenna diodes on its
+# nets.
+proc sweep_dead {nets} {
+  global kit
+  set removed {}
+  while {[llength $nets] > 0} {
+    set net [[ord::get_db_block] findNet [lindex $nets 0]]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [llength [signal_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $kit(diode)} {
+        lappend removed [[$iterm getInst] getName]
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+      set used [lmap output $outputs {expr {[llength [signal_loads $output]] > 0 || [llength [$output getBTerms]] > 0 ? 1 : [continue]}}]
+      if {[$master isBlock] || [string match *df* [$master getName]] || [llength $used] > 0} {
+        continue
+      }
+      set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach output $outputs {
+        if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+          odb::dbNet_destroy $output
+        }
+      }
+      lappend nets {*}$inputs
+    }
+  }
+  return $removed
+}
+
+set removed [sweep_dead [lsort -unique $old_endpoint_nets]]
+foreach name $removed {
+  puts $eco_report "removed $name"
+}
+puts $eco_report "cells removed [llength $removed]"
+
+# Only the new cells move: every start cell is locked while they are
+# legalised next to it, and gets its own status back after.
+foreach inst [dict keys $start_status] {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# new and rewired nets are routed again
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+guide_local_nets
+route_around_clock_trunks -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
+check_routed_nets
+filler_placement $kit(fill_cells)
+global_connect
+close $eco_report
+
+# the ECO's figures for its record and its sign-off configuration
+set figures [open $build/reports/eco_figures.txt w]
+puts $figures "cells_added [llength $added]"
+puts $figures "cells_removed [llength $removed]"
+puts $figures "clock_sinks_added [llength $new_sinks]"
+close $figures
+set except [open $build/reports/eco_except.txt w]
+foreach name [concat $removed $new_sinks [lsearch -all -inline $added eco_clock_*]] {
+  puts $except $name
+}
+close $except
+
+check_antennas -report_file $build/reports/eco_antennas.txt
+save_design final
+write_def $build/final.def
+write_verilog $build/final.v
