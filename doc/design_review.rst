@@ -168,6 +168,118 @@ Second review
        frame-pulse latency is measured from the first A1 on ``xc_data``.
      - bench check of ``xc_j0`` against the J0 byte
 
+Review of the release 1.4 change
+--------------------------------
+
+The change that adds ``LOP_LATCH`` and ``ALARM_ENABLE`` (register map,
+channel registers) was reviewed before its RTL was written, against the
+change and the specification alone. The reviewer worked each case cycle by
+cycle from the documents. The register map was then corrected as the fix
+column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 25 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - ECO-1
+     - No test reads or writes 0x118 or 0x11C + 0x40k, so mutants of the new
+       registers survive, and the release 1.3 check that reads 0x118 as
+       unused fails on release 1.4.
+     - blocks sign-off
+     - The bench reaches both registers and the new term of ``IRQ_STATUS``,
+       and its unused-address reads move to 0x120 to 0x13C + 0x40k.
+     - the bench runs of release 1.4 (register map, Bench reach) and the mutants of ``signoff run signoff/dmap_top_eco.toml``
+   * - ECO-2
+     - A release 1.3 driver that wrote 0 or all ones to the unused words
+       0x118 and 0x11C changes its channel's interrupt on release 1.4, so
+       "software written for 1.3 sees no change" is false for it.
+     - breaks function
+     - The register map limits the claim to software that never wrote those
+       words. The register layout of the change is kept as specified.
+     - workload: ``control_registers`` and ``control_lop_latches`` (reset values and the enables); a release 1.3 driver that writes the unused words is not run
+   * - ECO-3
+     - The ``odu_rst_n`` row said that ``LOP`` stays set until three equal
+       valid pointers arrive, which is wrong for group members, for a
+       pointer with NDF and for an AU-4 in AU-AIS.
+     - unclear specification
+     - Each AU-4 leaves loss of pointer after the reset by the pointer rules
+       of the interface specification.
+     - workload: ``control_odu_reset`` (LOP 0 after the AU-4s relock)
+   * - ECO-4
+     - What ``LOP`` reads during ``odu_rst_n`` was not bounded, and depends
+       on the reset of the partition's alarm synchronizers.
+     - unclear specification
+     - The register map states that ``LOP`` reads 0xFFFF from at most three
+       ``sys_clk`` and three ``ahb_clk`` cycles after ``odu_rst_n`` falls,
+       since the interpreters hold every AU-4 in loss of pointer and the
+       synchronizers are on ``sys_rst_n`` only, and that bits that were 0
+       are latched.
+     - workload: ``control_odu_reset``; alarms: ``lop_odu_reset``
+   * - ECO-5
+     - After ``sys_rst_n`` a standing loss of pointer is latched again some
+       cycles after ``STATUS.SYS_RESET`` falls, and a short reset may not be
+       seen at all.
+     - unclear specification
+     - The register map gives the bound (five ``sys_clk`` and three
+       ``ahb_clk`` cycles, then one) and says that a reset shorter than two
+       ``ahb_clk`` periods may latch nothing.
+     - workload: ``control_sys_reset``; alarms: ``lop_sys_reset`` (within five ``sys_clk`` and three ``ahb_clk`` cycles); a short reset is not run
+   * - ECO-6
+     - No bound was given for a latch that a ``CFG`` write causes, nor for
+       the latency from an interpreter's level to ``ahb_irq``.
+     - unclear specification
+     - Both bounds are stated (one frame and 100 cycles after the write;
+       three ``sys_clk`` and five ``ahb_clk`` cycles to ``ahb_irq``).
+     - alarms: ``lop_group_changes`` (read up to the bound); ``ahb_irq`` one cycle after ``IRQ_STATUS`` in ``control_lop_latches``
+   * - ECO-7
+     - Which bits a ``CFG`` write latches was not given for each field.
+     - unclear specification
+     - Only AU-4s that become or stop being group members restart, the first
+       member keeps its pointer, and the other fields restart no
+       interpreter.
+     - alarms: ``lop_group_changes``, ``control_ahb_reset`` (BMP and ENABLE writes latch nothing)
+   * - ECO-8
+     - After ``ahb_rst_n`` the reset value of ``CFG`` can be merged with a
+       write-back in the first transfers, so the channel may never see it.
+     - unclear specification
+     - The ``ahb_rst_n`` row says that no latch follows when ``CFG`` is
+       written back with the same concatenation before the reset value has
+       taken effect.
+     - alarms: ``control_ahb_reset`` (the reset value takes channel 3's group apart and latches 0x1110); the write-back within 100 cycles is not run
+   * - ECO-9
+     - After a reset of the partition's domains, ``LOP_LATCH`` cannot be
+       told from a loss of pointer in the received signal.
+     - breaks function
+     - No register is added, because the change keeps to the two registers
+       specified. The register map says that the register does not tell the
+       causes apart and that software which resets a domain clears
+       ``LOP_LATCH`` after the stated times.
+     - none, a limitation of the specification
+   * - ECO-10
+     - The outcome for group members while their group receives AU-AIS was
+       not stated.
+     - unclear specification
+     - Each member's bit follows that member's ``LOP`` bit, as the
+       interface's pointer rules set it.
+     - network: ``network_lop_latches`` (a new loss of pointer of a group's first member latches its bit alone); AU-AIS on a whole group is not run
+   * - ECO-11
+     - One ``LOP`` enable per channel cannot mask a single AU-4 whose pointer
+       comes and goes.
+     - costs margin
+     - Kept as specified, and stated in the register map as a limitation.
+     - none, a limitation of the specification
+   * - ECO-12
+     - The ``ahb_rst_n`` row contradicted itself and counted transfers
+       rather than cycles.
+     - unclear specification
+     - The row is given in cycles from the rise of ``ahb_hreadyout``.
+     - alarms: ``lop_ahb_resets`` (seven resets, each with a different first transfer)
+
 Results
 -------
 

@@ -480,8 +480,9 @@ is expected to clear ``LOP_LATCH`` after the times given there.
        again from loss of pointer. Its bit is latched within one frame and
        100 ``odu_clk`` cycles after the write, plus the times above. The
        first member of a group keeps its pointer. Setting or clearing
-       ``CONCAT_16C`` latches AU-4s 1 to 15, and setting bit p of
-       ``CONCAT_4C`` latches AU-4s p + 4, p + 8 and p + 12.
+       ``CONCAT_16C`` latches those of AU-4s 1 to 15 that were not already in
+       loss of pointer, and setting bit p of ``CONCAT_4C`` latches AU-4s
+       p + 4, p + 8 and p + 12 in the same way.
    * - other ``CFG`` fields
      - ``BMP``, ``ENABLE``, ``FILTER_SHIFT``, ``THRESHOLD`` and ``MARGIN`` act
        on the sending side and restart no interpreter. They latch nothing
@@ -633,6 +634,24 @@ response and, except for a ``COUNT`` read, that it had no wait state.
      - workload: ``control_latches``; alarms: ``test_alarms``
      - bit 0 set after start, each bit set by its alarm, W1C of one bit and
        of all
+   * - ``LOP_LATCH`` (from release 1.4)
+     - workload: ``control_registers``, ``control_lop_latches``,
+       ``control_odu_reset``, ``control_sys_reset``; network:
+       ``network_lop_latches``; alarms: ``control_ahb_reset``,
+       ``lop_ahb_resets``, ``lop_group_changes``, ``lop_sys_reset``,
+       ``lop_odu_reset``
+     - reset value, the start latched in every channel, AU-4 9 of channel 2,
+       a group's first member alone, W1C of no bit, one bit and all bits, a
+       W1C in every cycle across a rise, each reset alone and the first
+       cycle after it, group changes, a standing loss of pointer through
+       ``ahb_rst_n``
+   * - ``ALARM_ENABLE`` (from release 1.4)
+     - workload: ``control_registers``, ``control_lop_latches``; alarms:
+       ``control_ahb_reset``, ``check_alarm_enable``, ``lop_ahb_resets``
+     - reset value, read-back of bits 4:0 and 8, each enable alone and all
+       but one with ``IRQ_STATUS`` in the next cycle and ``ahb_irq`` after
+       it, a disabled latched bit raised when enabled, a write in the first
+       cycle after ``ahb_rst_n`` while a latch sets
    * - ``COUNT`` events 0 to 31, 48, 58
      - workload: ``control_counts``
      - against the events sent, over snapshots taken while they arrive
@@ -653,7 +672,7 @@ response and, except for a ``COUNT`` read, that it had no wait state.
    * - unused addresses
      - workload: ``control_registers``
      - nine addresses across the unused ranges read 0, two of them after a
-       write
+       write (0x120 from release 1.4, where 0x118 is ``LOP_LATCH``)
    * - ERROR responses
      - workload: ``control_registers``, ``control_sys_clock_stop``,
        ``control_sys_reset``
@@ -671,4 +690,9 @@ Not reached:
 * SEQ and BUSY transfers. The testbench's master issues NONSEQ and IDLE only.
 * The 100-cycle bound on a ``CFG`` write taking effect, which is not timed.
 * A set and a clear of one ``ALARM_LATCH`` or ``IRQ_STATUS`` bit in the same
-  cycle.
+  cycle. For ``LOP_LATCH`` it is reached (alarms: ``lop_odu_reset``).
+* The register-block mutants of the sign-off's draw fell on release 1.3's
+  lines only. Ten faults placed by hand on the new lines were tried
+  outside the project (nine caught). The tenth, an edge detector of
+  ``LOP_LATCH`` that restarts from 1, cannot be seen at the ports, since
+  ``ahb_rst_n`` also resets the synchronizers in front of it.

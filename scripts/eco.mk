@@ -45,25 +45,25 @@ ECO_LIBERTY = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(BUILD_ROOT)/dmap_channel/views/dmap_channel_slow.lib
 
-$(ECO_DIR)/cones.inputs: $(ECO_DIR)/synth.v $(BUILD_ROOT)/dmap_top/synth.v flow/lib/eco_cones.py \
-    $(BUILD_ROOT)/dmap_channel/views/views.sha256 FORCE
+$(ECO_DIR)/cones.inputs: $(ECO_DIR)/synth.v $(BUILD_ROOT)/dmap_top/synth.v $(BUILD_ROOT)/dmap_top/final.gds \
+    flow/lib/eco_cones.py $(BUILD_ROOT)/dmap_channel/views/views.sha256 FORCE
 	$(hash_inputs)
 
 $(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.inputs
 	@mkdir -p $(ECO_DIR)/reports
 	@echo "dmap_top_eco cones"
 	@$(PYTHON) flow/lib/eco_cones.py --frozen $(BUILD_ROOT)/dmap_top/synth.v --patched $(ECO_DIR)/synth.v \
-	  --liberty $(ECO_LIBERTY) --out $@.new > $(ECO_DIR)/reports/cones.txt
+	  --layout $(BUILD_ROOT)/dmap_top/final.v --liberty $(ECO_LIBERTY) --out $@.new > $(ECO_DIR)/reports/cones.txt
 	@mv $@.new $@
 	@head -6 $(ECO_DIR)/reports/cones.txt
 
-# One stage session on the ECO's database, as run_stage does for a level.
+# One pass of the ECO's stage session, as run_stage does for a level.
 define eco_stage
-	@echo "dmap_top_eco $(1)"
+	@echo "dmap_top_eco $(1) $(2)"
 	@BLOCK=dmap_top BUILD_DIR=$(ECO_DIR) SDC=$(call sdc,dmap_top) RULES=$(BUILD_ROOT)/rules/rules.tcl \
 	  START_ODB=$(BUILD_ROOT)/dmap_top/final.odb START_PREFIX=$(BUILD_ROOT)/dmap_top/final CONES=$(ECO_DIR)/cones.tcl \
-	  $(OPENROAD) -no_init -exit flow/lib/$(1).tcl > $(ECO_DIR)/logs/$(2).log 2>&1 \
-	  || { tail -40 $(ECO_DIR)/logs/$(2).log; exit 1; }
+	  ECO_PASS=$(2) $(OPENROAD) -no_init -exit flow/lib/$(1).tcl > $(ECO_DIR)/logs/$(1)_$(2).log 2>&1 \
+	  || { tail -40 $(ECO_DIR)/logs/$(1)_$(2).log; exit 1; }
 endef
 
 # The ECO starts from release 1.3's routed top as make builds it: its
@@ -76,7 +76,8 @@ $(ECO_DIR)/final.inputs: $(ECO_DIR)/cones.tcl $(BUILD_ROOT)/dmap_top/final.gds \
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.inputs
 	@rm -f $(@D)/reports/eco_drc.rpt $(@D)/reports/antenna_drc.rpt
-	$(call eco_stage,functional_eco,eco)
+	$(call eco_stage,functional_eco,plan)
+	$(call eco_stage,functional_eco,route)
 	@for round in 1 2 3; do \
 	  echo "dmap_top_eco antenna $$round"; \
 	  BLOCK=dmap_top BUILD_DIR=$(ECO_DIR) SDC=$(call sdc,dmap_top) RULES=$(BUILD_ROOT)/rules/rules.tcl \
@@ -152,3 +153,9 @@ $(ECO_DIR)/views/views.sha256: $(ECO_DIR)/views.inputs
 	fi
 
 eco-views: $(ECO_DIR)/views/views.sha256
+
+# The frozen table of the ECO's sign-off configuration, written from the
+# stage's reports and committed (signoff/dmap_top_eco.frozen.toml).
+.PHONY: eco-frozen
+eco-frozen: $(ECO_DIR)/final.gds
+	@$(PYTHON) scripts/eco_frozen.py --reports $(ECO_DIR)/reports --out signoff/dmap_top_eco.frozen.toml

@@ -26,6 +26,8 @@ step() {
 
 step lock signoff lock
 step function-top signoff run signoff/dmap_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci-dmap_top
+step eco-source make eco-source
+step function-eco signoff run signoff/dmap_top_eco.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci-dmap_top_eco
 step function-channel signoff run signoff/dmap_channel.toml --only lock,design -j "$threads" --out $out/ci-dmap_channel
 step model make model-check
 step router-faults make check-router-faults
@@ -35,6 +37,8 @@ step flow-channel make ci-flow THREADS="$threads"
 step early-channel signoff run signoff/dmap_channel.toml --early build/dmap_channel/gplace.odb -j "$threads" --out $out/ci-early-dmap_channel
 step synth-top make synth LEVEL=dmap_top THREADS="$threads"
 step early-top signoff run signoff/dmap_top.toml --early build/dmap_top/synth.v -j "$threads" --out $out/ci-early-dmap_top
+step synth-eco make eco-synth THREADS="$threads"
+step early-eco signoff run signoff/dmap_top_eco.toml --early build/dmap_top_eco/synth.v -j "$threads" --out $out/ci-early-dmap_top_eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

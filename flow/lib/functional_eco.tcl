@@ -10,7 +10,13 @@ load_design $env(START_ODB)
 set ::clock_tree_built 1
 read_constraints $env(SDC)
 apply_padding
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+# The new nets may also take TopMetal1, which the specification allows for
+# signals. The partitions block Metal1 to Metal5, so every upright wire of
+# the release 1.3 top runs in the side channels, and the east channel,
+# where the register block lies, has no tracks left for the new cones'
+# nets. TopMetal1 runs upright over the partitions between the supply
+# straps.
+set_routing_layers -signal $min_routing_layer-TopMetal1 \
   -clock [lindex $rules(clock_layers) 0]-[lindex $rules(clock_layers) end]
 read_corner_spefs $start_prefix
 report_stage eco_start
@@ -18,10 +24,25 @@ report_stage eco_start
 set block [ord::get_db_block]
 set eco_report [open $build/reports/eco_changes.txt w]
 
-# The edits go in between the two halves of an incremental global route, so
-# that only the nets that they touch are routed again.
+# The stage runs twice. The plan pass makes every edit and writes the names
+# of the nets that they touch. The route pass takes those nets' wires away
+# before the incremental global route starts, since that route counts every
+# wire it finds as a blockage, then makes the same edits, which the route
+# follows, and routes the changed nets.
+set pass $env(ECO_PASS)
 remove_fillers
-global_route -start_incremental
+if {$pass eq "route"} {
+  set file [open $build/reports/eco_touched.txt]
+  set planned [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $planned {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -start_incremental
+}
 
 # names as the database keeps them, with escaped brackets
 proc db_name {name} {
@@ -122,14 +143,31 @@ foreach register $eco_new_registers {
   dict set net_of $q $net
 }
 
-# start nets: a register's, a macro's or a partition's output, or an input
+# start nets: a net of the layout with the same function, a register's, a
+# macro's or a partition's output, or an input
 # port at the output of its port buffer; a newly read port gets a buffer
 set inputs_added 0
+set equal_nets [dict create]
 foreach start $eco_starts {
   lassign $start net kind name pin
   switch $kind {
     new {
       continue
+    }
+    existing {
+      set candidates {}
+      foreach candidate $name {
+        set db_net [$block findNet [db_name $candidate]]
+        if {$db_net eq "NULL"} {
+          set db_net [$block findNet $candidate]
+        }
+        if {$db_net eq "NULL"} {
+          fail "net $candidate of the layout is not in the database"
+        }
+        lappend candidates $db_net
+      }
+      set db_net [lindex $candidates 0]
+      dict set equal_nets $net $candidates
     }
     cell {
       set inst [find_inst $name]
@@ -497,6 +535,11 @@ foreach start $eco_starts {
   }
   set root [dict get $net_of $net]
   set tree [buffer_tree_nets $root]
+  if {[dict exists $equal_nets $net]} {
+    foreach other [lrange [dict get $equal_nets $net] 1 end] {
+      lappend tree {*}[buffer_tree_nets $other]
+    }
+  }
   if {[llength $tree] < 2} {
     continue
   }
@@ -568,8 +611,11 @@ foreach inst $order {
   lappend piece $inst
 }
 lappend pieces $piece
+# The link that a piece goes into is the one whose two registers lie
+# nearest to the piece's first and last registers.
 set used_hosts {}
 foreach piece $pieces {
+  lassign [inst_xy [lindex $piece 0]] first_x first_y
   lassign [inst_xy [lindex $piece end]] x y
   set host ""
   set host_distance ""
@@ -577,8 +623,13 @@ foreach piece $pieces {
     if {$inst in $used_hosts} {
       continue
     }
+    set driver [[[$inst findITerm SCD] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [inst_xy [$driver getInst]] ax ay
     lassign [inst_xy $inst] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    set distance [expr {abs($px - $x) + abs($py - $y) + abs($ax - $first_x) + abs($ay - $first_y)}]
     if {$host eq "" || $distance < $host_distance} {
       set host $inst
       set host_distance $distance
@@ -601,7 +652,8 @@ foreach piece $pieces {
 
 # Dead gates of the old cones: from each endpoint's old net back, a gate
 # whose outputs no longer reach a load goes, with the antenna diodes on its
-# nets.
+# nets. The nets that fed it are routed again, so that no wire is left
+# running to where it stood.
 proc sweep_dead {nets} {
   global kit
   set removed {}
@@ -635,6 +687,7 @@ proc sweep_dead {nets} {
         }
       }
       lappend nets {*}$inputs
+      lappend ::touched_nets {*}$inputs
     }
   }
   return $removed
@@ -648,8 +701,16 @@ puts $eco_report "cells removed [llength $removed]"
 
 # Only the new cells move: every start cell is locked while they are
 # legalised next to it, and gets its own status back after.
-foreach inst [dict keys $start_status] {
-  $inst setPlacementStatus LOCKED
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]]} {
+    dict set start_status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 dict for {inst status} $start_status {
@@ -658,13 +719,36 @@ dict for {inst status} $start_status {
 check_placement -verbose
 
 # new and rewired nets are routed again
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched_nets [[$iterm getNet] getName]
+    }
   }
 }
-global_route -end_incremental -allow_congestion
+set touched_nets [lsort -unique $touched_nets]
+if {$pass eq "plan"} {
+  set file [open $build/reports/eco_touched.txt w]
+  puts $file [join $touched_nets "\n"]
+  close $file
+  close $eco_report
+  puts "eco plan: [llength $touched_nets] nets touched"
+  save_design eco_plan
+  exit 0
+}
+set rerouted 0
+foreach name $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts $eco_report "nets rerouted $rerouted"
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/eco_congestion.rpt
 guide_local_nets
 route_around_clock_trunks -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
 check_routed_nets
@@ -679,8 +763,11 @@ puts $figures "cells_removed [llength $removed]"
 puts $figures "clock_sinks_added [llength $new_sinks]"
 close $figures
 set except [open $build/reports/eco_except.txt w]
-foreach name [concat $removed $new_sinks [lsearch -all -inline $added eco_clock_*]] {
-  puts $except $name
+foreach name $removed {
+  puts $except "removed $name"
+}
+foreach name [concat $new_sinks [lsearch -all -inline $added eco_clock_*]] {
+  puts $except "sink $name"
 }
 close $except
 
