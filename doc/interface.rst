@@ -290,6 +290,14 @@ and each channel's configuration and alarm registers, and serves reads of
 the event counter snapshot. Their addresses, fields, reset values, access
 types and bus responses are given in the Choibalsan-DMAP register map.
 
+From release 1.4 each channel also has ``LOP_LATCH`` (0x118 + 0x40k), which
+latches rises of ``LOP``, and ``ALARM_ENABLE`` (0x11C + 0x40k), which selects
+the ``ALARM_LATCH`` and ``LOP_LATCH`` bits that reach ``IRQ_STATUS`` bit k.
+Its reset value 0x1F keeps the interrupt of release 1.3, so ``ahb_irq``
+follows a loss of pointer only where software sets ``ALARM_ENABLE.LOP``. No
+port, clock or crossing changes, and both registers are on ``ahb_clk``
+behind the synchronizers that ``LOP`` already uses.
+
 Event counters
 --------------
 

@@ -45,7 +45,7 @@ ECO_LIBERTY = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(BUILD_ROOT)/dmap_channel/views/dmap_channel_slow.lib
 
-$(ECO_DIR)/cones.inputs: $(ECO_DIR)/synth.v $(BUILD_ROOT)/dmap_top/synth.v $(BUILD_ROOT)/dmap_top/final.gds \
+$(ECO_DIR)/cones.inputs: $(ECO_DIR)/synth.v $(BUILD_ROOT)/dmap_top/synth.v \
     flow/lib/eco_cones.py $(BUILD_ROOT)/dmap_channel/views/views.sha256 FORCE
 	$(hash_inputs)
 
@@ -53,7 +53,7 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.inputs
 	@mkdir -p $(ECO_DIR)/reports
 	@echo "dmap_top_eco cones"
 	@$(PYTHON) flow/lib/eco_cones.py --frozen $(BUILD_ROOT)/dmap_top/synth.v --patched $(ECO_DIR)/synth.v \
-	  --layout $(BUILD_ROOT)/dmap_top/final.v --liberty $(ECO_LIBERTY) --out $@.new > $(ECO_DIR)/reports/cones.txt
+	  --liberty $(ECO_LIBERTY) --out $@.new > $(ECO_DIR)/reports/cones.txt
 	@mv $@.new $@
 	@head -6 $(ECO_DIR)/reports/cones.txt
 

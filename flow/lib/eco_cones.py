@@ -82,16 +82,12 @@ def main():
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--liberty", required=True, nargs="+",
                         help="Liberty of the cells, memories and partition, for pin directions")
-    parser.add_argument("--layout", required=True,
-                        help="netlist of the routed database that the ECO edits")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     directions = {}
-    functions = {}
     for path in args.liberty:
         directions.update(read_directions(path))
-        functions.update(read_functions(path))
 
     _, frozen = read_netlist(args.frozen)
     ports, patched = read_netlist(args.patched)
@@ -114,51 +110,12 @@ def main():
         master = patched[name][0]
         return not SEQUENTIAL.match(master) and master.startswith("sg13g2_")
 
-    # Nets of the patched netlist that the layout already has: both netlists
-    # are simulated from the same random values at the registers, ports and
-    # macro outputs, and a gate's output whose values equal those of a net
-    # of the layout is taken from that net instead of being copied. The
-    # sign-off's equivalence check proves the result.
-    _, layout = read_netlist(args.layout)
-    patched_values = simulate(patched, ports, directions, functions)
-    layout_ports = {name: "input" for name in ports if ports[name] == "input"}
-    layout_values = simulate(layout, layout_ports, directions, functions)
-    existing = {}
-    for net, value in sorted(layout_values.items()):
-        if value not in (0, MASK):
-            existing.setdefault(value, []).append(net)
-
-    # A net that a new register reaches is never taken from the layout, since
-    # random values seldom select the new registers' addresses.
-    loads_of = {}
-    for name, (master, pins) in patched.items():
-        if is_combinational(name):
-            for pin, net in pins.items():
-                if direction_of(directions, master, pin) == "input":
-                    loads_of.setdefault(net, []).append(name)
-    reached = set()
-    stack = [patched[name][1]["Q"] for name in patched
-             if SEQUENTIAL.match(patched[name][0]) and name not in frozen_registers]
-    while stack:
-        net = stack.pop()
-        if net in reached:
-            continue
-        reached.add(net)
-        for name in loads_of.get(net, []):
-            master, pins = patched[name]
-            for pin, output in pins.items():
-                if direction_of(directions, master, pin) == "output":
-                    stack.append(output)
-    for net in reached:
-        patched_values.pop(net, None)
-
     new_registers = sorted(name for name, (master, _) in patched.items()
                            if SEQUENTIAL.match(master) and name not in frozen_registers)
     if not new_registers:
         raise SystemExit("the patched netlist has no new register")
 
     cone_cache = {}
-    matched = {}
 
     def cone(net):
         """Combinational cells and start nets behind a net."""
@@ -175,11 +132,7 @@ def main():
             if source is None:
                 raise SystemExit(f"net {current} has no driver")
             inst, pin = source
-            if (inst != "port" and is_combinational(inst) and current != net
-                    and patched_values.get(current) in existing):
-                starts.add(current)
-                matched[current] = existing[patched_values[current]]
-            elif inst != "port" and is_combinational(inst):
+            if inst != "port" and is_combinational(inst):
                 cells.add(inst)
                 master, pins = patched[inst]
                 for input_pin, input_net in pins.items():
@@ -262,10 +215,6 @@ def main():
         out.write("}\nset eco_starts {\n")
         for net in sorted(starts):
             inst, pin = driver[net]
-            if net in matched:
-                candidates = " ".join(tcl(name) for name in matched[net][:16])
-                out.write(f"  {{{tcl(net)} existing {{{candidates}}} {{}}}}\n")
-                continue
             kind = "port" if inst == "port" else ("new" if inst in new_registers else "cell")
             if kind == "cell" and is_combinational(inst):
                 raise SystemExit(f"start net {net} is driven by a gate")
@@ -317,7 +266,6 @@ def main():
         "cone_cells": len(cells),
         "cone_buffers_left_out": len(buffers),
         "start_nets": len(starts),
-        "existing_nets_taken": len(matched),
         "endpoints": len(endpoints),
         "joined_resets": len(joined),
         "changed_existing": len([e for e in endpoints if e[1] not in new_registers]),
@@ -329,99 +277,12 @@ def main():
             print(f"changed endpoint {kind} {name} {pin}")
 
 
-MASK = (1 << 1024) - 1
-
-
-def simulate(instances, ports, directions, functions):
-    """1024 random values of every net, from seeded values at the starts."""
-    import hashlib
-    import random
-
-    def start_value(key):
-        seed = int(hashlib.sha256(key.encode()).hexdigest(), 16)
-        return random.Random(seed).getrandbits(1024)
-
-    values = {}
-    gates = []
-    driven_by = {}
-    for name, direction in ports.items():
-        if direction == "input":
-            values[name] = start_value("port " + name)
-    for name, (master, pins) in instances.items():
-        if master.startswith("sg13g2_") and not SEQUENTIAL.match(master) and master in functions:
-            gates.append(name)
-            for pin, net in pins.items():
-                if pin in functions[master]:
-                    driven_by[net] = name
-        else:
-            for pin, net in pins.items():
-                if direction_of(directions, master, pin) == "output" if master in directions else False:
-                    values[net] = start_value(f"{name} {pin}")
-    state = {}
-
-    def evaluate(name):
-        stack = [name]
-        while stack:
-            current = stack[-1]
-            if current in state:
-                stack.pop()
-                continue
-            master, pins = instances[current]
-            missing = []
-            for pin, net in pins.items():
-                if direction_of(directions, master, pin) == "input" and net not in values:
-                    if net in driven_by and driven_by[net] not in state:
-                        missing.append(driven_by[net])
-                    elif net not in driven_by:
-                        values[net] = 0
-            if missing:
-                stack.extend(missing)
-                continue
-            env = {pin: values[net] for pin, net in pins.items()
-                   if direction_of(directions, master, pin) == "input"}
-            for pin, expression in functions[master].items():
-                if pin in pins:
-                    if expression.strip() in ("0", "1"):
-                        result = MASK if expression.strip() == "1" else 0
-                    else:
-                        result = eval(expression, {}, env) & MASK
-                    values[pins[pin]] = result
-            state[current] = True
-            stack.pop()
-
-    for name in gates:
-        evaluate(name)
-    return values
-
-
 def tcl(text):
     return "{" + text + "}"
 
 
 def tcl_pins(pins):
     return " ".join(f"{pin} {tcl(net)}" for pin, net in sorted(pins.items()))
-
-
-def read_functions(path):
-    """Output pin functions of combinational cells, as Python expressions."""
-    functions = {}
-    cell = None
-    pin = None
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                cell = match.group(1)
-                continue
-            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
-            if match and cell and pin and "IQ" not in match.group(1):
-                text = match.group(1).replace("!", " ~").replace("*", " & ").replace("+", " | ")
-                functions.setdefault(cell, {})[pin] = text
-    return functions
 
 
 def read_directions(path):

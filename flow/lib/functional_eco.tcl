@@ -143,31 +143,14 @@ foreach register $eco_new_registers {
   dict set net_of $q $net
 }
 
-# start nets: a net of the layout with the same function, a register's, a
-# macro's or a partition's output, or an input
+# start nets: a register's, a macro's or a partition's output, or an input
 # port at the output of its port buffer; a newly read port gets a buffer
 set inputs_added 0
-set equal_nets [dict create]
 foreach start $eco_starts {
   lassign $start net kind name pin
   switch $kind {
     new {
       continue
-    }
-    existing {
-      set candidates {}
-      foreach candidate $name {
-        set db_net [$block findNet [db_name $candidate]]
-        if {$db_net eq "NULL"} {
-          set db_net [$block findNet $candidate]
-        }
-        if {$db_net eq "NULL"} {
-          fail "net $candidate of the layout is not in the database"
-        }
-        lappend candidates $db_net
-      }
-      set db_net [lindex $candidates 0]
-      dict set equal_nets $net $candidates
     }
     cell {
       set inst [find_inst $name]
@@ -535,11 +518,6 @@ foreach start $eco_starts {
   }
   set root [dict get $net_of $net]
   set tree [buffer_tree_nets $root]
-  if {[dict exists $equal_nets $net]} {
-    foreach other [lrange [dict get $equal_nets $net] 1 end] {
-      lappend tree {*}[buffer_tree_nets $other]
-    }
-  }
   if {[llength $tree] < 2} {
     continue
   }
