@@ -69,7 +69,7 @@ endef
 # The ECO starts from release 1.3's routed top as make builds it: its
 # database, its parasitics and its GDS.
 $(ECO_DIR)/final.inputs: $(ECO_DIR)/cones.tcl $(BUILD_ROOT)/dmap_top/final.gds \
-    $(BUILD_ROOT)/dmap_top/views/views.sha256 flow/lib/functional_eco.tcl flow/lib/antenna.tcl \
+    $(BUILD_ROOT)/dmap_top/views/views.sha256 flow/lib/functional_eco.tcl flow/lib/eco_antenna.tcl \
     flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/gds.py flow/lib/rules.tcl flow/lib/trunks.tcl \
     flow/lib/guides.tcl flow/lib/router_clean.sh flow/dmap_top/setup.tcl $(FLOW_LIB) FORCE
 	$(hash_inputs)
@@ -81,8 +81,9 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.inputs
 	@for round in 1 2 3; do \
 	  echo "dmap_top_eco antenna $$round"; \
 	  BLOCK=dmap_top BUILD_DIR=$(ECO_DIR) SDC=$(call sdc,dmap_top) RULES=$(BUILD_ROOT)/rules/rules.tcl \
-	    $(OPENROAD) -no_init -exit flow/lib/antenna.tcl > $(ECO_DIR)/logs/antenna_$$round.log 2>&1 \
-	    || { tail -40 $(ECO_DIR)/logs/antenna_$$round.log; exit 1; }; \
+	    $(OPENROAD) -no_init -exit flow/lib/eco_antenna.tcl > $(ECO_DIR)/logs/eco_antenna_$$round.log 2>&1 \
+	    || { tail -40 $(ECO_DIR)/logs/eco_antenna_$$round.log; exit 1; }; \
+	  grep '^eco antenna' $(ECO_DIR)/logs/eco_antenna_$$round.log; \
 	done
 	@flow/lib/router_clean.sh $(@D)/reports
 	@echo "dmap_top_eco extract final"

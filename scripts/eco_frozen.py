@@ -53,7 +53,7 @@ def main():
         out.write('start = "$build/dmap_top/final.odb"\n')
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         out.write(f"except = [\n  {quoted(removed + sinks)},\n]\n")
-        out.write(f'reason = "the {len(removed)} gates and diodes of the old cones that the patched '
+        out.write(f'reason = "the {len(removed)} gates of the old cones that the patched '
                   f'cones replace are removed, and the {len(sinks)} new registers and leaf buffers '
                   f'hang on the ahb_clk tree (runs/eco-1.rst)"\n\n')
         out.write("# the patch's synthesis gives the changed cones "

@@ -644,7 +644,7 @@ proc sweep_dead {nets} {
     set driver [$net getFirstOutput]
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq $kit(diode)} {
-        lappend removed [[$iterm getInst] getName]
+        lappend ::removed_diodes [[$iterm getInst] getName]
         odb::dbInst_destroy [$iterm getInst]
       }
     }
@@ -671,11 +671,15 @@ proc sweep_dead {nets} {
   return $removed
 }
 
+set removed_diodes {}
 set removed [sweep_dead [lsort -unique $old_endpoint_nets]]
 foreach name $removed {
   puts $eco_report "removed $name"
 }
-puts $eco_report "cells removed [llength $removed]"
+foreach name $removed_diodes {
+  puts $eco_report "removed diode $name"
+}
+puts $eco_report "cells removed [llength $removed], antenna diodes removed [llength $removed_diodes]"
 
 # Only the new cells move: every start cell is locked while they are
 # legalised next to it, and gets its own status back after.
@@ -738,6 +742,7 @@ close $eco_report
 set figures [open $build/reports/eco_figures.txt w]
 puts $figures "cells_added [llength $added]"
 puts $figures "cells_removed [llength $removed]"
+puts $figures "diodes_removed [llength $removed_diodes]"
 puts $figures "clock_sinks_added [llength $new_sinks]"
 close $figures
 set except [open $build/reports/eco_except.txt w]

@@ -12,22 +12,14 @@ handles one ODU1 and is hardened once and placed four times in the top
 <img src="runs/dmap_top-final.png" alt="dmap_top routed" width="220">
 <img src="runs/dmap_channel-final.png" alt="dmap_channel routed" width="360">
 
-Release 1.3 is commit eb68217. `make signoff THREADS=12` from a clean
-checkout of efe9baa, whose files equal eb68217's but the record of that
-run's own figures (clean-signoff-7), gave SIGNOFF PASS for `dmap_channel`
-and `dmap_top` and passed all 12 of its steps, the rule check and the
-comparison of the timing models with sign-off among them. `signoff run
---release` then gave SIGNOFF PASS at both levels on that build
-(runs/clean-signoff-7.rst). Its timing models promise no more than
-0.010 ns of slack over sign-off at any port that a mode times against a
-clock, and at the resets under sign-off's bounds, at either level. Release
-1.2 is commit a6ac19f (runs/release-4.rst), release 1.1 commit 4d04ae6
-(runs/release-3.rst) and release 1.0 commit 92b13ca (runs/release-2.rst).
-The specification is in doc/ (plan.rst, interface.rst, constraints.rst,
+The released state is release 1.3 (commit eb68217), signed off at both
+levels by clean-signoff-7. Release 1.4, which adds the loss-of-pointer
+interrupt (`LOP_LATCH`, `ALARM_ENABLE`) as a functional ECO on release
+1.3's routed top, is in progress and not signed off (see Open). The
+specification is in doc/ (plan.rst, interface.rst, constraints.rst,
 registers.rst, design_review.rst), the chip team's notes in
-doc/integration.rst, and runs/ records every run that decided something.
-
-RTL freeze is declared at commit 05e2460 (see "RTL freeze" below).
+doc/integration.rst, the release history in doc/releases.rst, and runs/
+records every run that decided something.
 
 ## Targets and results
 
@@ -87,6 +79,10 @@ copied). Only `SIGNOFF PASS` from `signoff run` is sign-off.
     make handoff       # the views of both levels, with their MANIFEST, in
                        # build/handoff (after make all)
     make rule-report ODB=FILE   # the rule script on any routed database
+    make eco-source    # release 1.4's patch (eco/) applied to a copy of rtl/
+                       # and tb/ in build/eco
+    make eco           # the functional ECO on release 1.3's routed top, in
+                       # build/dmap_top_eco (make eco-views for its views)
 
 The release runs follow `make signoff`, each with its own output folder so
 that the whole runs' reports stay in place (runs/release-4.rst). The
@@ -132,76 +128,6 @@ fails).
 stage reruns when the content of its inputs changes.
 
 CI runs `.ci/run`, which calls `make test` with an empty home folder.
-
-## RTL freeze
-
-RTL freeze is declared at commit 05e2460. That commit, the last RTL change,
-made the assertions of the demapper, the framer and
-the store wait for the odu reset port, since the top's gate-level
-simulation from random start states fired them before the reset had acted
-(top-signoff-1). With it the gate-level runs pass 6 of 6 (`signoff run
-signoff/dmap_top.toml --only lock,design,bench,gatesim`). Later RTL changes
-need a reason from a report, a review or a failing test.
-
-The layouts of clean-signoff-3 (release 1.0), clean-signoff-5 (release
-1.1), clean-signoff-6 (release 1.2) and clean-signoff-7 (release 1.3) were
-built from the frozen RTL, synthesized again from a clean checkout.
-
-## Release 1.3
-
-What release 1.3 changes from release 1.2 (runs/clean-signoff-7.rst):
-
-- The timing models of both levels give the resets (`sys_rst_n`,
-  `odu_rst_n`, `ahb_rst_n`) checks that return the level's slack under
-  sign-off's `set_max_delay -ignore_clock_latency` bounds, one set for each
-  mode by `when` on `test_mode` and `scan_en`; release 1.2's raw checks
-  were up to 2.60 ns (func) and 8.61 ns (shift) optimistic
-  (runs/reset-model-1.rst). `make check-models` compares the resets.
-- The top was built again over the partition's new models. Its clock taps
-  count a partition clock pin with the middle of the partition's clock tree
-  paths instead of their maximum, so the top's registers sit inside the
-  partition's spread: flat `sys_clk` 2.298 to 2.708 ns, skew 0.410 ns,
-  where a rebuild with the old rule reached 0.614 ns, over the 0.6 ns limit
-  (runs/clock-centre-1.rst). Top setup +0.527 ns, hold +0.120 ns.
-- The partition's layout, netlist and abstract are release 1.2's.
-
-## Release 1.2
-
-What release 1.2 changes from release 1.1 (runs/release-4.rst): the top's
-three timing models take their clock tree paths from the flat layout of
-both levels (`scripts/flat/insertion.tcl`), where release 1.1's put every
-path through a partition 0.014 to 0.038 ns late (runs/model-insertion-1.rst).
-Nothing else in the hand-off changed: both layouts, netlists, abstracts,
-constraints and the partition's models are release 1.1's files, and the
-GDS and parasitics differ only in the date that each file carries.
-`make check-clock` now compares all 18 clock tree paths of the top's models
-with the flat layout (all within 0.001 ns on this build), and
-`check-clock-faults` and `check-antenna-leftover` are new
-(runs/clock-model-check-1.rst, runs/antenna-leftover-1.rst).
-
-## Release 1.1
-
-What release 1.1 changes from release 1.0 (runs/release-3.rst):
-
-- The timing models of both levels carry the derates inside their values,
-  a shortest-path arc beside the longest at each output, and clock tree
-  paths over registers and memory clock pins only
-  (`flow/lib/timing_model.tcl`, `flow/lib/bound_model.py`). `make
-  check-models` compares them with the whole sign-off runs at every corner
-  and mode, port by port; in clean-signoff-5 no port of either level was
-  more than 0.010 ns optimistic. Release 1.0's models were optimistic at
-  nearly every port, up to 8.08 ns in hold on the AHB outputs
-  (runs/liberty-compare-4.rst).
-- The top was built again over the partition's new models: setup
-  +0.495 ns and hold +0.116 ns (release 1.0: +0.631 and +0.130 ns),
-  `sys_clk` 2.285 to 2.841 ns with 0.556 ns of skew (release 1.0: 2.296 to
-  2.711 ns, 0.415 ns), 204.6 mW. The top's ECO repairs slew and
-  capacitance with 15% to spare and buffers memory pins from 0.45 ns.
-- The final stage routes again the wires that the router left in a
-  violation and fails when one is left (`flow/lib/router_clean.sh`); the
-  first clean run of the new models, clean-signoff-4, had failed the rule
-  check on such a wire.
-- The partition's layout, netlist and abstract are release 1.0's.
 
 ## Open
 
