@@ -66,6 +66,7 @@ global_route -start_incremental
 set rerouted {}
 set diodes {}
 set master [[ord::get_db] findMaster $kit(diode)]
+set diode_index 0
 foreach pair $pins {
   lassign $pair name pin
   set net [find_net $name]
@@ -78,7 +79,10 @@ foreach pair $pins {
     continue
   }
   set box [[sta::sta_to_db_pin $load] getBBox]
-  set diode [odb::dbInst_create $block $master eco_antenna_diode_[llength $diodes]]
+  while {[$block findInst eco_antenna_diode_$diode_index] ne "NULL"} {
+    incr diode_index
+  }
+  set diode [odb::dbInst_create $block $master eco_antenna_diode_$diode_index]
   $diode setLocation [$box xMin] [$box yMin]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net

@@ -474,13 +474,29 @@ proc hang_loads {iterms tree parents reach prefix master} {
 }
 
 # A new register's clock comes from the nearest leaf of the ahb_clk tree
-# with a load to spare within 100 um. Others get a leaf buffer of their own,
-# fed from the nearest net of the tree with room that carries no trunk rule.
+# with a load to spare within 100 um. Others get a leaf buffer of their own
+# beside the tree's leaf buffers, on the nearest net that drives them with
+# room, so that they are clocked level with the registers around them. A
+# first version hung such buffers on leaf nets up to 3 mm away and clocked
+# the new registers 1.1 ns after the mean of the ahb_clk port registers.
+# That trunk net loses its wire and is routed again under its rule.
 set reach [ord::microns_to_dbu 100.0]
 set clock_net [[$block findBTerm ahb_clk] getNet]
 set clock_leaves [lmap net [buffer_tree_nets $clock_net 1] {
   expr {[llength [lmap iterm [signal_loads $net] {expr {[[$iterm getMTerm] getName] eq "CLK" ? 1 : [continue]}}]] > 0 ? $net : [continue]}}]
-set clock_nets [lmap net [buffer_tree_nets $clock_net] {expr {[$net getNonDefaultRule] eq "NULL" ? $net : [continue]}}]
+set leaf_names [dict create]
+foreach net $clock_leaves {
+  dict set leaf_names [$net getName] 1
+}
+set clock_nets [lmap net [buffer_tree_nets $clock_net] {
+  set feeds_leaf 0
+  foreach iterm [signal_loads $net] {
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $leaf_names [[$output getNet] getName]]} {
+      set feeds_leaf 1
+    }
+  }
+  expr {$feeds_leaf ? $net : [continue]}}]
 set clock_pins [lmap register $eco_new_registers {[find_inst [lindex $register 0]] findITerm CLK}]
 set new_sinks [lmap register $eco_new_registers {[find_inst [lindex $register 0]] getName}]
 hang_loads $clock_pins $clock_leaves $clock_nets $reach eco_clock sg13g2_buf_8
@@ -698,10 +714,46 @@ detailed_placement
 dict for {inst status} $start_status {
   $inst setPlacementStatus $status
 }
+
+# Repair of the new nets: slew, capacitance and fanout with the margins of
+# the top's own ECO, then hold in both modes, with the start cells locked in
+# place. Repair may size a start cell on a changed net; each such cell gets
+# its own master back, so that only new cells differ.
+set masters [dict create]
+foreach inst [dict keys $start_status] {
+  dict set masters $inst [[$inst getMaster] getName]
+  $inst setPlacementStatus LOCKED
+}
+# The start's extracted parasitics stand for the unchanged nets, and the
+# placement estimate for the new ones.
+estimate_parasitics -placement
+read_corner_spefs $start_prefix
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -hold -hold_margin $eco_hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+set restored 0
+dict for {inst master} $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts $eco_report "start cells sized by repair and given their master back: $restored"
+detailed_placement
+dict for {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
 check_placement -verbose
 
 # new and rewired nets are routed again
-foreach inst $new_insts {
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status $inst]} {
+    continue
+  }
+  lappend added [$inst getName]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       lappend touched_nets [[$iterm getNet] getName]
