@@ -563,6 +563,41 @@ timing model and parasitics for each corner, and the budgeted constraints of
 both modes. ``make rule-report ODB=FILE`` runs the rule script on a routed
 database of the chip with the same rules.
 
+Release 1.4 (in progress)
+-------------------------
+
+Release 1.4 adds ``LOP_LATCH`` and ``ALARM_ENABLE`` to each channel (register
+map, channel registers) as a functional ECO on release 1.3's routed top
+(runs/eco-1.rst). What the chip sees change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - ports, pins, outline, abstract
+     - none; every start cell keeps its place (the sign-off's frozen check,
+       eco-1e)
+   * - register map
+     - 0x118 and 0x11C + 0x40k, unused in release 1.3, hold the new
+       registers; ``ALARM_ENABLE`` resets to 0x1F, which keeps release 1.3's
+       interrupt for software that never wrote those words
+   * - inputs read
+     - ``ahb_hwdata[9:11]`` and ``ahb_hwdata[15]``, unloaded in release 1.3,
+       each get a port buffer, so their input capacitance changes and the
+       timing model gains their arcs
+   * - timing model arcs
+     - ``ahb_hrdata[15:0]`` and ``ahb_irq`` come from the new cones, and
+       their values change with the new layout
+   * - cells
+     - 152 registers on ``ahb_clk`` in the top's ``ahb_clk`` scan chain, the
+       changed cones in the east channel beside each partition, repair and
+       antenna cells; new nets may run on TopMetal1 over the partitions,
+       between the supply straps
+
+The ECO database is not signed off yet, and no view of it is handed off;
+the hand-off stays release 1.3's.
+
 Open items
 ----------
 

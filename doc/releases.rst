@@ -5,6 +5,16 @@ Each release of Choibalsan-DMAP is one commit from which a clean ``make signoff`
 gave SIGNOFF PASS at every level. This page keeps what each release changed
 and the run that declared it.
 
+Release 1.4 (in progress)
+-------------------------
+
+Release 1.4 adds the loss-of-pointer interrupt: ``LOP_LATCH`` and
+``ALARM_ENABLE`` in each channel (register map). The frozen RTL and testbench
+of release 1.3 stay as they are; the change is a patch in eco/ that make
+applies to a copy, and the layout is a functional ECO on release 1.3's
+routed top (``make eco``, signoff/dmap_top_eco.toml). It is not signed off
+(runs/eco-1.rst).
+
 RTL freeze
 ----------
 

@@ -131,6 +131,15 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
 
 ## Open
 
+- Release 1.4 is not signed off. Its function (patched RTL and bench) passes
+  the sign-off's lock, design, bench, coverage and mutants, and on the ECO
+  database eco-1e the frozen check (no start cell moved) and equivalence
+  pass, while timing, clocks and electrical failed on nets that eco-1e did
+  not repair; the later runs, the ECO top's views, its own checks and a
+  clean `make signoff` with the ECO are not done (runs/eco-1.rst).
+- `make eco` on this machine's build folder first rebuilds the partition
+  from its tree stage, so eco-1 ran the stage's passes by hand with the
+  committed scripts (runs/eco-1.rst).
 - Surviving mutants: 5 of the partition's draw (13, 18, 93, 95, 103) and 6
   of the top's (9, 22, 23, 90, 92, 95), the same in clean-signoff-3 to
   clean-signoff-7 as with the bench of d65c54a. Each is argued from the
