@@ -7,7 +7,9 @@ passes were run by hand with the committed scripts and the make recipe's
 environment (``BUILD_DIR`` in a scratch folder, ``THREADS=12``), since
 ``make eco`` first rebuilds this folder's partition from its tree stage
 (its inputs changed at efe9baa), which takes about an hour. The runs are
-called eco-1a to eco-1f below.
+called eco-1a to eco-1f below. eco-1f's database is the one its route pass
+wrote; its antenna sessions were still running when this record was
+written.
 
 Change
 ------
@@ -123,6 +125,75 @@ The sign-off command on eco-1e's database after its first antenna session
 
 eco-1f adds the repair and the balanced leaf buffers in answer.
 
+eco-1f, measured
+----------------
+
+Repair before routing inserted 179 buffers in 73 nets and found 41 hold
+endpoints (``RSZ-0064``: not all repaired within the 0.12 ns margin); one
+start cell that repair had sized got its master back. The global route
+overflowed by 1,310 (1,675 nets), and the route pass left 370 violations
+after 8 iterations; its first antenna session added 87 diodes and routed 99
+nets again (6,262 violations in its first iteration, 343 in its sixth).
+The sign-off command on the route pass's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - eco-1e
+     - eco-1f
+   * - frozen
+     - PASS (948 added, 617 removed)
+     - PASS (1,155 added, 617 removed, 0 moved)
+   * - equiv
+     - PASS
+     - PASS
+   * - slew, capacitance, fanout misses (func, slow)
+     - 1,037, 68, 24
+     - 75, 13, 0
+   * - setup (func, slow)
+     - -9.524 ns, 80 endpoints
+     - -2.982 ns, 8 endpoints
+   * - output setup (func, slow)
+     - -38.313 ns, 21 endpoints
+     - -11.808 ns, 18 endpoints
+   * - hold (func, slow / fast)
+     - -0.834 / -0.687 ns
+     - -0.582 / -0.515 ns, 27 / 49 endpoints
+   * - ``ahb_clk`` port skew (slow, limit 0.6 ns)
+     - 1.126 ns
+     - 1.036 ns, 22 of 479 port registers over
+   * - clock slew (typical, limit 150 ps)
+     - 487 ps
+     - 570 ps, 8 pins
+
+What the reports show:
+
+- Six of the eleven new leaf buffers hang on ``ahb_clk_tap2_out``, a net
+  near the root that also drives leaf buffers, so their registers are
+  clocked through fewer buffers and longer wires than their neighbours
+  (``u_regs.lop_latch[52]`` at 3.744 ns against a mean of 2.708 ns). The
+  hold misses (``g_status_sync`` to ``lop_previous``) and the removal misses
+  follow from that skew. A leaf buffer must be matched by arrival, not by
+  its place in the tree.
+- The worst capacitance is on release 1.3's port buffers ``input6307`` and
+  ``input6308`` (``sg13g2_buf_1`` on ``ahb_hwdata``), which took the new
+  loads; the stage gives start cells their masters back, so repair's sizing
+  of them was undone. Such a net needs a buffer of its own after the start
+  cell instead.
+- The output setup misses are the read path from ``phase_address`` through
+  the new cones to ``ahb_hrdata``, slowed by the remaining slews.
+
+runs/dmap_top_eco-1f.png is eco-1f's route pass (``flow/lib/image.tcl``): the
+new nets run up the east channel and, in light blue, on TopMetal1 over the
+east edges of ``u_channel0`` and ``u_channel1``. runs/dmap_top-final.png is
+release 1.3's top (``final.odb`` 7d555757, the database of
+clean-signoff-7), made in this session from the same script.
+
+Next: leaf buffers chosen by arrival from a timing session, buffers (not
+sizing) on start nets over their limit, then the route, the antenna
+sessions, the ECO top's views and own checks.
+
 The function of the patch
 -------------------------
 
@@ -140,7 +211,8 @@ reach).
 Not run
 -------
 
-gatesim, placement, routing, antenna, power, ir, drc, lvs, rebuilt,
+On eco-1f: the second and third antenna sessions' results, extraction and
+GDS. On any ECO database: gatesim, placement, routing, antenna, power, ir, drc, lvs, rebuilt,
 levels, goals and record on any ECO database; the ECO top's views and the
 own checks (rules, scan, x, flat timing, clock, ir, models); ``make eco``
 from a clean checkout.

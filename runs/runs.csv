@@ -62,3 +62,5 @@ release-4,a6ac19f (release runs on the build of clean-signoff-6; release 1.2),dm
 clock-centre-1,fe797dc (make top THREADS=8 from cts; check-clock skew 0.410 ns; signoff --only slack and others),dmap_top,final,0.527,0.000,0.120,,,,
 clean-signoff-7,efe9baa (make signoff 12 of 12 steps and both release runs; release 1.3 at eb68217),dmap_channel,final,0.988,0.000,0.076,0,0,594695,21767
 clean-signoff-7,efe9baa (make signoff 12 of 12 steps and both release runs; release 1.3 at eb68217),dmap_top,final,0.527,0.000,0.120,0,0,302243,9629
+eco-1e,d8bec19 (functional ECO on release 1.3's top by hand with THREADS=12; signoff --only frozen equiv timing),dmap_top_eco,route,-38.313,,-0.834,637,115,,
+eco-1f,6dfc648 (functional ECO with repair before routing; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-11.808,,-0.582,1310,370,,

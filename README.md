@@ -161,8 +161,6 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
   unloaded AHB bits are not compared. The models are exact at the
   constraints' driver and load and follow the raw tables elsewhere
   (runs/liberty-compare-4.rst).
-- The layout pictures in runs/ show release 1.2's top; release 1.3's top
-  picture was not made.
 - Release 1.1's top models put each clock tree path through a partition
   0.014 to 0.038 ns later than the flat layout; release 1.2's take the
   flat figures (runs/model-insertion-1.rst, runs/release-4.rst).
