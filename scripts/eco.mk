@@ -71,13 +71,19 @@ endef
 $(ECO_DIR)/final.inputs: $(ECO_DIR)/cones.tcl $(BUILD_ROOT)/dmap_top/final.gds \
     $(BUILD_ROOT)/dmap_top/views/views.sha256 flow/lib/functional_eco.tcl flow/lib/eco_antenna.tcl \
     flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/gds.py flow/lib/rules.tcl flow/lib/trunks.tcl \
-    flow/lib/guides.tcl flow/lib/router_clean.sh flow/dmap_top/setup.tcl $(FLOW_LIB) FORCE
+    flow/lib/guides.tcl flow/lib/router_clean.sh flow/lib/spef_filter.py flow/lib/eco_edit.tcl \
+    flow/lib/eco_repair.tcl flow/dmap_top/setup.tcl $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.inputs
 	@rm -f $(@D)/reports/eco_drc.rpt $(@D)/reports/antenna_drc.rpt
 	$(call eco_stage,functional_eco,plan)
 	$(call eco_stage,functional_eco,route)
+	@echo "dmap_top_eco extract route"
+	@BLOCK=dmap_top BUILD_DIR=$(ECO_DIR) ODB=$(ECO_DIR)/final.odb PREFIX=$(ECO_DIR)/route \
+	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl > $(ECO_DIR)/logs/extract_route.log 2>&1 \
+	  || { tail -40 $(ECO_DIR)/logs/extract_route.log; exit 1; }
+	$(call eco_stage,eco_repair,round)
 	@for round in 1 2 3; do \
 	  echo "dmap_top_eco antenna $$round"; \
 	  BLOCK=dmap_top BUILD_DIR=$(ECO_DIR) SDC=$(call sdc,dmap_top) RULES=$(BUILD_ROOT)/rules/rules.tcl \

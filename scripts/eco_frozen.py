@@ -1,15 +1,19 @@
 """Writes the ECO's frozen table and its cell bound for signoff/dmap_top_eco.toml.
 
 The names come from the ECO stage's reports: every gate that the stage
-removed and every new clock sink (the new registers and their leaf
-buffers). The bound on cells added is the patch's synthesis of the changed
-cones (its new registers and gates, its own buffers included) with a
-quarter more for the buffers that the layout adds.
+removed and every new clock sink. The bound on cells added is the patch's
+synthesis of the changed cones (its new registers and gates, its own
+buffers included) grown as release 1.3's top grew from its synthesis to its
+routed database: 9,635 cells synthesized, 14,905 routed logic cells,
+buffers, flops and antenna diodes (clock tree, fill and the partitions left
+out), a factor of 1.55.
 """
 
 import argparse
 import math
 import sys
+
+GROWTH = 14905 / 9635
 
 
 def read_figures(path):
@@ -33,7 +37,7 @@ def main():
         if key not in cones:
             raise SystemExit(f"{args.reports}/cones.txt has no {key}")
     synthesized = cones["new_registers"] + cones["cone_cells"] + cones["cone_buffers_left_out"]
-    bound = math.ceil(synthesized * 1.25)
+    bound = math.ceil(synthesized * GROWTH)
 
     removed = []
     sinks = []
@@ -54,12 +58,12 @@ def main():
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         out.write(f"except = [\n  {quoted(removed + sinks)},\n]\n")
         out.write(f'reason = "the {len(removed)} gates of the old cones that the patched '
-                  f'cones replace are removed, and the {len(sinks)} new registers and leaf buffers '
-                  f'hang on the ahb_clk tree (runs/eco-1.rst)"\n\n')
+                  f'cones replace are removed, and the {len(sinks)} new registers '
+                  f'hang on leaves of the ahb_clk tree (runs/eco-2.rst)"\n\n')
         out.write("# the patch's synthesis gives the changed cones "
                   f"{synthesized} cells ({cones['new_registers']} registers, "
                   f"{cones['cone_cells'] + cones['cone_buffers_left_out']} gates); "
-                  "the bound allows a quarter more\n")
+                  "the bound grows it as release 1.3's top grew from synthesis to layout (x1.55)\n")
         out.write("[[goal]]\n")
         out.write('figure = "cells_added"\n')
         out.write(f"max = {bound}\n")

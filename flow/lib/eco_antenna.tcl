@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/rules.tcl
 source flow/lib/trunks.tcl
 source flow/lib/guides.tcl
+source flow/lib/eco_edit.tcl
 
 load_design $build/final.odb
 set ::clock_tree_built 1

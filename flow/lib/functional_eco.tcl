@@ -3,8 +3,16 @@ source flow/lib/rules.tcl
 source flow/lib/trunks.tcl
 source flow/lib/guides.tcl
 source flow/lib/parasitics.tcl
-source $env(CONES)
+source flow/lib/eco_edit.tcl
 
+# The stage runs twice. The plan pass makes every edit and writes the names
+# of the nets that they touch. The route pass takes those nets' wires away
+# before the incremental global route starts, since that route counts every
+# wire it finds as a blockage, then makes the same edits, which the route
+# follows, and routes the changed nets. The route skips a net whose pins
+# stand where they stood when it started, so the edits cannot be read back
+# from the plan's database.
+set pass $env(ECO_PASS)
 set start_prefix $env(START_PREFIX)
 load_design $env(START_ODB)
 set ::clock_tree_built 1
@@ -18,19 +26,8 @@ apply_padding
 # straps.
 set_routing_layers -signal $min_routing_layer-TopMetal1 \
   -clock [lindex $rules(clock_layers) 0]-[lindex $rules(clock_layers) end]
-read_corner_spefs $start_prefix
-report_stage eco_start
-
 set block [ord::get_db_block]
-set eco_report [open $build/reports/eco_changes.txt w]
 
-# The stage runs twice. The plan pass makes every edit and writes the names
-# of the nets that they touch. The route pass takes those nets' wires away
-# before the incremental global route starts, since that route counts every
-# wire it finds as a blockage, then makes the same edits, which the route
-# follows, and routes the changed nets.
-set pass $env(ECO_PASS)
-remove_fillers
 if {$pass eq "route"} {
   set file [open $build/reports/eco_touched.txt]
   set planned [split [string trim [read $file]] "\n"]
@@ -43,6 +40,12 @@ if {$pass eq "route"} {
   }
   global_route -start_incremental
 }
+
+source $env(CONES)
+read_corner_spefs $start_prefix
+report_stage eco_start
+set eco_report [open $build/reports/eco_changes.txt w]
+remove_fillers
 
 # names as the database keeps them, with escaped brackets
 proc db_name {name} {
@@ -58,10 +61,6 @@ proc find_inst {name} {
   return $inst
 }
 
-proc inst_xy {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc signal_loads {net} {
   global kit
@@ -76,6 +75,12 @@ proc signal_loads {net} {
 
 proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# buffers and the delay cells that the clock taps are balanced with
+proc is_tree_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 
 set start_cells {}
@@ -265,106 +270,6 @@ proc net_centre {net skip positions} {
   return [list [expr {$x / $count}] [expr {$y / $count}] $count]
 }
 
-# a new register goes beside its anchor, the start of its data cone with
-# the fewest loads, and stays there while the gates spread
-set positions [dict create]
-foreach inst $new_insts {
-  if {[$inst isPlaced]} {
-    dict set positions $inst [inst_xy $inst]
-  }
-}
-set anchored {}
-foreach entry [concat [lsearch -all -inline -not -index 1 $eco_anchors new] [lsearch -all -inline -index 1 $eco_anchors new]] {
-  lassign $entry name kind anchor
-  set inst [find_inst $name]
-  if {$kind eq "cell"} {
-    set xy [inst_xy [find_inst $anchor]]
-  } elseif {$kind eq "new"} {
-    set xy [dict get $positions [find_inst $anchor]]
-  } else {
-    set port_net [[$block findBTerm $anchor] getNet]
-    set buffers [lmap iterm [signal_loads $port_net] {expr {[is_buffer [$iterm getInst]] ? [$iterm getInst] : [continue]}}]
-    set xy [inst_xy [lindex $buffers 0]]
-  }
-  dict set positions $inst $xy
-  lappend anchored $inst
-}
-set high_fanout 16
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_insts {
-    if {[string match eco_input_* [$inst getName]] || $inst in $anchored} {
-      continue
-    }
-    set x 0.0
-    set y 0.0
-    set weight 0.0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL"
-          || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
-        continue
-      }
-      set centre [net_centre $net $inst $positions]
-      if {$centre eq {} || [lindex $centre 2] > $high_fanout} {
-        continue
-      }
-      set x [expr {$x + [lindex $centre 0]}]
-      set y [expr {$y + [lindex $centre 1]}]
-      set weight [expr {$weight + 1.0}]
-    }
-    if {$weight > 0} {
-      dict set positions $inst [list [expr {$x / $weight}] [expr {$y / $weight}]]
-    }
-  }
-}
-
-# nothing lands on a partition or memory: such a cell goes to the nearer
-# side of the block
-set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-set halo [ord::microns_to_dbu 5.0]
-foreach inst $new_insts {
-  if {![dict exists $positions $inst]} {
-    fail "[$inst getName] has no place"
-  }
-  lassign [dict get $positions $inst] x y
-  foreach box $blocks {
-    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * $halo : [$box xMax] + 2 * $halo}]
-    }
-  }
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# The global placer then spreads the new cells by their nets with every
-# start cell fixed in place.
-set is_new [dict create]
-foreach inst $new_insts {
-  dict set is_new [$inst getName] 1
-}
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]]} {
-    dict set start_status $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus FIRM
-  }
-}
-set eco_density 0.6
-set port_buffers [lmap inst $new_insts {expr {[string match eco_input_* [$inst getName]] ? $inst : [continue]}}]
-foreach inst $port_buffers {
-  $inst setPlacementStatus FIRM
-}
-global_placement -density $eco_density -skip_io
-dict for {inst status} $start_status {
-  $inst setPlacementStatus $status
-}
-foreach inst $port_buffers {
-  $inst setPlacementStatus PLACED
-}
-
 # Clock, reset and scan enable reach the new registers from the nearest net
 # of the existing buffer tree with a load to spare. Clock leaves are nets
 # that drive register clock pins and no other buffer, and carry no trunk
@@ -378,9 +283,9 @@ proc buffer_tree_nets {root {leaves_only 0}} {
     set buffers 0
     foreach iterm [signal_loads $net] {
       set inst [$iterm getInst]
-      if {[is_buffer $inst] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm [expr {[is_buffer $inst] ? "X" : "Y"}]] getNet]
-        if {$output ne "NULL" && [is_buffer $inst]} {
+      if {[is_tree_buffer $inst] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm [expr {[is_tree_buffer $inst] ? "X" : "Y"}]] getNet]
+        if {$output ne "NULL" && [is_tree_buffer $inst]} {
           lappend queue $output
           incr buffers
         }
@@ -473,37 +378,184 @@ proc hang_loads {iterms tree parents reach prefix master} {
   }
 }
 
-# A new register's clock comes from the nearest leaf of the ahb_clk tree
-# with a load to spare within 100 um. Others get a leaf buffer of their own
-# beside the tree's leaf buffers, on the nearest net that drives them with
-# room, so that they are clocked level with the registers around them. A
-# first version hung such buffers on leaf nets up to 3 mm away and clocked
-# the new registers 1.1 ns after the mean of the ahb_clk port registers.
-# That trunk net loses its wire and is routed again under its rule.
-set reach [ord::microns_to_dbu 100.0]
+# The ahb_clk tree's leaves: nets that drive register clock pins and no
+# other buffer, and carry no trunk rule. The walk passes the delay cells that
+# balance the taps, so that every tap's leaves are found (eco-1f missed
+# those of three taps and hung its registers near the root).
 set clock_net [[$block findBTerm ahb_clk] getNet]
 set clock_leaves [lmap net [buffer_tree_nets $clock_net 1] {
   expr {[llength [lmap iterm [signal_loads $net] {expr {[[$iterm getMTerm] getName] eq "CLK" ? 1 : [continue]}}]] > 0 ? $net : [continue]}}]
-set leaf_names [dict create]
+# a leaf takes loads up to the cells' fanout limit (8 in the kit's Liberty)
+set eco_leaf_fanout 8
+set leaf_room [dict create]
+set leaf_xy [dict create]
 foreach net $clock_leaves {
-  dict set leaf_names [$net getName] 1
-}
-set clock_nets [lmap net [buffer_tree_nets $clock_net] {
-  set feeds_leaf 0
+  set xs {}
+  set ys {}
   foreach iterm [signal_loads $net] {
-    set output [[$iterm getInst] findITerm X]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $leaf_names [[$output getNet] getName]]} {
-      set feeds_leaf 1
+    lassign [inst_xy [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  # the trees' own leaf buffers only: a tap's single-sink branch has a
+  # sg13g2_buf_4, whose edge reached 239 ps with seven new registers
+  set driver [$net getFirstOutput]
+  set strong [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"}]
+  dict set leaf_room $net [expr {$strong ? $eco_leaf_fanout - [llength $xs] : 0}]
+  dict set leaf_xy $net [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+puts $eco_report "ahb_clk leaves [llength $clock_leaves], room [tcl::mathop::+ {*}[dict values $leaf_room]]"
+
+# a new register starts beside its anchor, the start of its data cone with
+# the fewest loads
+set positions [dict create]
+foreach inst $new_insts {
+  if {[$inst isPlaced]} {
+    dict set positions $inst [inst_xy $inst]
+  }
+}
+set anchored {}
+foreach entry [concat [lsearch -all -inline -not -index 1 $eco_anchors new] [lsearch -all -inline -index 1 $eco_anchors new]] {
+  lassign $entry name kind anchor
+  set inst [find_inst $name]
+  if {$kind eq "cell"} {
+    set xy [inst_xy [find_inst $anchor]]
+  } elseif {$kind eq "new"} {
+    set xy [dict get $positions [find_inst $anchor]]
+  } else {
+    set port_net [[$block findBTerm $anchor] getNet]
+    set buffers [lmap iterm [signal_loads $port_net] {expr {[is_buffer [$iterm getInst]] ? [$iterm getInst] : [continue]}}]
+    set xy [inst_xy [lindex $buffers 0]]
+  }
+  dict set positions $inst $xy
+  lappend anchored $inst
+}
+set high_fanout 16
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_insts {
+    if {[string match eco_input_* [$inst getName]] || $inst in $anchored} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set weight 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL"
+          || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
+        continue
+      }
+      set centre [net_centre $net $inst $positions]
+      if {$centre eq {} || [lindex $centre 2] > $high_fanout} {
+        continue
+      }
+      set x [expr {$x + [lindex $centre 0]}]
+      set y [expr {$y + [lindex $centre 1]}]
+      set weight [expr {$weight + 1.0}]
+    }
+    if {$weight > 0} {
+      dict set positions $inst [list [expr {$x / $weight}] [expr {$y / $weight}]]
     }
   }
-  expr {$feeds_leaf ? $net : [continue]}}]
-set clock_pins [lmap register $eco_new_registers {[find_inst [lindex $register 0]] findITerm CLK}]
-set new_sinks [lmap register $eco_new_registers {[find_inst [lindex $register 0]] getName}]
-hang_loads $clock_pins $clock_leaves $clock_nets $reach eco_clock sg13g2_buf_8
-foreach iterm $clock_pins {
-  puts $eco_report "clock sink [[$iterm getInst] getName] on [[$iterm getNet] getName]"
 }
 
+# nothing lands on a partition or memory: such a cell goes to the nearer
+# side of the block
+set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set halo [ord::microns_to_dbu 5.0]
+foreach inst $new_insts {
+  if {![dict exists $positions $inst]} {
+    fail "[$inst getName] has no place"
+  }
+  lassign [dict get $positions $inst] x y
+  foreach box $blocks {
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * $halo : [$box xMax] + 2 * $halo}]
+    }
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# The global placer then spreads the new cells by their nets with every
+# start cell fixed in place.
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]]} {
+    dict set start_status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus FIRM
+  }
+}
+set port_buffers [lmap inst $new_insts {expr {[string match eco_input_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
+global_placement -density 0.6 -skip_io
+dict for {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
+
+# Each new register is clocked by the nearest leaf of the ahb_clk tree with
+# a load to spare, so that it is clocked level with the registers around
+# it. One placed further than 150 um from that leaf moves beside it.
+set leaf_reach [ord::microns_to_dbu 150.0]
+set new_sinks {}
+set moved_to_leaf 0
+foreach register $eco_new_registers {
+  set inst [find_inst [lindex $register 0]]
+  lassign [inst_xy $inst] x y
+  set leaf ""
+  set leaf_distance ""
+  dict for {net room} $leaf_room {
+    if {$room <= 0} {
+      continue
+    }
+    lassign [dict get $leaf_xy $net] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+      set leaf $net
+      set leaf_distance $distance
+    }
+  }
+  if {$leaf eq ""} {
+    fail "no ahb_clk leaf with room for [$inst getName]"
+  }
+  dict incr leaf_room $leaf -1
+  [$inst findITerm CLK] connect $leaf
+  lappend touched_nets [$leaf getName]
+  lappend new_sinks [$inst getName]
+  puts $eco_report "clock sink [$inst getName] on [$leaf getName], [format %.0f [expr {$leaf_distance / 1000.0}]] um away"
+  if {$leaf_distance > $leaf_reach} {
+    lassign [dict get $leaf_xy $leaf] lx ly
+    $inst setLocation [expr {int($lx)}] [expr {int($ly)}]
+    incr moved_to_leaf
+  }
+}
+puts $eco_report "new registers moved beside their leaf: $moved_to_leaf"
+
+set partitions [lmap inst [insts_of_master dmap_channel] {$inst getBBox}]
+set column_east [tcl::mathfunc::max {*}[lmap box $partitions {$box xMax}]]
+set column_north [tcl::mathfunc::max {*}[lmap box $partitions {$box yMax}]]
+set outside 0
+foreach inst $new_insts {
+  lassign [inst_xy $inst] x y
+  if {$x < $column_east && $y < $column_north} {
+    incr outside
+  }
+}
+puts $eco_report "new cells placed outside the east channel and the north band: $outside"
+
+set reach [ord::microns_to_dbu 100.0]
 set enable_pins [lmap register $eco_new_registers {[find_inst [lindex $register 0]] findITerm SCE}]
 set enable_nets [buffer_tree_nets [[$block findBTerm scan_en] getNet]]
 hang_loads $enable_pins $enable_nets $enable_nets $reach eco_scan_enable sg13g2_buf_4
@@ -716,38 +768,85 @@ dict for {inst status} $start_status {
 }
 
 # Repair of the new nets: slew, capacitance and fanout with the margins of
-# the top's own ECO, then hold in both modes, with the start cells locked in
-# place. Repair may size a start cell on a changed net; each such cell gets
-# its own master back, so that only new cells differ.
+# the top's own ECO, then setup, then hold in both modes, with every start
+# cell locked in place. A start cell that repair sizes gets its master back
+# and a new buffer after it that takes its loads, so that only new cells
+# differ (eco-1f gave two sized port buffers their masters back and left
+# their nets at 923 fF). Such a cell is then kept from repair.
 set masters [dict create]
 foreach inst [dict keys $start_status] {
   dict set masters $inst [[$inst getMaster] getName]
   $inst setPlacementStatus LOCKED
 }
-# The start's extracted parasitics stand for the unchanged nets, and the
-# placement estimate for the new ones.
+set split_count 0
+set eco_max_transition 1.0
+
+# The start's extracted parasitics stand for the nets that the ECO leaves
+# alone. Every net that it touched, and every net of a new cell, is left out
+# of a copy of those files and estimated from placement instead, since its
+# old parasitics lack the new pins and wires.
+set estimated $touched_nets
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend estimated [[$iterm getNet] getName]
+    }
+  }
+}
+set file [open $build/reports/eco_estimated.txt w]
+puts $file [join [lsort -unique $estimated] "\n"]
+close $file
 estimate_parasitics -placement
-read_corner_spefs $start_prefix
+foreach corner {slow fast} {
+  puts [exec python3 flow/lib/spef_filter.py --spef ${start_prefix}_$corner.spef \
+    --drop $build/reports/eco_estimated.txt --out $build/eco_start_$corner.spef]
+  read_spef -corner $corner $build/eco_start_$corner.spef
+}
+if {[info exists env(ECO_STOP)] && $env(ECO_STOP) eq "repair"} {
+  save_design eco_prerepair
+  exit 0
+}
+# The Liberty's 2.5 ns slew limit lets sg13g2_a221oi_1 and
+# sg13g2_nand4_1 gates of the AHB read path drive 120 fF nets with 2.7 ns
+# edges, so the new nets are repaired to 1 ns edges. Setup repair may then
+# only size new cells: with buffering it sized start cells on the read
+# path, which got their masters back and a buffer each.
+set_max_transition $eco_max_transition [current_design]
+set frozen_nets [freeze_other_nets [lsort -unique $estimated]]
 repair_design -cap_margin 15 -slew_margin 15
+if {[split_sized_starts $masters] > 0} {
+  repair_design -cap_margin 15 -slew_margin 15
+}
+report_tns
+report_worst_slack -max
+dict for {inst master} $masters {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering -skip_gate_cloning
+dict for {inst master} $masters {
+  $inst setDoNotTouch 0
+}
+report_tns
+report_worst_slack -max
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
-set restored 0
-dict for {inst master} $masters {
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr restored
-  }
+report_worst_slack -min
+if {[split_sized_starts $masters] > 0} {
+  fail "hold repair sized start cells"
 }
-puts $eco_report "start cells sized by repair and given their master back: $restored"
+dict for {inst master} $masters {
+  $inst setDoNotTouch 0
+}
+thaw_nets $frozen_nets
 detailed_placement
 dict for {inst status} $start_status {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
 
-# new and rewired nets are routed again
+# new and rewired nets are routed again in the route pass
 set added {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_status $inst]} {
@@ -761,34 +860,12 @@ foreach inst [$block getInsts] {
   }
 }
 set touched_nets [lsort -unique $touched_nets]
-if {$pass eq "plan"} {
-  set file [open $build/reports/eco_touched.txt w]
-  puts $file [join $touched_nets "\n"]
-  close $file
-  close $eco_report
-  puts "eco plan: [llength $touched_nets] nets touched"
-  save_design eco_plan
-  exit 0
-}
-set rerouted 0
-foreach name $touched_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts $eco_report "nets rerouted $rerouted"
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/eco_congestion.rpt
-guide_local_nets
-route_around_clock_trunks -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
-check_routed_nets
-filler_placement $kit(fill_cells)
-global_connect
+set file [open $build/reports/eco_touched.txt w]
+puts $file [join $touched_nets "\n"]
+close $file
+puts $eco_report "nets touched [llength $touched_nets]"
 close $eco_report
+puts "eco plan: [llength $touched_nets] nets touched"
 
 # the ECO's figures for its record and its sign-off configuration
 set figures [open $build/reports/eco_figures.txt w]
@@ -797,6 +874,9 @@ puts $figures "cells_removed [llength $removed]"
 puts $figures "diodes_removed [llength $removed_diodes]"
 puts $figures "clock_sinks_added [llength $new_sinks]"
 close $figures
+set file [open $build/reports/eco_added.txt w]
+puts $file [join $added "\n"]
+close $file
 set except [open $build/reports/eco_except.txt w]
 foreach name $removed {
   puts $except "removed $name"
@@ -806,6 +886,27 @@ foreach name [concat $new_sinks [lsearch -all -inline $added eco_clock_*]] {
 }
 close $except
 
+if {$pass eq "plan"} {
+  save_design eco_plan
+  exit 0
+}
+
+foreach name $touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/eco_congestion.rpt
+if {[info exists env(ECO_STOP)] && $env(ECO_STOP) eq "grt"} {
+  save_design eco_grt
+  exit 0
+}
+guide_local_nets
+route_around_clock_trunks -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
+check_routed_nets
+filler_placement $kit(fill_cells)
+global_connect
 check_antennas -report_file $build/reports/eco_antennas.txt
 save_design final
 write_def $build/final.def
