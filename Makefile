@@ -373,23 +373,36 @@ include scripts/handoff.mk
 # release 1.4's functional ECO on the routed top
 include scripts/eco.mk
 
-# Whole sign-off, outside CI: every level rebuilt to GDS and views, the
-# command's whole run on each level, then the project's own checks and the
-# hand-off folder. Each whole run records its figures in runs/signoff.csv,
-# which is committed with the run's record. Every step is listed in the summary, which fails when any step fails. The steps
-# call make through SUBMAKE rather than $(MAKE), so that make -n signoff
-# lists them without starting the build.
+# Whole sign-off, outside CI: every level rebuilt to GDS and views with
+# release 1.4's ECO on the routed top, the command's whole run on each
+# level, the project's own checks on release 1.3's top and again on the
+# ECO's, and the hand-off folder of release 1.4. Each whole run records its
+# figures in runs/signoff.csv, which is committed with the run's record.
+# Every step is listed in the summary, which fails when any step fails. The
+# steps call make through SUBMAKE rather than $(MAKE), so that make -n
+# signoff lists them without starting the build.
 SUBMAKE = $(MAKE)
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
 SIGNOFF_CHECKS := check-rules check-x check-scan check-flat-timing check-clock check-ir check-models check-models-faults
-SIGNOFF_STEPS := build signoff-dmap_channel signoff-dmap_top $(SIGNOFF_CHECKS) handoff
+
+# The ECO top's checks read its folder, its whole sign-off run and the
+# patched RTL, and write folders of their own. check-models-faults is not
+# repeated, since it plants its faults in the partition's model alone,
+# which the ECO leaves as it is.
+ECO_CHECKS := $(filter-out check-models-faults,$(SIGNOFF_CHECKS))
+ECO_CHECK_SETTINGS = TOP_DIR=$(ECO_DIR) TOP_SIGNOFF_DIR=$(BUILD_ROOT)/signoff/dmap_top_eco \
+  XCHECK_RTL_FILES="$(eco_design_files)" CHECKS_DIR=$(BUILD_ROOT)/checks-eco LAYOUT_CHECKS_DIR=$(BUILD_ROOT)/checks2-eco
+
+SIGNOFF_STEPS := build build-eco signoff-dmap_channel signoff-dmap_top signoff-dmap_top_eco \
+  $(SIGNOFF_CHECKS) $(addsuffix -eco,$(ECO_CHECKS)) handoff
 
 # One step, with its log in SIGNOFF_DIR. A step with a third argument also
 # needs that line in its log, since a sign-off run exits 0 on SIGNOFF OPEN.
-# After a failed build the other steps are not run, and fail.
+# A step is not run, and fails, after a failed build step that it needs,
+# which is build unless a fourth argument names another.
 signoff_step = log=$(SIGNOFF_DIR)/$(1).log; started=$$(date +%s); \
-  if grep -q '^FAIL build' $(SIGNOFF_DIR)/summary.txt; then \
-    verdict="FAIL $(1), not run after the failed build"; \
+  if grep -q '^FAIL $(or $(4),build)[ ,]' $(SIGNOFF_DIR)/summary.txt; then \
+    verdict="FAIL $(1), not run after the failed $(or $(4),build)"; \
   elif $(2) > $$log 2>&1 $(if $(3),&& grep -q '$(3)' $$log); then \
     verdict="PASS $(1) ($$(( $$(date +%s) - started )) s)"; \
   else \
@@ -405,10 +418,13 @@ signoff:
 	@[ "$(BUILD_ROOT)" = build ] || { echo "make signoff: the sign-off configurations name build/, not $(BUILD_ROOT)"; exit 1; }
 	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_DIR)/summary.txt
 	@$(call signoff_step,build,$(SUBMAKE) all)
+	@$(call signoff_step,build-eco,$(SUBMAKE) eco eco-views)
 	@$(call signoff_step,signoff-dmap_channel,$(call signoff_run,dmap_channel),^SIGNOFF PASS)
 	@$(call signoff_step,signoff-dmap_top,$(call signoff_run,dmap_top),^SIGNOFF PASS)
+	@$(call signoff_step,signoff-dmap_top_eco,$(call signoff_run,dmap_top_eco),^SIGNOFF PASS,build-eco)
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(SUBMAKE) $(check));)
-	@$(call signoff_step,handoff,$(SUBMAKE) handoff)
+	@$(foreach check,$(ECO_CHECKS),$(call signoff_step,$(check)-eco,$(SUBMAKE) $(check) $(ECO_CHECK_SETTINGS),,build-eco);)
+	@$(call signoff_step,handoff,$(SUBMAKE) handoff TOP_DIR=$(ECO_DIR),,build-eco)
 	@echo "make signoff summary"; sed 's/^/  /' $(SIGNOFF_DIR)/summary.txt; \
 	  passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/summary.txt || true); \
 	  echo "make signoff: $$passed of $(words $(SIGNOFF_STEPS)) steps passed"; \

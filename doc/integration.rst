@@ -560,8 +560,12 @@ came from and the commit of the checkout. Nothing is rebuilt, and a missing
 or stale view stops the target. For each level it holds the GDS, the
 netlist, the abstract LEF with the antenna data of each signal pin, the
 timing model and parasitics for each corner, and the budgeted constraints of
-both modes. ``make rule-report ODB=FILE`` runs the rule script on a routed
-database of the chip with the same rules.
+both modes. ``make handoff`` alone takes release 1.3's top, and ``make
+signoff`` hands off release 1.4, whose top comes from the ECO's folder
+(``TOP_DIR=build/dmap_top_eco``). The files keep the name ``dmap_top``, and
+the ``MANIFEST`` names the ECO's database and the targets that wrote each
+view (``make eco`` and ``make eco-views``). ``make rule-report ODB=FILE``
+runs the rule script on a routed database of the chip with the same rules.
 
 Release 1.4 (in progress)
 -------------------------

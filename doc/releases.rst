@@ -13,7 +13,7 @@ Release 1.4 adds the loss-of-pointer interrupt: ``LOP_LATCH`` and
 of release 1.3 stay as they are; the change is a patch in eco/ that make
 applies to a copy, and the layout is a functional ECO on release 1.3's
 routed top (``make eco``, signoff/dmap_top_eco.toml). It is not signed off
-(runs/eco-1.rst).
+(runs/eco-1.rst, runs/eco-2.rst).
 
 RTL freeze
 ----------

@@ -64,3 +64,5 @@ clean-signoff-7,efe9baa (make signoff 12 of 12 steps and both release runs; rele
 clean-signoff-7,efe9baa (make signoff 12 of 12 steps and both release runs; release 1.3 at eb68217),dmap_top,final,0.527,0.000,0.120,0,0,302243,9629
 eco-1e,d8bec19 (functional ECO on release 1.3's top by hand with THREADS=12; signoff --only frozen equiv timing),dmap_top_eco,route,-38.313,,-0.834,637,115,,
 eco-1f,6dfc648 (functional ECO with repair before routing; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-11.808,,-0.582,1310,370,,
+eco-2a,uncommitted (scripts of 78b5c75 before its driver-side split and net freeze; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-3.952,,0.051,1241,360,,
+eco-2d,78b5c75 (without the sg13g2_buf_16 leaf rule; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-3.064,,0.048,1106,311,,

@@ -6,8 +6,9 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MEMORIES := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
   RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist
 
-# Each level's folder, which may lie in another build root. The checks read
-# the files there as they stand and never rebuild them.
+# Each level's folder, which may lie in another build root. The checks and
+# the hand-off read the files there as they stand and never rebuild them,
+# and TOP_DIR=$(BUILD_ROOT)/dmap_top_eco gives release 1.4's ECO top.
 CHANNEL_DIR ?= $(BUILD_ROOT)/dmap_channel
 TOP_DIR ?= $(BUILD_ROOT)/dmap_top
 level_dir = $(if $(filter dmap_top,$(1)),$(TOP_DIR),$(CHANNEL_DIR))
@@ -40,9 +41,11 @@ $(CHECKS_DIR)/%/$(SCAN_STAGE).v: scripts/scanshift/netlist.tcl FORCE
 	@ODB=$(call level_dir,$*)/$(SCAN_STAGE).odb OUT=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/scanshift/netlist.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
-# four-state simulation of dmap_top: the RTL for a whole frame, netlists for
-# 50 us, past the pointer bytes of row 4
-xcheck_files_rtl = $(call design_files,dmap_top)
+# Four-state simulation of dmap_top: the RTL for a whole frame, netlists for
+# 50 us, past the pointer bytes of row 4. The ECO top's checks give its
+# patched copy of the RTL as XCHECK_RTL_FILES.
+XCHECK_RTL_FILES ?= $(call design_files,dmap_top)
+xcheck_files_rtl = $(XCHECK_RTL_FILES)
 xcheck_files_synth = $(TOP_DIR)/synth.v $(CHANNEL_DIR)/synth.v
 xcheck_files_$(SCAN_STAGE) = $(call stage_netlist,dmap_top) $(call stage_netlist,dmap_channel)
 xcheck_ns = $(if $(filter rtl,$(1)),140000,50000)

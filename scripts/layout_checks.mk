@@ -223,9 +223,14 @@ check-antenna-leftover:
 	cat $$out/logs/net_wire.log | grep '^PASS\|^FAIL'; \
 	[ $$failed -eq 0 ] && echo "PASS antenna leftover: $$net routed again, no violation left" || exit 1
 
+# each level's whole sign-off run, for check-ir and check-models
+CHANNEL_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/dmap_channel
+TOP_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/dmap_top
+level_signoff_dir = $(if $(filter dmap_top,$(1)),$(TOP_SIGNOFF_DIR),$(CHANNEL_SIGNOFF_DIR))
+
 # static IR drop of both levels from their sign-off reports
-IR_CHANNEL_REPORT ?= $(BUILD_ROOT)/signoff/dmap_channel/report.json
-IR_TOP_REPORT ?= $(BUILD_ROOT)/signoff/dmap_top/report.json
+IR_CHANNEL_REPORT ?= $(CHANNEL_SIGNOFF_DIR)/report.json
+IR_TOP_REPORT ?= $(TOP_SIGNOFF_DIR)/report.json
 
 check-ir:
 	@$(PYTHON) scripts/ir/ir_total.py --partition $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT)
@@ -260,13 +265,12 @@ check-ir-faults:
 # would and fails where any port's setup or hold slack is more than 0.010 ns
 # over sign-off's. The whole sign-off runs of both levels come first.
 MODEL_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-MODEL_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff
 compare_model = $(PYTHON) scripts/handoff/compare_models.py --level $(1) --mode $(2) --corner $(3) \
-  --model $(or $(6),$(BUILD_ROOT)/$(1)/views/$(1)_$(3).lib) --netlist $(BUILD_ROOT)/$(1)/views/$(1).v \
-  --figures $(BUILD_ROOT)/$(1)/views/model/$(3)_$(2).tsv \
-  --signoff $(MODEL_SIGNOFF_DIR)/$(1)/timing/$(2)/$(4)/sta.tsv \
+  --model $(or $(6),$(call level_dir,$(1))/views/$(1)_$(3).lib) --netlist $(call level_dir,$(1))/views/$(1).v \
+  --figures $(call level_dir,$(1))/views/model/$(3)_$(2).tsv \
+  --signoff $(call level_signoff_dir,$(1))/timing/$(2)/$(4)/sta.tsv \
   --cells $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(4).lib \
-  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(BUILD_ROOT)/$(1)/views/$(1).lef \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(call level_dir,$(1))/views/$(1).lef \
   --out $(5)
 
 check-models:
@@ -282,11 +286,12 @@ check-models:
 # The comparison must fail on a model with one hold arc made longer by hand
 # and on one with the functional recovery checks of sys_rst_n made shorter:
 # tests/cases/model_hold_longer.py and model_reset_shorter.py write those
-# copies of a built model.
+# copies of a built model. Both faults are planted in the partition's model,
+# so this check reads none of the top's files.
 check-models-faults:
 	@out=$(LAYOUT_CHECKS_DIR)/models/faults; mkdir -p $$out; missed=0; \
 	for fault in hold_longer reset_shorter; do \
-	  $(PYTHON) tests/cases/model_$$fault.py $(BUILD_ROOT)/dmap_channel/views/dmap_channel_fast.lib \
+	  $(PYTHON) tests/cases/model_$$fault.py $(CHANNEL_DIR)/views/dmap_channel_fast.lib \
 	    $$out/$${fault}_fast.lib > $$out/$$fault.plant.log 2>&1 \
 	    || { cat $$out/$$fault.plant.log; echo "MISS $$fault: the fault could not be planted"; missed=$$((missed + 1)); continue; }; \
 	  expect=$$(sed -n 's/^expect: //p' $$out/$$fault.plant.log); \

@@ -73,11 +73,13 @@ copied). Only `SIGNOFF PASS` from `signoff run` is sign-off.
                        # checks of both levels, floorplan and model checks
     make all           # both levels to GDS and their views (LEF, Liberty for
                        # each corner, netlist, SPEF, SDC, GDS in build/LEVEL/views)
-    make signoff       # make all, the whole sign-off of each level, then the
-                       # project's own checks; runs outside CI
+    make signoff       # make all and make eco, the whole sign-off of each
+                       # level and of the ECO top, the project's own checks
+                       # on both tops and the hand-off; runs outside CI
     make model-check   # the reference model's round trip
     make handoff       # the views of both levels, with their MANIFEST, in
-                       # build/handoff (after make all)
+                       # build/handoff (after make all); with
+                       # TOP_DIR=build/dmap_top_eco the ECO top's
     make rule-report ODB=FILE   # the rule script on any routed database
     make eco-source    # release 1.4's patch (eco/) applied to a copy of rtl/
                        # and tb/ in build/eco
@@ -111,7 +113,10 @@ whole runs' timing reports). Each has a
 `check-clock`, whose `check-clock-faults` covers its insertion and skew
 limits and `check-clock-model-faults` its model comparison;
 `make signoff` runs `check-models-faults` too, and `make test` runs
-`check-router-faults` and `check-clock-model-faults`.
+`check-router-faults` and `check-clock-model-faults`. `make signoff` runs
+the checks again on the ECO top (steps ending in `-eco`, with
+`TOP_DIR=build/dmap_top_eco`), except `check-models-faults`, which reads
+only the partition's model.
 
 The final stage of each level ends with `flow/lib/router_clean.sh`, which
 fails when the router's last run in that stage left a violation; `make
@@ -131,15 +136,18 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
 
 ## Open
 
-- Release 1.4 is not signed off. Its function (patched RTL and bench) passes
-  the sign-off's lock, design, bench, coverage and mutants, and on the ECO
-  database eco-1e the frozen check (no start cell moved) and equivalence
-  pass, while timing, clocks and electrical failed on nets that eco-1e did
-  not repair; the later runs, the ECO top's views, its own checks and a
-  clean `make signoff` with the ECO are not done (runs/eco-1.rst).
-- `make eco` on this machine's build folder first rebuilds the partition
-  from its tree stage, so eco-1 ran the stage's passes by hand with the
-  committed scripts (runs/eco-1.rst).
+- Release 1.4 is not signed off. Its function (patched RTL and bench)
+  passes the sign-off's lock, design, bench, coverage and mutants. On the
+  ECO's routed database eco-2d, frozen (no start cell moved), equivalence
+  and electrical pass, while the AHB read path misses output setup by
+  3.06 ns, one clock leaf's edge is 249 ps (limit 150) and the router
+  leaves 311 violations inside `u_channel0`'s south-east corner, where the
+  east channel has no tracks left for the new read multiplexer
+  (runs/eco-2.rst). The antenna sessions, views, own checks and a clean
+  `make signoff` with the ECO are not done.
+- `make eco` on this machine's build folder first reruns the partition
+  from its tree stage, so eco-1 and eco-2 ran the stage's passes in scratch
+  folders with the committed scripts.
 - Surviving mutants: 5 of the partition's draw (13, 18, 93, 95, 103) and 6
   of the top's (9, 22, 23, 90, 92, 95), the same in clean-signoff-3 to
   clean-signoff-7 as with the bench of d65c54a. Each is argued from the
