@@ -29,7 +29,10 @@ eco_design_files = $(shell $(PYTHON) -c \
 
 eco-synth: $(ECO_DIR)/synth.v
 
-$(ECO_DIR)/synth.inputs: $(ECO_SOURCE)/applied flow/lib/synth.tcl flow/lib/abc.script flow/lib/kit.tcl \
+# the patched files themselves, since applied is an empty stamp
+$(eco_design_files): $(ECO_SOURCE)/applied ;
+
+$(ECO_DIR)/synth.inputs: $(ECO_SOURCE)/applied $(eco_design_files) flow/lib/synth.tcl flow/lib/abc.script flow/lib/kit.tcl \
     flow/dmap_top/setup.tcl designs/dmap_top_eco.json FORCE
 	$(hash_inputs)
 
