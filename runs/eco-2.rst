@@ -67,6 +67,15 @@ Changes
      - a repair round on eco-2d's routed database with its extracted
        parasitics (``flow/lib/eco_repair.tcl``)
      - see below
+   * - eco-2f
+     - release 1.3's read multiplexer kept: the patched RTL computes
+       release 1.3's read data as one kept signal and puts the channels'
+       ``IRQ_STATUS`` bits and the new registers' data in after it, and the
+       cones stop at that signal's nets, for which the layout takes the
+       nets that drove ``ahb_hrdata`` in release 1.3
+     - bench 8 of 8 and coverage pass on that RTL; 36 gates removed (617
+       before) and 1,107 cells added; global route overflow 13,926;
+       dropped (below)
 
 eco-2a's equivalence failure: the buffer after a sized output buffer took
 the net's loads and port, so the old net, still named ``ahb_hrdata[2]``,
@@ -145,7 +154,19 @@ multiplexer and nine ``sg13g2_buf_2`` repeaters (2.7 ns) back up the channel.
 eco-2e, the repair round on eco-2d: repair with the extracted parasitics
 found 105 nets over the 1 ns edge and buffered 86 of them, and setup repair
 (sizing new cells only) left -0.636 ns on the read path at the round's
-estimate.
+estimate. Its detailed route was stopped in its first iteration (18,419
+violations) to free the cores for eco-2f, so the round has no routed
+result.
+
+eco-2f kept the old multiplexer but freed no room: 36 gates went out for
+1,107 new cells. The new logic lay where eco-2d's did, beside
+``u_channel1`` and ``u_channel0`` (536 new cells in the east channel
+between y = 2,750 and 3,750 um, against 510 in eco-2d, where the 617
+removed gates had made room). Legalisation moved
+cells up to 334 um, 104 new registers had to move to their leaves, and the
+overflow rose to 13,926, mostly on Metal2 and Metal3. For bit 10, synthesis
+also built the read data past the kept net, so that bit's multiplexer was
+copied all the same. The patch and the flow went back to eco-2d's.
 
 Where the router fails
 ----------------------
@@ -167,14 +188,17 @@ Closing TopMetal1 over the partitions (eco-2b) left the east channel
 without the tracks, so the overflow stayed and the router ran through the
 partition and the obstruction alike.
 
-The demand comes from the read multiplexer. At y = 3,700 um, 144 of eco-2d's
+The demand comes from the read multiplexer. By the cells' places, 205 of
+release 1.3's nets cross y = 3,700 um in the east channel, and 334 of
+eco-2d's (220 and 286 at y = 3,800 um). At y = 3,700 um, 144 of eco-2d's
 nets cross, 42 of them outputs of ``g_status_sync`` to multiplexer gates in
 another channel's band. The patched synthesis rebuilds the whole
 ``ahb_hrdata`` cone, so the copied cones replace release 1.3's multiplexer
 (617 gates swept) with one whose gates combine the four channels bit by
-bit. The next step is to keep release 1.3's multiplexer and add the new
-registers' read data in a term of its own, ORed in at the output, so that
-each channel's new data is combined in its own band.
+bit. Keeping release 1.3's multiplexer (eco-2f) cuts that demand but frees
+no room for the new cells. A next run needs both: the new logic placed in
+each channel's own band, with the channel's read terms combined there, and
+room made for it in the east channel.
 
 Cell bound
 ----------
