@@ -89,11 +89,12 @@ resources came out the same with and without them (Metal2 240,808 in
 eco-2a, 241,723 in eco-2d), so the route already keeps the derating, and
 the call was taken out again.
 
-A leaf of a tap's single-sink branch is driven by a ``sg13g2_buf_4``; with
-seven new registers on it (``ahb_clk_tap0_branch1_out``) its edge reached
-249 ps at the typical corner (limit 150). The stage now takes only leaves
-of the trees' own leaf buffers (``sg13g2_buf_16``); no run has been made
-with that change yet.
+Seven new registers on a tap's single-sink branch
+(``ahb_clk_tap0_branch1_out``) gave it a 249 ps edge at the typical corner
+(limit 150). The stage was changed to take only leaves driven by
+``sg13g2_buf_16``, taking that branch's driver for a smaller buffer, but
+the branch is driven by ``ahb_clk_tap0_branch1``, a ``sg13g2_buf_16``, so
+the rule changes nothing there (eco-2g, below).
 
 Measured
 --------
@@ -168,6 +169,57 @@ overflow rose to 13,926, mostly on Metal2 and Metal3. For bit 10, synthesis
 also built the read data past the kept net, so that bit's multiplexer was
 copied all the same. The patch and the flow went back to eco-2d's.
 
+eco-2g: the whole stage
+-----------------------
+
+eco-2g ran the recipe of ``make eco`` (plan, route, extraction, repair
+round, antenna sessions, extraction, GDS) step by step on a copy of the
+scripts of a30e42d, in a scratch folder with ``THREADS`` 7, since ``make
+eco`` on this build folder reruns the partition's final stage (its inputs
+changed at fe797dc) and, through it, the top. The sign-off command ran on
+the database of the route pass and on that of the repair round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route pass
+     - repair round
+   * - frozen, equiv
+     - PASS, PASS (1,465 added, 617 removed, 0 moved)
+     - PASS, PASS
+   * - electrical
+     - PASS
+     - FAIL, ``wire8500`` at 313.6 fF (limit 300)
+   * - output setup (func, slow)
+     - -2.735 ns, 16 endpoints
+     - -0.993 ns, 16 endpoints
+   * - hold (worst of all corners)
+     - +0.077 ns
+     - +0.077 ns
+   * - clock slew (typical, limit 150 ps)
+     - 204 ps, 7 pins
+     - 204 ps, 7 pins
+   * - router violations
+     - 338
+     - 1,142
+
+The repair round sized 354 new cells, split 17 start cells and routed 913
+nets again; the route then left more violations than before, in the same
+corner of ``u_channel0``. The first antenna session added 41 diodes and left
+892 violations, and the second had 1,164 after its third iteration when
+this record was written; the third session, extraction and GDS were not
+reached.
+
+runs/dmap_top_eco-2.png is eco-2g's database after the repair round
+(``flow/lib/image.tcl``).
+
+The clock slew miss stays: ``u_regs.alarm_enable[19]`` and six other new
+registers hang on ``ahb_clk_tap0_branch1_out``, a tap's single-sink branch
+whose driver passes the ``sg13g2_buf_16`` rule, 130 um from the leaf. The
+leaf rule needs to bound the new loads by the leaf's own wire, not by its
+driver.
+
 Where the router fails
 ----------------------
 
@@ -213,7 +265,6 @@ the partitions left out), a factor of 1.55, so 1,547 cells
 Not run
 -------
 
-The antenna sessions, extraction, GDS, views and own checks on any eco-2
-database; the sign-off's placement, routing, antenna, power, ir, drc and
-lvs groups; a run with the leaf rule of ``sg13g2_buf_16`` only; ``make eco``
-in a build folder.
+The third antenna session, extraction, GDS, views and own checks on any
+eco-2 database; the sign-off's placement, routing, antenna, power, ir, drc
+and lvs groups; ``make eco`` in a build folder.

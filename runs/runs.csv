@@ -66,3 +66,5 @@ eco-1e,d8bec19 (functional ECO on release 1.3's top by hand with THREADS=12; sig
 eco-1f,6dfc648 (functional ECO with repair before routing; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-11.808,,-0.582,1310,370,,
 eco-2a,uncommitted (scripts of 78b5c75 before its driver-side split and net freeze; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-3.952,,0.051,1241,360,,
 eco-2d,78b5c75 (without the sg13g2_buf_16 leaf rule; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-3.064,,0.048,1106,311,,
+eco-2g,a30e42d (recipe of make eco step by step in a scratch folder; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-2.735,,0.077,,338,,
+eco-2g,a30e42d (as above; signoff --only frozen equiv timing after the repair round),dmap_top_eco,round,-0.993,,0.077,,1142,,

@@ -397,8 +397,7 @@ foreach net $clock_leaves {
     lappend xs $x
     lappend ys $y
   }
-  # the trees' own leaf buffers only: a tap's single-sink branch has a
-  # sg13g2_buf_4, whose edge reached 239 ps with seven new registers
+  # leaves driven by the trees' own leaf buffers (sg13g2_buf_16)
   set driver [$net getFirstOutput]
   set strong [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"}]
   dict set leaf_room $net [expr {$strong ? $eco_leaf_fanout - [llength $xs] : 0}]

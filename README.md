@@ -138,16 +138,18 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
 
 - Release 1.4 is not signed off. Its function (patched RTL and bench)
   passes the sign-off's lock, design, bench, coverage and mutants. On the
-  ECO's routed database eco-2d, frozen (no start cell moved), equivalence
-  and electrical pass, while the AHB read path misses output setup by
-  3.06 ns, one clock leaf's edge is 249 ps (limit 150) and the router
-  leaves 311 violations inside `u_channel0`'s south-east corner, where the
-  east channel has no tracks left for the new read multiplexer
-  (runs/eco-2.rst). The antenna sessions, views, own checks and a clean
-  `make signoff` with the ECO are not done.
-- `make eco` on this machine's build folder first reruns the partition
-  from its tree stage, so eco-1 and eco-2 ran the stage's passes in scratch
-  folders with the committed scripts.
+  ECO's database after its repair round (eco-2g), frozen (no start cell
+  moved) and equivalence pass, while the AHB read path misses output setup
+  by 0.99 ns, one clock leaf's edge is 204 ps (limit 150), one net is
+  13.6 fF over its capacitance limit, and the router leaves over 1,000
+  violations inside `u_channel0`'s south-east corner, where the east
+  channel has no tracks left for the new read multiplexer (runs/eco-2.rst).
+  Antenna repair, views, own checks and a clean `make signoff` with the ECO
+  are not done.
+- `make eco` on this machine's build folder first reruns the partition's
+  final stage and the top, whose inputs changed after they were built, so
+  eco-1 and eco-2 ran the stage's steps in scratch folders with the
+  committed scripts.
 - Surviving mutants: 5 of the partition's draw (13, 18, 93, 95, 103) and 6
   of the top's (9, 22, 23, 90, 92, 95), the same in clean-signoff-3 to
   clean-signoff-7 as with the bench of d65c54a. Each is argued from the
