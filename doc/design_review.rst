@@ -379,8 +379,7 @@ Findings during verification
    * - V-1
      - The partition's event queue counts lost events up to 15 and sends the
        count as one event of counter 57 when it has room. Losses beyond 15
-       before then are not counted, so after a long stop of ``sys_clk`` the
-       counter reads low.
+       before then are not counted, so the counter then reads low.
      - The interface states the limit (Event counters). The RTL is unchanged.
        The alarms run checks 3 and 5 lost events; the saturation itself is
        not reached by any run.

@@ -136,7 +136,10 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other. ``sys_clk`` runs at 103.68
-MHz, ``odu_clk`` at 104.55 MHz and ``ahb_clk`` at 50 MHz. In shift all three
+MHz, ``odu_clk`` at 104.55 MHz and ``ahb_clk`` at 50 MHz. ``sys_clk`` must
+not stop while ``sys_rst_n`` is high and ODU2 words arrive, since the writer
+then overtakes the reader and overwritten words go out under valid pointers.
+Hold ``sys_rst_n`` low while ``sys_clk`` is stopped. In shift all three
 ports carry the 25 MHz tester clock. Each clock has a trunk from its port
 along a side channel with a tap beside each partition and one for the north
 band, and every partition clock pin counts with the middle of the

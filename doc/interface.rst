@@ -127,7 +127,9 @@ gaps where ``odu_valid`` is low. ``odu_sof`` and ``odu_sof_lane`` mark the
 first FAS byte (row 1, column 1) of each frame and are only read with
 ``odu_valid`` high. The block does not search for the FAS itself and takes
 every marked frame start as given. A frame start that does not fall 15,296
-bytes after the previous one restarts the column count.
+bytes after the previous one restarts the column count. The tributary bytes
+of a frame cut short by an early start may be lost, so its ODU1s may
+reframe.
 
 The multiframe alignment byte (MFAS) is row 1, column 7. The OPU2 payload is
 columns 17 to 3824. Column c carries tributary slot ch = (c - 17) mod 4, and
@@ -165,6 +167,8 @@ The client is an STM-16 signal of 2,488.32 Mb/s (G.707), mapped most
 significant bit first into the payload bytes at any bit offset. An ODU1 is
 in frame after two consecutive FAS at the expected place, out of frame after
 five consecutive FAS errors, and in loss of frame after 3 ms out of frame.
+The ODU1 framer compares all six FAS bytes. LOF clears after 3 ms in frame
+without a break, so a short OOF in between starts the 3 ms again.
 
 STM-16 processing
 -----------------
@@ -172,7 +176,10 @@ STM-16 processing
 Each channel finds the A1/A2 pattern at any bit offset of its client stream,
 is in frame after two consecutive frames with the pattern at the expected
 place, out of frame (OOF) after four consecutive errored patterns, and in loss
-of frame (LOF) after 3 ms of OOF (24 frames). Frames are descrambled by the
+of frame (LOF) after 3 ms of OOF (24 frames). The STM-16 framer compares the
+last three A1 and the first three A2 bytes of row 1. LOF clears after 3 ms in
+frame without a break (24 frames for the STM-16), so a short OOF in between
+starts the 3 ms again. Frames are descrambled by the
 frame-synchronous scrambler 1 + x^6 + x^7, which starts at all ones on the
 byte after the first row's section overhead. B1 is checked against the
 bit-interleaved parity of the previous scrambled frame, and each errored bit
@@ -222,7 +229,8 @@ set by ``xc_fp``. The output is not scrambled. Its overhead is:
    * - J0 (row 1, byte 97)
      - 01
    * - H1, H2 and H3 of each AU-4 (row 4)
-     - the generated pointer, see below
+     - the generated pointer, see below. H3 is 00, except for data on a
+       negative justification and FF in AU-AIS.
    * - Y and 1* bytes of each AU-4 (row 4)
      - 9B and FF
    * - all other section overhead bytes
@@ -248,7 +256,9 @@ Frame pulse
 A pulse that falls where the running frame would restart anyway changes
 nothing. A pulse anywhere else restarts the output frame at once: the partial
 round in each channel is discarded, and every AU-4 of every channel sends
-AU-AIS and then a new pointer with NDF, as after a store recentre. With no
+AU-AIS and then a new pointer with NDF, as after a store recentre (section
+Pointer generation and the elastic store), so when the first J1 is read
+before the next pointer row the AU-AIS covers the payload bytes only. With no
 pulse the frame timing runs on by itself. After ``sys_rst_n`` the output runs
 on its own timing with AU-AIS on every AU-4 until the first pulse.
 
@@ -267,18 +277,30 @@ one:
 * positive, when f is at most 64 - ``THRESHOLD``, or the fill is at most
   ``MARGIN``.
 
-A concatenated group takes one decision from the fill of its first member and
-applies it to every member in the same frame.
+The fill is sampled once a frame, at the end of row 3 of the output frame.
+Because the input's and the output's section overhead fall at different
+times, the sample can stand up to 3 words from 64 at equal rates, so a
+``THRESHOLD`` below 4 can justify without a rate offset. A concatenated group
+takes one decision from the fill of its first member and applies it to every
+member in the same frame.
 
 If the fill reaches 4 or less, or 124 or more, the AU-4 (or its whole group)
 is recentred: it sends AU-AIS, waits until 64 fresh words have been written,
 starts reading 64 words behind the writer, and sends the pointer of the first
-J1 that it reads with NDF enabled in the next frame. A read and a write never
-meet on one store word in one cycle.
+J1 that it reads with NDF enabled in the next frame. AU-AIS lasts until the
+store has been refilled; when the first J1 is read before the next pointer
+row, that row already carries the new pointer with NDF, so the AU-AIS covers
+the payload bytes only. A read and a write never meet on one store word in
+one cycle while both clocks run. ``sys_clk`` must not stop while
+``sys_rst_n`` is high and ODU2 words arrive, since the writer then overtakes
+the reader and overwritten words go out under valid pointers. Hold
+``sys_rst_n`` low while ``sys_clk`` is stopped.
 
 An AU-4 sends AU-AIS while its received signal has failed: the ODU1 or the
 STM-16 is in LOF, the AU-4 is in LOP or AIS, the channel is disabled, or no
-word of the AU-4 has been written for 64 rounds (1,024 system cycles). When
+word of the AU-4 has been written for 64 rounds (1,024 system cycles). A
+group sends AU-AIS on every member while the received signal of any member
+has failed. When
 the failure clears, the AU-4 is recentred as above, so AU-AIS lasts until
 fresh words have filled the store and a new J1 has been read.
 
@@ -330,13 +352,16 @@ Each channel has 64 counters of 32 bits, which saturate at 2^32 - 1.
    * - 54
      - AU-AIS entered on the receive side, any AU-4
    * - 55
-     - store recentred, any AU-4 or group
+     - store recentred: once each time an AU-4 or group starts reading again
+       64 words behind the writer, so a restart during a recentre counts
+       again
    * - 56
      - generated pointer with NDF enabled, any AU-4 or group
    * - 57
      - channel event queue overflow (events lost)
    * - 58
-     - ODU1 JC whose three copies disagree
+     - JC of the OPU1 of an AMP channel whose three copies are not all equal
+       (the ODTU12 JC in the ODU2 is not counted)
    * - 59 to 63
      - not used, stay 0
 
@@ -351,9 +376,9 @@ events of its odu_clk side in a queue of 32 entries until its sys_clk side
 sends them, at most one every 16 ``sys_clk`` cycles. Events that find this
 queue full are counted as they are lost, and the count, up to 15, is sent
 as one event of counter 57 once the queue has room. Losses beyond 15 before
-that event is sent are not counted, so counter 57 reads low after a long
-stop of ``sys_clk``. At the top each channel has a queue of eight entries
-in front of the counter updates. Events lost there set
+that event is sent are not counted, so counter 57 then reads low. At the
+top each channel has a queue of eight entries in front of the counter
+updates. Events lost there set
 ``STATUS.EVT_OVERFLOW`` and ``IRQ_STATUS`` bit 5. The counters take at
 least two updates in three cycles, so with every channel sending at its
 highest rate this queue never fills.
@@ -399,7 +424,9 @@ first transfer can therefore start in that cycle.
        ERROR at once.
    * - ``ahb_rst_n`` alone
      - Registers return to their reset values, and that configuration is
-       loaded into the channels, which recentre as for a ``CFG`` change.
+       loaded into the channels, which recentre as for a ``CFG`` write, that
+       is, only where the reset value changes ``CONCAT_4C``, ``CONCAT_16C``
+       or ``BMP``.
        Counters keep their values. A counter read in progress on the sys side
        is answered and its answer discarded.
 

@@ -334,7 +334,8 @@ the new value through a request and acknowledge pair to a shadow register
 on ``sys_clk`` beside the partition, and the partition passes it on to its
 ``odu_clk`` side. The value takes effect within 100 ``odu_clk`` and
 ``sys_clk`` cycles. Writes that follow one another faster than that are
-merged, and the channel ends with the last value written. Changing
+merged: a value written in between may act for a moment, and the channel
+ends with the last value written. Changing
 ``CONCAT_4C``, ``CONCAT_16C`` or ``BMP`` while traffic runs recentres every
 AU-4 of the channel. After ``ahb_rst_n`` the reset value is loaded into the
 channel in the same way, and after ``sys_rst_n`` or ``odu_rst_n`` the
