@@ -73,19 +73,19 @@ reason = "event queue words, read only once the synchronized write pointer cover
 scheme = "synchroniser"
 from = ["*"]
 to = ["u_status.u_request_sync.stage1", "u_status.u_acknowledge_sync.stage1"]
-reason = "configuration request and acknowledge toggles, sys to odu and back"
+reason = "configuration request and acknowledge levels, sys to odu and back"
 
 [[crossing]]
 scheme = "qualified"
-from = ["sys_cfg_*"]
+from = ["u_status.enable_source", "u_status.bmp_source", "u_status.concat_4c_source", "u_status.concat_16c_source"]
 to = ["odu_cfg_*"]
-reason = "configuration bus, held by the sys copy from the request toggle until the acknowledge returns"
+reason = "configuration bus, held by its own unreset copy from the rising request until the acknowledge has fallen again"
 
 [[crossing]]
 scheme = "reset"
 from = ["odu_rst_n", "sys_rst_n"]
 modes = ["func"]
-reason = "each reset port is released through a two-stage reset synchronizer in every domain that it resets"
+reason = "each reset port is released through a two-stage reset synchronizer in every domain that it resets, and reaches the other domain's handshakes only as a level through a synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -72,28 +72,28 @@ reason = "alarm levels from the partitions' status registers, sys to ahb, one sy
 scheme = "synchroniser"
 from = ["*"]
 to = ["u_regs.g_config[*].u_request_sync.stage1", "u_regs.g_config[*].u_acknowledge_sync.stage1"]
-reason = "configuration request and acknowledge toggles, ahb to sys and back"
+reason = "configuration request and acknowledge levels, ahb to sys and back"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_config[*].hold"]
-reason = "configuration words, held from the request toggle until the acknowledge returns"
+reason = "configuration words, held from the rising request until the acknowledge has fallen again"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*"]
 to = ["u_event_counters.u_request_sync.stage1", "u_regs.u_ack_sync.stage1", "u_regs.u_done_sync.stage1", "u_regs.u_overflow_sync.stage1"]
-reason = "counter request and acknowledge, snapshot done and overflow toggles"
+reason = "counter request and acknowledge levels, snapshot done and overflow pulses"
 
 [[crossing]]
 scheme = "qualified"
 from = ["count_index", "count_snapshot"]
-reason = "counter index and snapshot flag, held from the request toggle until the acknowledge returns"
+reason = "counter index and snapshot flag, held from the rising request until the acknowledge has fallen again"
 
 [[crossing]]
 scheme = "qualified"
 from = ["count_data"]
-reason = "counter value, held from the acknowledge toggle until the next request"
+reason = "counter value, held from the rising acknowledge until the next request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,7 +111,7 @@ reason = "each partition takes the raw reset ports and releases them through its
 scheme = "reset"
 from = ["sys_rst_n", "odu_rst_n", "ahb_rst_n"]
 modes = ["func"]
-reason = "each reset port is released through a two-stage reset synchronizer in every domain that it resets"
+reason = "each reset port is released through a two-stage reset synchronizer in every domain that it resets, and reaches the other domains' handshakes only as a level through a synchronizer"
 
 [[crossing]]
 scheme = "other"
