@@ -120,3 +120,55 @@ check-scan-faults: $(CHECKS_DIR)/models/cells.v $(filter $(CHECKS_DIR)/%,$(call 
 	  fi; \
 	done; \
 	[ $$missed -eq 0 ]
+
+# Reset-domain crossings in dmap_top's RTL: a path from a flop with an
+# asynchronous reset to a flop, memory or sampled output that the same
+# reset assertion does not clear, except into a synchronizer's first
+# stage. A flop without reset counts as cleared by its own clock's port.
+RDC_DIR := $(CHECKS_DIR)/rdc
+RDC_RTL_FILES ?= $(call design_files,dmap_top)
+RDC_DOMAINS := sys_clk=sys_rst_n odu_clk=odu_rst_n ahb_clk=ahb_rst_n
+RDC_OUTPUTS := ahb_hrdata=ahb_clk ahb_hresp=ahb_clk ahb_hreadyout=ahb_clk ahb_irq=ahb_clk \
+  xc_data=sys_clk xc_j0=sys_clk xc_j1=sys_clk
+rdc_netlist = TMPDIR=/tmp TOP=$(1) OUT=$(2) RTL_FILES="$(3)" $(YOSYS) -q -c scripts/rdc/netlist.tcl > $(2).log 2>&1 \
+  || { tail -20 $(2).log; echo "FAIL rdc $(1): yosys stopped, see $(2).log"; exit 1; }
+rdc = $(PYTHON) scripts/rdc/rdc.py --netlist $(1) --top $(2)
+
+.PHONY: check-rdc check-rdc-faults
+
+check-rdc:
+	@mkdir -p $(RDC_DIR)
+	@rm -f $(RDC_DIR)/dmap_top.json
+	@$(call rdc_netlist,dmap_top,$(RDC_DIR)/dmap_top.json,$(RDC_RTL_FILES))
+	@$(call rdc,$(RDC_DIR)/dmap_top.json,dmap_top) --reset sys_rst_n odu_rst_n ahb_rst_n \
+	  --hold test_mode=0 --domain $(RDC_DOMAINS) --output $(RDC_OUTPUTS) | tee $(RDC_DIR)/report.txt
+
+# Each case must fail: a crossing named without its safe neighbours, a reset
+# from a flop without reset, and a missing netlist.
+RDC_CASE_FILES := rtl/common/dmap_reset_sync.sv rtl/common/dmap_sync_bit.sv
+check-rdc-faults:
+	@faults=$(RDC_DIR)/faults; mkdir -p $$faults; missed=0; \
+	for fault in crossing unknown_reset missing; do \
+	  netlist=$$faults/rdc_$$fault.json; rm -f $$netlist; \
+	  if [ $$fault != missing ]; then \
+	    ( $(call rdc_netlist,rdc_$$fault,$$netlist,$(RDC_CASE_FILES) tests/cases/rdc_$$fault.sv) ) \
+	      || { echo "MISS $$fault: the case could not be read"; missed=$$((missed + 1)); continue; }; \
+	  fi; \
+	  case $$fault in \
+	    crossing) expect="^UNSAFE flag (first_clk; first_rst_n second_rst_n) -> unsafe_q (first_clk; first_rst_n)$$"; \
+	      settings="--reset first_rst_n second_rst_n --hold test_mode=0 --domain first_clk=first_rst_n second_clk=second_rst_n";; \
+	    unknown_reset) expect="^FAIL reset of held: unknown reset source reset_n"; settings="--reset rst_n --domain clk=rst_n";; \
+	    missing) expect="^FAIL netlist: .* is missing"; settings="--reset rst_n";; \
+	  esac; \
+	  log=$$faults/$$fault.log; \
+	  if $(call rdc,$$netlist,rdc_$$fault) $$settings > $$log 2>&1; then \
+	    echo "MISS $$fault: the crossing check passed"; missed=$$((missed + 1)); \
+	  elif ! grep -q "$$expect" $$log; then \
+	    echo "MISS $$fault: failed elsewhere"; tail -3 $$log; missed=$$((missed + 1)); \
+	  elif grep -q "^UNSAFE .*-> \(safe_q\|u_flag_sync\)" $$log; then \
+	    echo "MISS $$fault: a safe path is reported"; grep "^UNSAFE" $$log; missed=$$((missed + 1)); \
+	  else \
+	    echo "caught $$fault: $$(grep -m1 "$$expect" $$log)"; \
+	  fi; \
+	done; \
+	[ $$missed -eq 0 ]

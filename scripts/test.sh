@@ -33,6 +33,8 @@ step model make model-check
 step router-faults make check-router-faults
 step clock-model-faults make check-clock-model-faults
 step reset-x make check-x XCHECK_NETLISTS=rtl
+step reset-crossings make check-rdc
+step reset-crossings-faults make check-rdc-faults
 step flow-channel make ci-flow THREADS="$threads"
 step early-channel signoff run signoff/dmap_channel.toml --early build/dmap_channel/gplace.odb -j "$threads" --out $out/ci-early-dmap_channel
 step synth-top make synth LEVEL=dmap_top THREADS="$threads"
