@@ -222,6 +222,9 @@ class Netlist:
                         bits.append(pins[pin][-1])
             return bits
         if kind == "$mux":
+            select = self.fixed(pins["S"][0])
+            if select != "x":
+                return [pins["B" if select == "1" else "A"][index]]
             return [pins["A"][index], pins["B"][index]] + pins["S"]
         if kind == "$bwmux":
             return [pins["A"][index], pins["B"][index], pins["S"][index]]
@@ -229,6 +232,19 @@ class Netlist:
             width = len(pins["A"])
             return [pins["A"][index]] + pins["B"][index::width] + pins["S"]
         return [bit for pin, bits in pins.items() if pin != "Y" for bit in bits]
+
+    def fixed(self, bit, depth=0):
+        if isinstance(bit, str):
+            return bit if bit in "01" else "x"
+        if bit in self.ports:
+            return self.holds.get(self.ports[bit], "x")
+        owner = self.drivers.get(bit, (None, 0))[0]
+        if depth > 8 or owner not in self.cells or self.cells[owner]["type"] not in ("$not", "$logic_not", "$pos", "$buf"):
+            return "x"
+        value = self.fixed(self.cells[owner]["connections"]["A"][0], depth + 1)
+        if value == "x" or self.cells[owner]["type"] in ("$pos", "$buf"):
+            return value
+        return "10"[int(value)]
 
     def fanin(self, bit):
         owner, index = self.drivers[bit]
@@ -473,8 +489,17 @@ def main():
             element.resets = frozenset()
             failures.append(f"FAIL reset of {element.name}: {error}")
 
+    # A reset port taken as data is a source too.
+    for port in resets:
+        element = Element(port, "port", [], "")
+        element.clock = "port"
+        element.resets = frozenset([port])
+        element.outputs = [bit for bit in module["ports"][port]["bits"] if not isinstance(bit, str)]
+        netlist.elements.append(element)
+
     # sources reaching each sampled input through logic
-    sources = [element for element in netlist.elements if element.reset_bit is not None and element.resets]
+    sources = [element for element in netlist.elements if element.resets and element.outputs
+               and (element.reset_bit is not None or element.kind == "port")]
     source_bits = {bit: element for element in sources for bit in element.outputs}
     reached = {}
 
@@ -530,7 +555,7 @@ def main():
               f"{sampler} ({sampler_clock}; {resets_text(sampler_resets)})")
 
     flops = sum(1 for element in netlist.elements if element.kind in FLOPS)
-    print(f"rdc {args.top}: {flops} flop bits, {len(sources)} with a traced reset, "
+    print(f"rdc {args.top}: {flops} flop bits, {len(sources)} reset sources, "
           f"{len(crossings)} unsafe crossings, {len(failures)} trace failures")
     if failures or crossings:
         print(f"FAIL rdc {args.top}")
