@@ -122,7 +122,7 @@ class Netlist:
             self.read_memory(cell_name, cell)
             return
         if kind == CLOCK_GATE:
-            element = Element(self.name(pins["GCLK"][0]), "clock gate", pins["CLK"], source_file)
+            element = Element(cell_name, "clock gate", pins["CLK"], source_file)
             element.sampled = list(pins["GATE"]) + list(pins["SCE"])
             self.elements.append(element)
             self.drive(pins["GCLK"], cell_name)
@@ -425,7 +425,7 @@ def combine(kind, values):
 
 
 def register(name):
-    return re.sub(r"(\[[\d:]+\])+$", "", name)
+    return re.sub(r"\[[\d:]+\]", "[*]", re.sub(r"(\[[\d:]+\])+$", "", name))
 
 
 def main():
