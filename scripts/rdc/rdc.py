@@ -16,7 +16,7 @@ WHOLE = {"$logic_and", "$logic_or", "$logic_not", "$reduce_and", "$reduce_or", "
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce"}
 CLOCK_GATE = "sg13g2_slgcp_1"
 MACRO = re.compile(r"RM_IHPSG13_\w+$")
-SYNCHRONIZERS = ("rtl/common/dmap_sync_bit.sv", "rtl/common/dmap_reset_sync.sv")
+SYNCHRONIZERS = ("dmap_sync_bit.sv", "dmap_reset_sync.sv")
 
 
 class TraceError(Exception):
@@ -533,7 +533,7 @@ def main():
 
     crossings = defaultdict(set)
     for element in netlist.elements:
-        if element.source_file in SYNCHRONIZERS and element.name.endswith("stage1"):
+        if Path(element.source_file).name in SYNCHRONIZERS and element.name.endswith(".stage1"):
             continue
         for bit in element.sampled:
             if isinstance(bit, str):
