@@ -46,7 +46,6 @@ def number(value):
 
 class Netlist:
     def __init__(self, module, resets, holds):
-        self.module = module
         self.resets = resets
         self.holds = holds
         self.errors = []
@@ -63,7 +62,6 @@ class Netlist:
         self.drivers = {}
         self.cells = {}
         self.elements = []
-        self.element_of = {}
         self.inputs_of = {}
         for cell_name, cell in module["cells"].items():
             try:
@@ -84,8 +82,6 @@ class Netlist:
     def add_element(self, element, outputs):
         element.outputs = [bit for bit in outputs if not isinstance(bit, str)]
         self.elements.append(element)
-        for bit in element.outputs:
-            self.element_of[bit] = element
         self.drive(outputs, element)
 
     def read_cell(self, cell_name, cell):
@@ -135,12 +131,12 @@ class Netlist:
 
     def split_flop(self, element, outputs):
         # one element per bit, so each bit carries its own reset value and sampled input
+        width = len(outputs)
         for index, bit in enumerate(outputs):
             name = element.name if len(outputs) == 1 else f"{register(element.name)}[{index}]"
             single = Element(name, element.kind, element.clock_bits, element.source_file)
             single.data_bits = [element.data_bits[index]]
-            width = len(outputs)
-            single.sampled = [element.data_bits[index]] + [bit for bit in element.sampled[width:]]
+            single.sampled = [element.data_bits[index]] + element.sampled[width:]
             single.reset_bit = element.reset_bit
             single.reset_active = element.reset_active
             if element.reset_value is not None:

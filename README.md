@@ -118,6 +118,16 @@ the checks again on the ECO top (steps ending in `-eco`, with
 `TOP_DIR=build/dmap_top_eco`), except `check-models-faults`, which reads
 only the partition's model.
 
+`make check-rdc` checks the reset-domain crossings of dmap_top's RTL. Each
+flop's reset is traced, with `test_mode` at 0, to the reset ports whose
+assertion clears it, and a flop without reset counts as cleared by the
+port of its own clock's domain. The check fails on any path through logic
+from a flop with an asynchronous reset to a flop, memory, clock gate or
+AHB or cross-connect output that is not cleared by every port that clears
+the source, unless it enters the first stage of a synchronizer. It also
+fails on any reset, clock or cell that it cannot trace. `make test` runs
+it and `check-rdc-faults` (tests/cases/rdc_*.sv).
+
 The final stage of each level ends with `flow/lib/router_clean.sh`, which
 fails when the router's last run in that stage left a violation; `make
 check-router-faults`, a step of `make test`, shows it failing on such a
