@@ -143,25 +143,27 @@ check-rdc:
 	@$(call rdc,$(RDC_DIR)/dmap_top.json,dmap_top) --reset sys_rst_n odu_rst_n ahb_rst_n \
 	  --hold test_mode=0 --domain $(RDC_DOMAINS) --output $(RDC_OUTPUTS) | tee $(RDC_DIR)/report.txt
 
-# Each case must fail: a crossing named without its safe neighbours, a reset
-# from a flop without reset, and a missing netlist.
+# Each case must fail: a crossing named without its safe neighbours, a
+# reset from a flop without reset, a reset through a cell that the check
+# does not evaluate, a missing RTL file and a missing netlist.
 RDC_CASE_FILES := rtl/common/dmap_reset_sync.sv rtl/common/dmap_sync_bit.sv
+RDC_FAULTS := crossing unknown_reset unparsed_reset missing_file missing_netlist
 check-rdc-faults:
 	@faults=$(RDC_DIR)/faults; mkdir -p $$faults; missed=0; \
-	for fault in crossing unknown_reset missing; do \
-	  netlist=$$faults/rdc_$$fault.json; rm -f $$netlist; \
-	  if [ $$fault != missing ]; then \
-	    ( $(call rdc_netlist,rdc_$$fault,$$netlist,$(RDC_CASE_FILES) tests/cases/rdc_$$fault.sv) ) \
-	      || { echo "MISS $$fault: the case could not be read"; missed=$$((missed + 1)); continue; }; \
-	  fi; \
+	for fault in $(RDC_FAULTS); do \
+	  netlist=$$faults/rdc_$$fault.json; log=$$faults/$$fault.log; rm -f $$netlist; \
+	  settings="--reset rst_n --domain clk=rst_n"; \
 	  case $$fault in \
 	    crossing) expect="^UNSAFE flag (first_clk; first_rst_n second_rst_n) -> unsafe_q (first_clk; first_rst_n)$$"; \
 	      settings="--reset first_rst_n second_rst_n --hold test_mode=0 --domain first_clk=first_rst_n second_clk=second_rst_n";; \
-	    unknown_reset) expect="^FAIL reset of held: unknown reset source reset_n"; settings="--reset rst_n --domain clk=rst_n";; \
-	    missing) expect="^FAIL netlist: .* is missing"; settings="--reset rst_n";; \
+	    unknown_reset) expect="^FAIL reset of held: unknown reset source reset_n";; \
+	    unparsed_reset) expect="^FAIL reset of q: unparsed cell .* (\$$gt) on a reset path";; \
+	    missing_file) expect="^FAIL rdc rdc_missing_file: yosys stopped";; \
+	    missing_netlist) expect="^FAIL netlist: .* is missing";; \
 	  esac; \
-	  log=$$faults/$$fault.log; \
-	  if $(call rdc,$$netlist,rdc_$$fault) $$settings > $$log 2>&1; then \
+	  if { [ $$fault = missing_netlist ] \
+	       || ( $(call rdc_netlist,rdc_$$fault,$$netlist,$(RDC_CASE_FILES) tests/cases/rdc_$$fault.sv) ); } > $$log 2>&1 \
+	     && $(call rdc,$$netlist,rdc_$$fault) $$settings >> $$log 2>&1; then \
 	    echo "MISS $$fault: the crossing check passed"; missed=$$((missed + 1)); \
 	  elif ! grep -q "$$expect" $$log; then \
 	    echo "MISS $$fault: failed elsewhere"; tail -3 $$log; missed=$$((missed + 1)); \
@@ -171,4 +173,5 @@ check-rdc-faults:
 	    echo "caught $$fault: $$(grep -m1 "$$expect" $$log)"; \
 	  fi; \
 	done; \
+	echo "reset crossing faults: $$(( $(words $(RDC_FAULTS)) - missed )) of $(words $(RDC_FAULTS)) caught"; \
 	[ $$missed -eq 0 ]
