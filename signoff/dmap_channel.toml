@@ -85,7 +85,7 @@ reason = "configuration bus, held by its own unreset copy from the rising reques
 scheme = "reset"
 from = ["odu_rst_n", "sys_rst_n"]
 modes = ["func"]
-reason = "each reset port is released through a two-stage reset synchronizer in every domain that it resets, and reaches the other domain's handshakes only as a level through a synchronizer"
+reason = "each reset port is released through a two-stage reset synchronizer in every domain that it resets, and reaches the other domain only as a level through a synchronizer"
 
 [[crossing]]
 scheme = "other"
