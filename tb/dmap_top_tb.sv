@@ -104,6 +104,7 @@ module dmap_top_tb;
   bit fp_enable = 0;
   int fp_skip = 0;
   int fp_jump = 0;
+  int fp_move_cycle = -1;
   int sys_cycle = 0;
 
   always @(posedge sys_clk) begin
@@ -111,6 +112,7 @@ module dmap_top_tb;
     sys_cycle <= sys_cycle + 1;
     next = (fp_counter + 1 + fp_jump) % FRAME_WORDS;
     fp_jump = 0;
+    if (sys_cycle == fp_move_cycle) next = 0;
     fp_counter <= next;
     if (fp_enable && next == 0) begin
       if (fp_skip > 0) begin
@@ -304,7 +306,28 @@ module dmap_top_tb;
     sys_rst_n <= 1;
     fp_jump = 4321;
     fp_enable = 1;
+    if (frame_lead_ns != 0.0) place_frame();
     if (fixed_ais == 0) release_source_ais();
+  endtask
+
+  // one displaced pulse puts the output's pointer row frame_lead_ns after the end of the
+  // A1/A2 pattern that the source sends on channel 0
+  real frame_lead_ns = 0.0;
+
+  task automatic place_frame();
+    realtime last;
+    real period;
+    real ahead;
+    repeat (2) begin
+      last = u_source.pattern_time[0];
+      while (u_source.pattern_time[0] == last) @(posedge odu_clk);
+    end
+    @(posedge sys_clk);
+    period = sys_period * (1.0 + sys_ppm * 1.0e-6);
+    ahead = (u_source.pattern_time[0] - $realtime) / 1ns + frame_lead_ns;
+    while (ahead < (3 * ROW_WORDS + 100) * period) ahead += FRAME_WORDS * period;
+    fp_move_cycle = sys_cycle + int'(ahead / period) - (3 * ROW_WORDS + 5);
+    while (sys_cycle <= fp_move_cycle) @(posedge sys_clk);
   endtask
 
   task automatic dump_status();
@@ -1205,6 +1228,81 @@ module dmap_top_tb;
     expect_reg(channel_reg(0, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent by a disabled channel");
   endtask
 
+  // framing: four errored A1/A2 patterns on channels 0 to 2 whose OOF falls in the output's
+  // pointer row, a CFG change of channel 3 that takes effect there too, and then five ODU1
+  // frames with errored FAS on channel 3. The output frame is placed against channel 0's
+  // pattern, and channels 1 and 2 send theirs six cycles before and after it, so that their
+  // OOFs reach the row at three places across the H1 and H2 rounds.
+  localparam int PATTERN_STAGGER = 18;
+
+  task automatic test_framing();
+    string line;
+    bit hit;
+    int cfg_onset;
+    int cfg_ahead;
+    frame_lead_ns = 160.0;
+    cfg_ahead = 52;
+    void'($value$plusargs("frame_lead_ns=%f", frame_lead_ns));
+    void'($value$plusargs("cfg_ahead=%d", cfg_ahead));
+    setup_channel(0, 0, 4'b0000, 0, 3, 0.0, 4, 4, 16);
+    setup_channel(1, 0, 4'b0000, 0, 5, 0.0, 4, 4, 16);
+    setup_channel(2, 1, 4'b0000, 0, 1, 0.0, 4, 4, 16);
+    setup_channel(3, 1, 4'b0000, 0, 6, 0.0, 4, 4, 16);
+    u_source.start_byte[0] = 0;
+    u_source.start_byte[1] = PATTERN_STAGGER;
+    u_source.start_byte[2] = FRAME_BYTES - PATTERN_STAGGER;
+    u_source.start_lane = 2;
+    start_traffic();
+    wait_locked(lock_frames, "start");
+    line = "";
+    for (int k = 0; k < 4; k++) line = {line, $sformatf(" %0.1f", (u_source.pattern_time[k] - u_source.pattern_time[0]) / 1ns)};
+    note($sformatf("A1/A2 pattern ends against channel 0's, in ns:%s", line));
+    snapshot();
+
+    for (int k = 0; k < 3; k++) u_monitor.expect_recentre(k, 1);
+    for (int k = 0; k < 3; k++) u_source.request_oof[k] = 4;
+    u_monitor.print_limit = 200;
+
+    // channel 3 leaves BMP, which takes effect between its H1 and H2 words, and recentres (its
+    // BMP source sends JC 00, which AMP decodes alike)
+    u_monitor.expect_recentre(3, 1);
+    wait_output_word(3 * ROW_WORDS - cfg_ahead);
+    reg_write(channel_reg(3, REG_CFG), cfg_word(1, 0, 4'b0000, 0, 4, 4, 16));
+    wait_channel_locked(3, 4, "after BMP was cleared");
+    cfg_onset = u_monitor.ais_onset[3];
+
+    // the STM-16 is found again two frames after its OOF, and the ODU1 at the same place two
+    // frames after its own. Channel 3 may recentre or keep its pointers, but every byte that it
+    // sends under a pointer must still be the received VC-4's.
+    u_monitor.allow_realign[3] = 1;
+    u_source.request_fas_flips[3] = 5;
+    // not wait_locked, whose report on a failure would take the snapshot checked below
+    for (int waited = 0; !u_monitor.all_locked() && waited < 12 * FRAME_WORDS; waited += 500) sys_cycles(500);
+    if (!u_monitor.all_locked()) fail("after the framing errors: payload not locked after 12 frames");
+    else note($sformatf("after the framing errors: locked, monitor frame %0d", u_monitor.frames[0]));
+    u_monitor.allow_realign[3] = 0;
+
+    line = "";
+    hit = 0;
+    for (int k = 0; k < 3; k++) begin
+      line = {line, $sformatf(" %0d", u_monitor.ais_onset[k])};
+      if (u_monitor.ais_onset[k] >= 3 * ROW_WORDS && u_monitor.ais_onset[k] < 3 * ROW_WORDS + 64) hit = 1;
+    end
+    note($sformatf("AU-AIS began at output words%s, and %0d after the CFG write", line, cfg_onset));
+    if (!hit) fail("no OOF reached the output inside a pointer row");
+    if (cfg_onset < 3 * ROW_WORDS || cfg_onset >= 3 * ROW_WORDS + 64) fail("the CFG change did not reach the output inside a pointer row");
+    if (u_source.sent_fas_flips[3] != 5) fail($sformatf("%0d ODU1 frames sent with FAS bits 7 and 0 inverted, expected 5", u_source.sent_fas_flips[3]));
+
+    snapshot();
+    for (int k = 0; k < 3; k++) expect_count(k, EV_OOF, 1, "STM-16 OOF after four errored patterns");
+    expect_count(3, EV_ODU_OOF, 1, "ODU1 OOF after five errored FAS");
+    for (int k = 0; k < 4; k++) begin
+      expect_count(k, EV_NDF_RX, 0, "received NDF with none sent");
+      expect_count(k, EV_LOP, 0, "LOP with no invalid pointer sent");
+    end
+    expect_clean_alarms("after the framing errors");
+  endtask
+
   initial begin
     int watchdog_frames;
     if (!$value$plusargs("period_ns=%f", sys_period)) sys_period = 9.645;
@@ -1236,6 +1334,7 @@ module dmap_top_tb;
       "workload": test_workload();
       "network": test_network();
       "alarms": test_alarms();
+      "framing": test_framing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;

@@ -35,6 +35,7 @@ module odu2_source
   logic [7:0] request_b1 [4];
   bit request_jc_error [4];
   int request_fas_errors [4];
+  int request_fas_flips [4];
   int request_tsjc_errors [4];
   bit gap_before_njo [4];
 
@@ -45,10 +46,12 @@ module odu2_source
   int sent_b1_bits [4];
   int sent_jc_errors [4];
   int sent_tsjc_errors [4];
+  int sent_fas_flips [4];
   int odu1_frames [4];
   int njo_lanes [4][3];
   int stm_frames [4];
   int pointer_cycle [4];
+  realtime pattern_time [4];
   int sent_njo_gaps [4];
   int njo_gap_frame [4];
   int cycle = 0;
@@ -82,6 +85,7 @@ module odu2_source
   real odu1_phase [4];
   bit jc_error_frame [4];
   bit fas_error_frame [4];
+  bit fas_flip_frame [4];
   int odu1_bytes [4];
 
   // odu2
@@ -120,6 +124,7 @@ module odu2_source
       request_b1[k] = 8'h00;
       request_jc_error[k] = 0;
       request_fas_errors[k] = 0;
+      request_fas_flips[k] = 0;
       request_tsjc_errors[k] = 0;
       gap_before_njo[k] = 0;
       sent_njo_gaps[k] = 0;
@@ -127,11 +132,13 @@ module odu2_source
       sent_b1_bits[k] = 0;
       sent_jc_errors[k] = 0;
       sent_tsjc_errors[k] = 0;
+      sent_fas_flips[k] = 0;
       odu1_frames[k] = 0;
       odu1_bytes[k] = 0;
       for (int l = 0; l < 3; l++) njo_lanes[k][l] = 0;
       stm_frames[k] = 0;
       pointer_cycle[k] = 0;
+      pattern_time[k] = 0;
       byte_index[k] = 0;
       parity[k] = 8'h00;
       b1_next[k] = 8'h00;
@@ -144,6 +151,7 @@ module odu2_source
       odu1_phase[k] = 0.0;
       jc_error_frame[k] = 0;
       fas_error_frame[k] = 0;
+      fas_flip_frame[k] = 0;
       odu2_jc[k] = 2'b00;
       odu2_phase[k] = 0.0;
       for (int n = 0; n < 16; n++) begin
@@ -326,6 +334,7 @@ module odu2_source
       corrupt[k] = request_oof[k] > 0;
       if (request_oof[k] > 0) request_oof[k]--;
     end
+    if (x == 95) pattern_time[k] = $realtime;
     if (row == 3 && column == 0) pointer_decisions(k);
     if (round < 3) begin
       if (row == 0) begin
@@ -385,6 +394,11 @@ module odu2_source
       odu1_mfas[k]++;
       fas_error_frame[k] = request_fas_errors[k] > 0;
       if (request_fas_errors[k] > 0) request_fas_errors[k]--;
+      fas_flip_frame[k] = request_fas_flips[k] > 0;
+      if (request_fas_flips[k] > 0) begin
+        request_fas_flips[k]--;
+        sent_fas_flips[k]++;
+      end
       if (bmp[k]) odu1_jc[k] = 2'b00;
       else odu1_jc[k] = justify(odu1_phase[k], client_ratio[k], odu1_phase[k]);
       jc_error_frame[k] = request_jc_error[k];
@@ -392,8 +406,8 @@ module odu2_source
       request_jc_error[k] = 0;
     end
     if (row == 0 && column <= 6 && fas_error_frame[k]) value = 8'h00;
-    else if (row == 0 && column <= 3) value = A1;
-    else if (row == 0 && column <= 6) value = A2;
+    else if (row == 0 && column <= 3) value = fas_flip_frame[k] ? A1 ^ 8'h81 : A1;
+    else if (row == 0 && column <= 6) value = fas_flip_frame[k] ? A2 ^ 8'h81 : A2;
     else if (row == 0 && column == 7) value = odu1_mfas[k];
     else if (column <= 15) value = 8'h00;
     else if (column == 16) begin

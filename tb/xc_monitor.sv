@@ -35,6 +35,7 @@ module xc_monitor
   bit allow_realign [4];
   bit hold [4];
   int max_lag = 1;
+  int print_limit = 40;
 
   // results
   int errors = 0;
@@ -50,6 +51,7 @@ module xc_monitor
   int window_cycles = 0;
   int window_clean [4];
   bit window_done = 0;
+  int ais_onset [4];
 
   // per stream, by channel and first member
   int state [4][16];
@@ -75,6 +77,7 @@ module xc_monitor
 
   // pointer bytes of the frame, by AU-4
   logic [7:0] pointer_bytes [4][16][6];
+  logic [7:0] h3_bytes [4][16][3];
   logic [7:0] last_h1 [4][16];
   logic [7:0] last_h2 [4][16];
 
@@ -120,10 +123,12 @@ module xc_monitor
       synced[k] = 0;
       position[k] = 0;
       dirty[k] = 1;
+      ais_onset[k] = -1;
       for (int n = 0; n < 16; n++) begin
         last_h1[k][n] = 8'h00;
         last_h2[k][n] = 8'h00;
         for (int i = 0; i < 6; i++) pointer_bytes[k][n][i] = 8'h00;
+        for (int i = 0; i < 3; i++) h3_bytes[k][n][i] = 8'h00;
       end
       reset_streams(k, START);
     end
@@ -131,8 +136,8 @@ module xc_monitor
 
   function automatic void fail(string message);
     errors++;
-    if (printed < 40) $display("BENCH FAIL: %0.1f ns: %s", word_time / 1ns, message);
-    if (printed == 40) $display("BENCH FAIL: further monitor messages suppressed");
+    if (printed < print_limit) $display("BENCH FAIL: %0.1f ns: %s", word_time / 1ns, message);
+    if (printed == print_limit) $display("BENCH FAIL: further monitor messages suppressed");
     printed++;
   endfunction
 
@@ -182,7 +187,13 @@ module xc_monitor
   endfunction
 
   function automatic void expect_recentre(int k, bit require_ais);
+    ais_onset[k] = -1;
     for (int g = 0; g < 16; g++) expect_recentre_stream(k, g, require_ais);
+  endfunction
+
+  // word of the output frame where a stream that was expected to send AU-AIS first sent all ones
+  function automatic void note_onset(int k, int g, int word);
+    if (state[k][g] == EXPECT_AIS && ais_onset[k] < 0) ais_onset[k] = word;
   endfunction
 
   function automatic void disturb(int k, int g, bit require_ais);
@@ -288,6 +299,7 @@ module xc_monitor
         if (value != expected || j1 != expected_j1) begin
           dirty[k] = 1;
           if (value == 8'hFF && value != expected && (state[k][g] == EXPECT_AIS || allow_realign[k] || need_realign[k][g])) begin
+            note_onset(k, g, position[k]);
             state[k][g] = WAIT_NDF;
             saw_ais[k][g] = 1;
           end else begin
@@ -414,6 +426,7 @@ module xc_monitor
           pointer_known[k][g] = 1;
         end
       end else if (new_kind == D_AIS) begin
+        note_onset(k, g, 3 * ROW_WORDS);
         ais_domains[k][g]++;
         saw_ais[k][g] = 1;
         if (state[k][g] == LOCKED && !allow_realign[k] && !need_realign[k][g])
@@ -474,6 +487,35 @@ module xc_monitor
     end
   endfunction
 
+  // Every pointer row goes out whole, either as a pointer (H1 with SS 10, Y, Y, H2, 1*, 1*) or
+  // all ones up to the H3 bytes. H2 and H3 all ones behind a pointer H1 means that AU-AIS began
+  // inside the row, unless the followed pointer really ends in FF.
+  function automatic void check_row(int k);
+    logic [7:0] h1;
+    logic [7:0] h2;
+    bit h3_ones;
+    bit all_ones;
+    bit whole;
+    bit followed;
+    for (int n = 0; n < 16; n++) begin
+      h1 = pointer_bytes[k][n][0];
+      h2 = pointer_bytes[k][n][3];
+      h3_ones = h3_bytes[k][n][0] == 8'hFF && h3_bytes[k][n][1] == 8'hFF && h3_bytes[k][n][2] == 8'hFF;
+      all_ones = h3_ones;
+      for (int i = 0; i < 6; i++) if (pointer_bytes[k][n][i] != 8'hFF) all_ones = 0;
+      whole = h1[3:2] == 2'b10 && pointer_bytes[k][n][1] == Y_BYTE && pointer_bytes[k][n][2] == Y_BYTE
+              && pointer_bytes[k][n][4] == 8'hFF && pointer_bytes[k][n][5] == 8'hFF;
+      followed = is_first(k, n) && (state[k][n] == LOCKED || state[k][n] == EXPECT_AIS)
+                 && (kind[k][n] == D_NORM || kind[k][n] == D_INC || kind[k][n] == D_DEC);
+      if (whole && h1 != Y_BYTE && h2 == 8'hFF && h3_ones && !followed) whole = 0;
+      if (!all_ones && !whole)
+        fail($sformatf("channel %0d AU-4 %0d: pointer row %02h %02h %02h %02h %02h %02h H3 %02h %02h %02h is neither a whole pointer nor all ones",
+                       k, n, h1, pointer_bytes[k][n][1], pointer_bytes[k][n][2], h2, pointer_bytes[k][n][4], pointer_bytes[k][n][5],
+                       h3_bytes[k][n][0], h3_bytes[k][n][1], h3_bytes[k][n][2]));
+      if (is_first(k, n) && h3_ones && !all_ones) note_onset(k, n, 3 * ROW_WORDS + ((h2 == 8'hFF) ? 16 : 32));
+    end
+  endfunction
+
   function automatic void soh_byte(int k, int row, int column, logic [7:0] value, logic j1);
     logic [7:0] expected;
     if (row == 0) begin
@@ -504,6 +546,7 @@ module xc_monitor
       pointer_bytes[k][n][3 * round + third] = value;
       if (j1) fail($sformatf("channel %0d AU-4 %0d: J1 flag on a pointer byte", k, n));
     end else if (row == 3 && round == 2) begin
+      h3_bytes[k][n][third] = value;
       case (kind[k][g])
         D_AIS: ff_byte(k, g, value, j1, "H3");
         D_DEC: stream_byte(k, g, -1, n == g && third == 0, value, j1);
@@ -668,6 +711,7 @@ module xc_monitor
         first = 3 * (position[k] % 16);
         for (int i = 0; i < 3; i++) process_byte(k, row, round, first + i, word[23 - 8 * i -: 8], flags[2 - i]);
         if (position[k] == 3 * ROW_WORDS + 31) evaluate_pointers(k);
+        if (position[k] == 3 * ROW_WORDS + 47) check_row(k);
         if (position[k] == FRAME_WORDS - 1) begin
           frame_end(k);
           position[k] = 0;
