@@ -72,7 +72,8 @@
     "plusargs": [
       "+test=workload",
       "+test=network",
-      "+test=alarms"
+      "+test=alarms",
+      "+test=alignment"
     ]
   },
   "spec": "doc/plan.rst",

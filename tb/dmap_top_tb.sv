@@ -856,6 +856,92 @@ module dmap_top_tb;
       if (u_monitor.last_h1[3][n] == Y_BYTE) fail($sformatf("channel 3 AU-4 %0d still sends the concatenation indication after ahb_rst_n", n));
   endtask
 
+  // alignment: filler bytes between whole ODU2 frames, so that the next FAS comes a few bytes
+  // late. Each case waits for a frame that starts in the given lane (frames start 8 lanes
+  // apart, 15,296 bytes being 8 bytes over a whole number of words) and sends the filler after
+  // its last byte. Up to 10 bytes, the word of the new FAS still holds bytes of the earlier frame.
+  int case_lane [13] = '{1, 6, 7, 8, 3, 11, 10, 4, 0, 7, 5, 7, 11};
+  int case_filler [13] = '{1, 9, 5, 7, 16, 3, 2, 12, 3, 6, 10, 8, 4};
+
+  task automatic next_odu2_frame(output bit started);
+    int frames;
+    int waited;
+    frames = u_source.odu2_frames;
+    for (waited = 0; u_source.odu2_frames == frames && waited < 2 * ODU_BYTES / 12; waited++) @(posedge odu_clk);
+    started = u_source.odu2_frames != frames;
+    if (!started) fail("no ODU2 frame start for two frame lengths");
+  endtask
+
+  task automatic test_alignment();
+    int frames [4];
+    int clean [4];
+    int shared;
+    int expected_lane;
+    bit expected_shared;
+    bit started;
+    bit found;
+    setup_channel(0, 0, 4'b0000, 0, 3, 10.0, 4, 4, 16);
+    setup_channel(1, 1, 4'b0000, 1, 0, -10.0, 4, 4, 16);
+    setup_channel(2, 0, 4'b0101, 0, 6, 5.0, 4, 4, 16);
+    setup_channel(3, 1, 4'b0000, 0, 1, -5.0, 4, 4, 16);
+    u_source.start_lane = 1;
+    start_traffic();
+    wait_locked(lock_frames, "start");
+
+    // clean counters and latches before the late starts
+    for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_ALARM_LATCH), 32'h1F);
+    snapshot();
+    wait_output_word(0);
+    for (int k = 0; k < 4; k++) begin
+      frames[k] = u_monitor.frames[k];
+      clean[k] = u_monitor.clean_frames[k];
+    end
+
+    // late frame starts
+    shared = 0;
+    for (int i = 0; i < 13; i++) begin
+      found = u_source.frame_lane == case_lane[i];
+      for (int tries = 0; tries < 3 && !found; tries++) begin
+        next_odu2_frame(started);
+        found = started && u_source.frame_lane == case_lane[i];
+      end
+      if (!found) begin
+        fail($sformatf("no ODU2 frame started in lane %0d for filler of %0d bytes", case_lane[i], case_filler[i]));
+        break;
+      end
+      u_source.request_filler = case_filler[i];
+      expected_lane = (case_lane[i] + 8 + case_filler[i]) % 12;
+      expected_shared = (case_lane[i] + 7) % 12 + 1 + case_filler[i] <= 11;
+      if (expected_shared) shared++;
+      next_odu2_frame(started);
+      note($sformatf("frame from lane %0d, %0d filler bytes, next FAS in lane %0d", case_lane[i], case_filler[i], u_source.frame_lane));
+      if (u_source.frame_lane != expected_lane || u_source.last_shared != expected_shared)
+        fail($sformatf("source sent the FAS after %0d filler bytes in lane %0d (shared word %0d), expected lane %0d (%0d)",
+                       case_filler[i], u_source.frame_lane, u_source.last_shared, expected_lane, expected_shared));
+    end
+    if (u_source.filler_starts != 13 || u_source.shared_starts != shared)
+      fail($sformatf("%0d late starts sent, %0d of them in a word of the earlier frame, expected 13 and %0d",
+                     u_source.filler_starts, u_source.shared_starts, shared));
+
+    // two frames for the last bytes to leave and for any reframe to show
+    wait_frames(2);
+    wait_output_word(0);
+    if (!u_monitor.all_locked()) fail("payload not locked after the late starts");
+    for (int k = 0; k < 4; k++) begin
+      note($sformatf("channel %0d: %0d of %0d frames clean since the first late start", k, u_monitor.clean_frames[k] - clean[k],
+                     u_monitor.frames[k] - frames[k]));
+      if (u_monitor.frames[k] - frames[k] < 3) fail($sformatf("channel %0d: %0d frames seen since the first late start", k, u_monitor.frames[k] - frames[k]));
+      if (u_monitor.clean_frames[k] - clean[k] != u_monitor.frames[k] - frames[k]) fail($sformatf("channel %0d: errored frames after the late starts", k));
+    end
+    expect_clean_alarms("after the late starts");
+    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_ALARM_LATCH), 0, 32'h1F, "ALARM_LATCH after the late starts");
+    snapshot();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 32; i++) expect_count(k, i, 0, "received adjustments after the late starts");
+      for (int i = EV_B1; i <= EV_JC; i++) expect_count(k, i, 0, "events after the late starts");
+    end
+  endtask
+
   // network: justifications under frequency offsets, and failures of the received signal
   bit keep_adjusting = 0;
   bit adjust_increment [4][16];
@@ -1236,6 +1322,7 @@ module dmap_top_tb;
       "workload": test_workload();
       "network": test_network();
       "alarms": test_alarms();
+      "alignment": test_alignment();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;

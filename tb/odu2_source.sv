@@ -38,6 +38,9 @@ module odu2_source
   int request_tsjc_errors [4];
   bit gap_before_njo [4];
 
+  // filler bytes after the last byte of the odu2 frame in progress, ahead of the next FAS
+  int request_filler = 0;
+
   // what was sent
   int sent_inc [4][16];
   int sent_dec [4][16];
@@ -52,6 +55,13 @@ module odu2_source
   int sent_njo_gaps [4];
   int njo_gap_frame [4];
   int cycle = 0;
+
+  // odu2 frame starts sent
+  int odu2_frames = 0;
+  int frame_lane = 0;
+  int filler_starts = 0;
+  int shared_starts = 0;
+  bit last_shared = 0;
 
   // stm-16 state
   logic [7:0] scramble [FRAME_BYTES];
@@ -94,6 +104,9 @@ module odu2_source
   real gap_phase = 0.0;
   bit started = 0;
   logic [31:0] noise = 32'h1234_5678;
+  logic [31:0] filler_state = 32'h2468_ACE1;
+  int filler_left = 0;
+  bit filler_sent = 0;
 
   initial begin
     logic [6:0] state;
@@ -497,6 +510,7 @@ module odu2_source
     logic [95:0] word;
     logic sof;
     logic [3:0] lane;
+    bit frame_end;
     cycle <= cycle + 1;
     noise = sequence_step(noise);
     if (enable && !started) start();
@@ -507,12 +521,33 @@ module odu2_source
       gap_phase -= 1.0;
       sof = 0;
       lane = 4'd0;
+      frame_end = 0;
       for (int l = 0; l < 12; l++) begin
-        if (odu2_index == 0) begin
-          sof = 1;
-          lane = 4'(l);
+        if (filler_left > 0) begin
+          filler_state = sequence_step(filler_state);
+          word[95 - 8 * l -: 8] = filler_state[31:24];
+          filler_left--;
+        end else begin
+          if (odu2_index == 0) begin
+            sof = 1;
+            lane = 4'(l);
+            odu2_frames++;
+            frame_lane = l;
+            last_shared = filler_sent && frame_end;
+            if (filler_sent) filler_starts++;
+            if (last_shared) shared_starts++;
+            filler_sent = 0;
+          end
+          word[95 - 8 * l -: 8] = odu2_byte();
+
+          // last byte of a frame
+          if (odu2_index == 0) begin
+            frame_end = 1;
+            filler_left = request_filler;
+            filler_sent = request_filler > 0;
+            request_filler = 0;
+          end
         end
-        word[95 - 8 * l -: 8] = odu2_byte();
       end
       odu_data <= word;
       odu_valid <= 1;
