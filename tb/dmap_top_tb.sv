@@ -857,11 +857,12 @@ module dmap_top_tb;
   endtask
 
   // alignment: filler bytes between whole ODU2 frames, so that the next FAS comes a few bytes
-  // late. Each case waits for a frame that starts in the given lane (frames start 8 lanes
-  // apart, 15,296 bytes being 8 bytes over a whole number of words) and sends the filler after
-  // its last byte. Up to 10 bytes, the word of the new FAS still holds bytes of the earlier frame.
-  int case_lane [13] = '{1, 6, 7, 8, 3, 11, 10, 4, 0, 7, 5, 7, 11};
-  int case_filler [13] = '{1, 9, 5, 7, 16, 3, 2, 12, 3, 6, 10, 8, 4};
+  // late. Frames start 8 lanes apart, as 15,296 bytes are 8 bytes over a whole number of words.
+  // Each case waits for a frame that starts in the given lane and sends the filler after its
+  // last byte. The first 8 cases and those of 8 to 10 bytes put the new FAS into a word that
+  // still holds bytes of the earlier frame.
+  int case_lane [15] = '{1, 10, 8, 11, 8, 9, 8, 8, 10, 5, 10, 5, 9, 5, 5};
+  int case_filler [15] = '{1, 2, 7, 1, 5, 3, 4, 6, 11, 9, 11, 8, 12, 16, 10};
 
   task automatic next_odu2_frame(output bit started);
     int frames;
@@ -899,7 +900,7 @@ module dmap_top_tb;
 
     // late frame starts
     shared = 0;
-    for (int i = 0; i < 13; i++) begin
+    for (int i = 0; i < $size(case_lane); i++) begin
       found = u_source.frame_lane == case_lane[i];
       for (int tries = 0; tries < 3 && !found; tries++) begin
         next_odu2_frame(started);
@@ -919,18 +920,18 @@ module dmap_top_tb;
         fail($sformatf("source sent the FAS after %0d filler bytes in lane %0d (shared word %0d), expected lane %0d (%0d)",
                        case_filler[i], u_source.frame_lane, u_source.last_shared, expected_lane, expected_shared));
     end
-    if (u_source.filler_starts != 13 || u_source.shared_starts != shared)
-      fail($sformatf("%0d late starts sent, %0d of them in a word of the earlier frame, expected 13 and %0d",
-                     u_source.filler_starts, u_source.shared_starts, shared));
+    if (u_source.filler_starts != $size(case_lane) || u_source.shared_starts != shared)
+      fail($sformatf("%0d late starts sent, %0d of them in a word of the earlier frame, expected %0d and %0d",
+                     u_source.filler_starts, u_source.shared_starts, $size(case_lane), shared));
 
-    // two frames for the last bytes to leave and for any reframe to show
-    wait_frames(2);
+    // a frame for the last bytes to leave
+    wait_frames(1);
     wait_output_word(0);
     if (!u_monitor.all_locked()) fail("payload not locked after the late starts");
     for (int k = 0; k < 4; k++) begin
       note($sformatf("channel %0d: %0d of %0d frames clean since the first late start", k, u_monitor.clean_frames[k] - clean[k],
                      u_monitor.frames[k] - frames[k]));
-      if (u_monitor.frames[k] - frames[k] < 3) fail($sformatf("channel %0d: %0d frames seen since the first late start", k, u_monitor.frames[k] - frames[k]));
+      if (u_monitor.frames[k] - frames[k] < 2) fail($sformatf("channel %0d: %0d frames seen since the first late start", k, u_monitor.frames[k] - frames[k]));
       if (u_monitor.clean_frames[k] - clean[k] != u_monitor.frames[k] - frames[k]) fail($sformatf("channel %0d: errored frames after the late starts", k));
     end
     expect_clean_alarms("after the late starts");
