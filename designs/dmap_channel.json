@@ -64,7 +64,8 @@
       "+test=workload",
       "+test=network",
       "+test=alarms",
-      "+test=framing"
+      "+test=framing",
+      "+test=alignment"
     ]
   },
   "spec": "doc/plan.rst",

@@ -73,7 +73,8 @@
       "+test=workload",
       "+test=network",
       "+test=alarms",
-      "+test=framing"
+      "+test=framing",
+      "+test=alignment"
     ]
   },
   "spec": "doc/plan.rst",
