@@ -168,7 +168,10 @@ significant bit first into the payload bytes at any bit offset. An ODU1 is
 in frame after two consecutive FAS at the expected place, out of frame after
 five consecutive FAS errors, and in loss of frame after 3 ms out of frame.
 The ODU1 framer compares all six FAS bytes. LOF clears after 3 ms in frame
-without a break, so a short OOF in between starts the 3 ms again.
+without a break, so a short OOF in between starts the 3 ms again. While
+the ODU1 is out of frame the channel delivers no client bytes and holds its
+STM-16 out of frame, with AU-AIS on every AU-4, and it searches for A1/A2
+again once the ODU1 is in frame.
 
 STM-16 processing
 -----------------
@@ -188,21 +191,33 @@ counts.
 The 16 AU-4s of the STM-16 are numbered 0 to 15 in the order of their H1 bytes
 in row 4. The pointer of each follows G.707 annex C:
 
-* NORM to AIS after three frames with H1 and H2 all ones, AIS or LOP to NORM
-  after three equal valid pointers with normal NDF, or one valid pointer with
-  NDF enabled.
-* An increment or decrement is taken when NDF is normal and at least three of
-  the five I bits (or D bits) are inverted from the current pointer, and at
-  least three frames have passed since the last pointer change.
+* NORM to AIS after three frames with H1 and H2 all ones. AIS is left after
+  three equal valid pointers or one with NDF enabled.
 * A new pointer is taken after three equal valid pointers with normal NDF, or
   at once with NDF enabled (at least three of the four N bits equal to 1001).
-* LOP after eight consecutive invalid pointers or NDF enabled values that are
-  not valid, in NORM or AIS.
-* Members of a concatenated group (see ``CFG``) expect the concatenation
-  indication (H1 = 1001xx11, H2 = 11111111). A member with eight consecutive
-  other values is in LOP, and returns after three consecutive indications. A non-member that receives the indication three
-  times in a row, or a member that receives a valid pointer three times in a
-  row, raises ``CI_MISMATCH``.
+* LOP after eight consecutive invalid pointers, where a valid pointer with a
+  value other than the current one counts as invalid unless it is the third
+  equal one, which is taken; in NORM also after eight consecutive pointers
+  with NDF enabled.
+* LOP is left only after three equal valid pointers with normal NDF, or to
+  AIS after three AU-AIS.
+* An increment or decrement is taken when NDF is normal and at least three of
+  the five I bits (or D bits) are inverted from the current pointer, and the
+  last NDF, increment or decrement taken was more than three frames before; a
+  new value taken by three equal pointers does not count.
+* The SS bits of received pointers are ignored.
+* While the STM-16 is out of frame no pointer is read, and the payload of
+  every AU-4 stops. Afterwards each AU-4 that was in NORM takes its pointer
+  again from three equal valid pointers or one with NDF enabled before its
+  payload is written, without raising LOP or AIS meanwhile (eight invalid
+  pointers or three AU-AIS give LOP or AIS as above).
+* The concatenation indication has NDF enabled (three of the four bits equal
+  to 1001), any SS bits and a value of all ones (H2 = FF). Members of a
+  concatenated group (see ``CFG``) expect it. A member goes to AIS after three
+  AU-AIS, to LOP after eight consecutive values that are neither the
+  indication nor AU-AIS, and returns after three consecutive indications. A
+  non-member that receives the indication three times in a row, or a member
+  that receives a valid pointer three times in a row, raises ``CI_MISMATCH``.
 
 The AU-4 concatenation structure of each channel is set in ``CFG``. Group p
 (p = 0 to 3, ``CONCAT_4C`` bit p) is an AU-4-4c of AU-4s p, p+4, p+8 and
@@ -340,7 +355,8 @@ Each channel has 64 counters of 32 bits, which saturate at 2^32 - 1.
    * - 48
      - B1 errors, by the number of errored bits in a frame
    * - 49
-     - STM-16 OOF entered
+     - STM-16 OOF entered on four errored patterns (not the OOF held while
+       the ODU1 is out of frame)
    * - 50
      - STM-16 LOF entered
    * - 51
@@ -428,7 +444,7 @@ first transfer can therefore start in that cycle.
        is, only where the reset value changes ``CONCAT_4C``, ``CONCAT_16C``
        or ``BMP``.
        Counters keep their values. A counter read in progress on the sys side
-       is answered and its answer discarded.
+       is dropped.
 
 Scan
 ----

@@ -158,7 +158,7 @@ An ERROR response takes two cycles, as AHB-Lite requires. In the first
 high. A transfer can be taken in that second cycle.
 
 The counters are closed while the AHB side sees the link to ``sys_clk`` in
-reset, which ``sys_rst_n`` and ``ahb_rst_n`` both assert, and for three
+reset, which ``sys_rst_n`` and ``ahb_rst_n`` both assert, and for four
 ``ahb_clk`` cycles after both have risen. They are also closed after a
 ``COUNT`` read has ended on the 256-cycle limit with its request still
 unanswered. That request is then stale, and the counters open again once its
