@@ -72,7 +72,8 @@
     "plusargs": [
       "+test=workload",
       "+test=network",
-      "+test=alarms"
+      "+test=alarms",
+      "+test=pointers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1205,6 +1205,247 @@ module dmap_top_tb;
     expect_reg(channel_reg(0, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent by a disabled channel");
   endtask
 
+  // pointers: the receive pointer rules of G.707 annex C, one case on each AU-4 named below, all
+  // running together. The four sources keep one frame phase, so that one sample at row 7 of each
+  // source frame sees every channel after its pointer row, and requests made there go out in the
+  // next frame.
+  localparam int POINTER_STEPS = 12;
+  localparam int SAMPLE_ROW = 7;
+
+  task automatic wait_source_sample(input int frame);
+    while (u_source.stm_frames[0] < frame || (u_source.stm_frames[0] == frame && u_source.byte_index[0] < SAMPLE_ROW * ROW_BYTES))
+      @(posedge odu_clk);
+    for (int k = 1; k < 4; k++)
+      if (u_source.stm_frames[k] != frame || u_source.byte_index[k] < (SAMPLE_ROW - 2) * ROW_BYTES ||
+          u_source.byte_index[k] > (SAMPLE_ROW + 1) * ROW_BYTES)
+        fail($sformatf("source channel %0d at frame %0d byte %0d, out of phase with channel 0", k, u_source.stm_frames[k],
+                       u_source.byte_index[k]));
+  endtask
+
+  function automatic bit looks_adjusted(int value, int active);
+    return $countones((value ^ active) & int'(I_BITS)) >= 3 || $countones((value ^ active) & int'(D_BITS)) >= 3;
+  endfunction
+
+  // valid values other than the active one that are read as neither increment nor decrement
+  function automatic void other_values(int active, int count, output int values [8]);
+    int candidate;
+    int step;
+    step = 1;
+    for (int i = 0; i < count; i++) begin
+      do begin
+        candidate = (active + 89 * step) % UNITS;
+        step++;
+      end while (candidate == active || candidate >= 700 || looks_adjusted(candidate, active));
+      values[i] = candidate;
+    end
+  endfunction
+
+  function automatic int ndf_value(int active, int step);
+    return (active + 150 * (step + 1)) % 690;
+  endfunction
+
+  task automatic expect_bits(input int k, input logic [11:0] base, input logic [15:0] expected, input logic [15:0] mask,
+                             input string what);
+    logic [31:0] data;
+    reg_read(channel_reg(k, base), data);
+    if ((data[15:0] & mask) != (expected & mask))
+      fail($sformatf("%s: channel %0d reads %04h, expected %04h under mask %04h", what, k, data[15:0], expected, mask));
+  endtask
+
+  // LOP, TX_AIS, AIS and ALARM against what each case gives at the sample of a step
+  task automatic check_pointer_step(input int step);
+    logic [15:0] lop;
+    logic [15:0] lop_mask;
+    logic [15:0] tx_ais;
+    logic [15:0] tx_mask;
+    string when;
+    when = $sformatf("pointer step %0d", step);
+    for (int k = 0; k < 4; k++) begin
+      lop = 16'h0000;
+      lop_mask = 16'hFFFF;
+      tx_ais = 16'h0000;
+      tx_mask = 16'hFFFF;
+      case (k)
+        0: begin
+          // eight NDF enabled, eight invalid with a new value first, eight new values, invalid then NDF
+          lop[1] = step >= 7 && step <= 10;
+          lop[2] = step >= 7 && step <= 9;
+          lop[3] = step >= 7 && step <= 9;
+          lop[4] = step >= 7 && step <= 10;
+          for (int n = 1; n <= 4; n++) begin
+            tx_ais[n] = lop[n];
+            tx_mask[n] = (lop[n] && step >= 8) || (n > 1 && step <= 6);
+          end
+          tx_mask[5] = 0;
+        end
+        1: begin
+          for (int n = 1; n <= 3; n++) tx_mask[n] = step <= 1;
+        end
+        3: begin
+          if (step >= 3) begin
+            lop_mask = 16'h0000;
+            tx_ais = 16'hFFFF;
+            tx_mask = (step <= 4) ? 16'hFFFF : 16'h0000;
+          end
+        end
+        default: ;
+      endcase
+      expect_bits(k, REG_LOP, lop, lop_mask, {when, " LOP"});
+      expect_bits(k, REG_TX_AIS, tx_ais, tx_mask, {when, " TX_AIS"});
+      expect_bits(k, REG_AIS, 16'h0000, (k == 3 && step >= 3) ? 16'h0000 : 16'hFFFF, {when, " AIS"});
+      if (k < 3 || step <= 2) expect_bits(k, REG_ALARM, 16'h0000, 16'h001F, {when, " ALARM"});
+      else if (step <= 4) expect_bits(k, REG_ALARM, 16'h0001, 16'h001F, {when, " ALARM during STM-16 OOF"});
+    end
+  endtask
+
+  // Channel 0: AU-4 1 gets nine NDF enabled values in a row and AU-4 5 seven, AU-4 2 a new value
+  // and seven out-of-range ones, AU-4 3 eight new values, AU-4 4 eight invalid pointers, then an
+  // NDF enabled value and that value with normal NDF. Channel 1: AU-4s 1 to 3 get a new value in
+  // three frames, the last with the data moved, and an increment one, two or three frames later;
+  // AU-4 5 its pointer with SS bits 00, 01 and 11. Channel 2: the members of two groups get the
+  // concatenation indication with one NDF bit wrong or other SS bits. Channel 3: four frames
+  // with every A1 and A2 errored, and justifications in the fourth and the next.
+  task automatic test_pointers();
+    int base;
+    int active [4][16];
+    int fresh [8];
+    int picked [8];
+    int target [4];
+    int near;
+    int ais_seen [16];
+    int sent [4][16];
+    logic [15:0] word;
+    logic [7:0] wrong_ndf [4];
+    logic [7:0] other_ss [3];
+    wrong_ndf = '{8'h1B, 8'hDB, 8'hBB, 8'h8B};
+    other_ss = '{8'h93, 8'h97, 8'h9F};
+    setup_channel(0, 0, 4'b0000, 0, 3, 0.0, 4, 4, 16);
+    setup_channel(1, 1, 4'b0000, 0, 5, 0.0, 4, 4, 16);
+    setup_channel(2, 0, 4'b0011, 0, 1, 0.0, 4, 4, 16);
+    setup_channel(3, 1, 4'b0000, 0, 6, 0.0, 4, 4, 16);
+    u_source.start_lane = 2;
+    for (int k = 0; k < 4; k++) u_source.start_byte[k] = 20000;
+    start_traffic();
+    wait_locked(lock_frames, "start");
+    snapshot();
+
+    wait_source_sample(u_source.stm_frames[0] + 1);
+    base = u_source.stm_frames[0];
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 16; n++) begin
+        active[k][n] = u_source.pointer[k][n];
+        sent[k][n] = u_source.sent_inc[k][n] + u_source.sent_dec[k][n];
+      end
+    near = active[0][2] ^ 1;
+    if (near >= UNITS) near = active[0][2] ^ 4;
+    other_values(active[0][3], 8, fresh);
+    for (int n = 1; n <= 3; n++) begin
+      other_values(active[1][n], 1, picked);
+      target[n] = picked[0];
+    end
+    // the generated pointer cannot keep up with a received pointer that moves in every frame
+    for (int n = 1; n <= 5; n += 4) begin
+      u_monitor.disturb(0, n, 0);
+      u_monitor.stream_hold[0][n] = 1;
+    end
+    note($sformatf("pointer cases from source frame %0d", base + 1));
+
+    for (int step = 0; step < POINTER_STEPS; step++) begin
+      // channel 0
+      if (step <= 8) u_source.request_ndf[0][1] = ndf_value(active[0][1], step);
+      if (step == 9) begin
+        u_monitor.stream_hold[0][1] = 0;
+        u_monitor.disturb(0, 1, 1);
+      end
+      if (step <= 6) u_source.request_ndf[0][5] = ndf_value(active[0][5], step);
+      if (step == 0) u_source.request_word[0][2] = int'(pointer_word(0, near));
+      else if (step <= 7) u_source.request_word[0][2] = 'h6BFF;
+      if (step <= 7) begin
+        u_source.request_word[0][3] = int'(pointer_word(0, fresh[step]));
+        u_source.request_word[0][4] = int'({4'b0011, 2'b10, 10'(active[0][4])});
+      end
+      if (step == 7) begin
+        for (int n = 2; n <= 4; n++) u_monitor.expect_recentre_stream(0, n, 1);
+        for (int n = 1; n <= 4; n++) ais_seen[n] = u_monitor.ais_domains[0][n];
+      end
+      if (step == 8) begin
+        u_monitor.disturb(0, 4, 1);
+        u_source.request_ndf[0][4] = ndf_value(active[0][4], 3);
+      end
+
+      // channel 1
+      for (int n = 1; n <= 3; n++) begin
+        if (step <= 1) u_source.request_word[1][n] = int'(pointer_word(0, target[n]));
+        if (step == 2) begin
+          u_monitor.disturb(1, n, 0);
+          u_source.request_move[1][n] = target[n];
+        end
+        if (step == 3) u_source.last_adjust[1][n] = -100;
+        if (step == n + 2) u_source.request_inc[1][n] = 1;
+      end
+      if (step <= 8) begin
+        word = pointer_word(0, active[1][5]);
+        word[11:10] = (step % 3 == 0) ? 2'b00 : (step % 3 == 1) ? 2'b01 : 2'b11;
+        u_source.request_word[1][5] = int'(word);
+      end
+
+      // channel 2
+      if (step <= 9)
+        for (int n = 4; n < 16; n += 4) begin
+          u_source.request_word[2][n] = int'({wrong_ndf[(step + n / 4) % 4], 8'hFF});
+          u_source.request_word[2][n + 1] = int'({other_ss[(step + n / 4) % 3], 8'hFF});
+        end
+
+      // channel 3
+      if (step == 0) begin
+        u_monitor.expect_recentre(3, 1);
+        u_source.request_oof[3] = 4;
+      end
+      if (step == 3) begin
+        u_source.request_inc[3][1] = 1;
+        u_source.request_inc[3][2] = 1;
+        u_source.request_dec[3][3] = 1;
+      end
+      if (step == 4) begin
+        u_source.request_inc[3][4] = 1;
+        u_source.request_dec[3][5] = 1;
+        u_source.request_dec[3][6] = 1;
+      end
+
+      wait_source_sample(base + 1 + step);
+      check_pointer_step(step);
+    end
+
+    // the events of every case
+    snapshot();
+    expect_count(0, EV_NDF_RX, 14, "received NDF taken in NORM, none in LOP");
+    expect_count(0, EV_LOP, 4, "LOP entered");
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0) expect_count(k, EV_NDF_RX, 0, "received NDF");
+      if (k > 0) expect_count(k, EV_LOP, 0, "LOP entered");
+      expect_count(k, EV_AIS_RX, 0, "received AU-AIS entered");
+      for (int i = 0; i < 32; i++)
+        expect_count(k, i, (k == 1 && i >= EV_INC + 1 && i <= EV_INC + 3) ? 1 : 0, "received justifications");
+    end
+    expect_count(3, EV_OOF, 1, "STM-16 OOF entered");
+    expect_count(3, EV_LOF, 0, "STM-16 LOF entered");
+
+    // every case back to a steady pointer, after AU-AIS and a new pointer where LOP was entered
+    wait_output_word(3 * ROW_WORDS + 40);
+    u_monitor.resync_stream(0, 5);
+    wait_locked(5, "after the pointer cases");
+    for (int n = 1; n <= 4; n++)
+      if (u_monitor.ais_domains[0][n] == ais_seen[n]) fail($sformatf("channel 0 AU-4 %0d sent no AU-AIS in LOP", n));
+    expect_clean_alarms("after the pointer cases");
+
+    // the stimulus went out as meant
+    for (int n = 1; n <= 3; n++)
+      if (u_source.sent_inc[1][n] - sent[1][n] != 1) fail($sformatf("channel 1 AU-4 %0d: increment not sent", n));
+    for (int n = 1; n <= 6; n++)
+      if (u_source.sent_inc[3][n] + u_source.sent_dec[3][n] - sent[3][n] != 1)
+        fail($sformatf("channel 3 AU-4 %0d: justification not sent", n));
+  endtask
+
   initial begin
     int watchdog_frames;
     if (!$value$plusargs("period_ns=%f", sys_period)) sys_period = 9.645;
@@ -1236,6 +1477,7 @@ module dmap_top_tb;
       "workload": test_workload();
       "network": test_network();
       "alarms": test_alarms();
+      "pointers": test_pointers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;

@@ -28,6 +28,9 @@ module odu2_source
   bit request_inc [4][16];
   bit request_dec [4][16];
   int request_ndf [4][16];
+  // a payload move without NDF, and H1 H2 sent in place of the AU-4's own, -1 for none
+  int request_move [4][16];
+  int request_word [4][16];
   int request_ais [4][16];
   int request_lop [4][16];
   bit plain_resume [4][16];
@@ -72,6 +75,7 @@ module odu2_source
   int lop_left [4][16];
   int last_adjust [4][16];
   bit resume_keep [4][16];
+  int chosen_word [4][16];
 
   // client gearbox and odu1
   logic [15:0] gear_bits [4];
@@ -151,6 +155,9 @@ module odu2_source
         request_inc[k][n] = 0;
         request_dec[k][n] = 0;
         request_ndf[k][n] = -1;
+        request_move[k][n] = -1;
+        request_word[k][n] = -1;
+        chosen_word[k][n] = -1;
         request_ais[k][n] = 0;
         request_lop[k][n] = 0;
         plain_resume[k][n] = 0;
@@ -223,6 +230,10 @@ module odu2_source
     int frame;
     frame = stm_frames[k];
     pointer_cycle[k] = cycle;
+    for (int n = 0; n < 16; n++) begin
+      chosen_word[k][n] = request_word[k][n];
+      request_word[k][n] = -1;
+    end
     for (int g = 0; g < 16; g++) begin
       if (first_member(g, concat_4c[k], concat_16c[k]) == g) begin
         unit = 3 * group_size(g, concat_4c[k], concat_16c[k]);
@@ -243,6 +254,9 @@ module odu2_source
         end else if (request_ndf[k][g] >= 0) begin
           jump(k, g, request_ndf[k][g]);
           request_ndf[k][g] = -1;
+        end else if (request_move[k][g] >= 0) begin
+          jump(k, g, request_move[k][g], 0);
+          request_move[k][g] = -1;
         end else begin
           if (seq_index[k][g] % unit != 0) $display("BENCH FAIL: source stream %0d/%0d off unit at pointer", k, g);
           pointer[k][g] = ((length - seq_index[k][g]) / unit) % UNITS;
@@ -288,6 +302,10 @@ module odu2_source
     int g;
     logic [15:0] word;
     g = first_member(n, concat_4c[k], concat_16c[k]);
+    if (chosen_word[k][n] >= 0 && third == 0 && round < 2) begin
+      word = 16'(chosen_word[k][n]);
+      return (round == 0) ? word[15:8] : word[7:0];
+    end
     if (ais[k][g]) return 8'hFF;
     word = h1_h2(k, g);
     case (round)

@@ -34,6 +34,7 @@ module xc_monitor
   bit concat_16c [4];
   bit allow_realign [4];
   bit hold [4];
+  bit stream_hold [4][16];
   int max_lag = 1;
 
   // results
@@ -121,6 +122,7 @@ module xc_monitor
       position[k] = 0;
       dirty[k] = 1;
       for (int n = 0; n < 16; n++) begin
+        stream_hold[k][n] = 0;
         last_h1[k][n] = 8'h00;
         last_h2[k][n] = 8'h00;
         for (int i = 0; i < 6; i++) pointer_bytes[k][n][i] = 8'h00;
@@ -195,23 +197,25 @@ module xc_monitor
   // follow a channel again from the pointers that it sends now; call between H2 and the
   // first payload round of row 4, so that every J1 is still to come
   function automatic void resync(int k);
-    int value;
     hold[k] = 0;
-    for (int g = 0; g < 16; g++) begin
-      if (!is_first(k, g)) continue;
-      value = int'({last_h1[k][g][1:0], last_h2[k][g]});
-      if (last_h1[k][g][7:2] != 6'b011010 || value >= UNITS) begin
-        fail($sformatf("channel %0d AU-4 %0d: H1 %02h H2 %02h is no pointer to follow", k, g, last_h1[k][g], last_h2[k][g]));
-        continue;
-      end
-      state[k][g] = ALIGN;
-      align_stage[k][g] = 0;
-      kind[k][g] = D_NORM;
-      pointer[k][g] = value;
-      pointer_known[k][g] = 1;
-      need_realign[k][g] = 0;
-      last_frame_number[k][g] = -1;
+    for (int g = 0; g < 16; g++) if (is_first(k, g)) resync_stream(k, g);
+  endfunction
+
+  function automatic void resync_stream(int k, int g);
+    int value;
+    stream_hold[k][g] = 0;
+    value = int'({last_h1[k][g][1:0], last_h2[k][g]});
+    if (last_h1[k][g][7:2] != 6'b011010 || value >= UNITS) begin
+      fail($sformatf("channel %0d AU-4 %0d: H1 %02h H2 %02h is no pointer to follow", k, g, last_h1[k][g], last_h2[k][g]));
+      return;
     end
+    state[k][g] = ALIGN;
+    align_stage[k][g] = 0;
+    kind[k][g] = D_NORM;
+    pointer[k][g] = value;
+    pointer_known[k][g] = 1;
+    need_realign[k][g] = 0;
+    last_frame_number[k][g] = -1;
   endfunction
 
   function automatic bit is_first(int k, int g);
@@ -407,7 +411,7 @@ module xc_monitor
         state[k][g] = DISTURBED;
       end
       kind[k][g] = new_kind;
-      if (hold[k]) begin
+      if (hold[k] || stream_hold[k][g]) begin
         state[k][g] = DISTURBED;
         if (new_kind == D_NDF) begin
           pointer[k][g] = value;
