@@ -75,6 +75,23 @@ def interpreter_rules():
     engine, states = run([pointer(100)] * 3 + [(0x93, 0xFF)] * 3)
     expect("indication at a single AU-4 raises CI_MISMATCH", engine.states[0].mismatch, True)
 
+    engine, states = run([pointer(100)] * 3 + [pointer(100 + 70 * count, enabled=True) for count in range(1, 10)])
+    expect("LOP at the eighth NDF enabled in a row", [state for state, _ in states[9:]], ["norm", "lop", "lop"])
+    expect("NDF enabled taken before LOP, LOP event", (engine.events.ndf_accepted, engine.events.lop_entered), (7, 1))
+
+    engine, states = run([pointer(300)] * 3 + [pointer(301)] + [(0x6B, 0xFF)] * 7)
+    expect("a new value counts as invalid", [state for state, _ in states[-2:]], ["norm", "lop"])
+
+    engine, states = run([pointer(300)] * 3 + [pointer(value) for value in (0, 54, 190, 287, 317, 366, 432, 520)])
+    expect("eight different new values give LOP", [state for state, _ in states[-2:]], ["norm", "lop"])
+
+    engine, states = run([pointer(100)] * 3 + [invalid] * 8 + [pointer(500, enabled=True)] + [pointer(500)] * 3)
+    expect("LOP left at the third equal normal pointer, not by NDF", states[10:], [("lop", 100)] * 4 + [("norm", 500)])
+    expect("NDF enabled in LOP not taken", engine.events.ndf_accepted, 0)
+
+    engine, states = run([pointer(100)] * 6 + [pointer(300)] * 3 + [pointer(300, invert=sdh.I_BITS)])
+    expect("three equal new values do not hold off an increment", states[-2:], [("norm", 300), ("norm", 301)])
+
     group = ChannelConfig(concat_4c=1)
     engine = interpreter.PointerInterpreter(group)
     frame = bytearray(sdh.FRAME_BYTES)
@@ -92,6 +109,33 @@ def interpreter_rules():
     expect("group members in NORM after three indications", bool(decisions[2].norm[4]), True)
     expect("member with eight other values in LOP", [bool(d.lop[8]) for d in decisions[11:13]], [False, True])
     expect("member receiving pointers raises CI_MISMATCH", decisions[8].ci_mismatch, True)
+
+    def pointer_row(values):
+        frame = bytearray(sdh.FRAME_BYTES)
+        base = sdh.POINTER_ROW * sdh.ROW_BYTES
+        for au4, (h1, h2) in values.items():
+            frame[base + au4], frame[base + sdh.ROUND_BYTES + au4] = h1, h2
+        return memoryview(frame)
+
+    engine = interpreter.PointerInterpreter(group)
+    wrong_ndf = [0x1B, 0xDB, 0xBB, 0x8B]
+    other_ss = [0x93, 0x97, 0x9F]
+    lop = []
+    for number in range(14):
+        values = {0: pointer(10)}
+        for member in (4, 8):
+            values[member] = (0x9B if number < 3 else wrong_ndf[(number + member // 4) % 4], 0xFF)
+        values[12] = (0x9B if number < 3 else other_ss[number % 3], 0xFF)
+        lop.append(bool(engine.frame(pointer_row(values), number).lop[4:13:4].any()))
+    expect("indication with one NDF bit wrong or other SS bits keeps the members", lop[3:], [False] * 11)
+
+    engine = interpreter.PointerInterpreter(ChannelConfig())
+    norm = []
+    for number in range(8):
+        value = 100 if number < 3 else 101
+        norm.append(bool(engine.frame(pointer_row({0: pointer(value)}), number, number != 3).norm[0]))
+    expect("after frames not read, the pointer is found again", norm, [False, False, True, False, False, True, True, True])
+    expect("pointer found again", engine.states[0].pointer, 101)
     return failures
 
 

@@ -35,6 +35,7 @@ class PointerState:
     new_value: int = -1
     new_count: int = 0
     invalid_count: int = 0
+    ndf_count: int = 0
     ais_count: int = 0
     concatenation_count: int = 0
     wrong_kind: int = 0
@@ -85,9 +86,10 @@ class PointerInterpreter:
             if current.right_kind >= MISMATCH_FRAMES:
                 current.mismatch = False
 
-    def accept(self, current, value):
+    def accept(self, current, value, adjusted):
         current.pointer = value
-        current.since_change = 0
+        if adjusted:
+            current.since_change = 0
         current.new_count = 0
         current.invalid_count = 0
         current.ais_count = 0
@@ -102,16 +104,27 @@ class PointerInterpreter:
         if sdh.is_ais(h1, h2):
             current.invalid_count = 0
             current.new_count = 0
+            current.ndf_count = 0
             current.ais_count += 1
             if current.state != AIS and current.ais_count >= AIS_FRAMES:
                 self.enter(au4, AIS, number)
         elif sdh.ndf_is_enabled(h1) and valid:
-            if current.state != NORM:
-                self.enter(au4, NORM, number)
-            self.accept(current, value)
-            self.events.ndf_accepted += 1
+            # LOP is left only by three equal new values or AU-AIS
+            current.ais_count = 0
+            current.new_count = 0
+            current.invalid_count = 0
+            if current.state != LOP:
+                current.ndf_count += 1
+                if current.state == NORM and current.ndf_count >= LOP_FRAMES:
+                    current.ndf_count = 0
+                    self.enter(au4, LOP, number)
+                else:
+                    self.enter(au4, NORM, number)
+                    self.accept(current, value, True)
+                    self.events.ndf_accepted += 1
         else:
             current.ais_count = 0
+            current.ndf_count = 0
             kind = "invalid"
             if sdh.ndf_is_normal(h1):
                 if current.state == NORM:
@@ -119,10 +132,8 @@ class PointerInterpreter:
                     decrement = sdh.majority_inverted(value, current.pointer, sdh.D_BITS)
                     if valid and value == current.pointer:
                         kind = "same"
-                    elif increment != decrement:
+                    elif increment != decrement and current.since_change >= ADJUST_SPACING:
                         kind = "inc" if increment else "dec"
-                        if current.since_change < ADJUST_SPACING:
-                            kind = "invalid"
                     elif valid:
                         kind = "new"
                 elif valid:
@@ -133,29 +144,37 @@ class PointerInterpreter:
                 current.invalid_count = 0
             elif kind in ("inc", "dec"):
                 step = 1 if kind == "inc" else -1
-                self.accept(current, sdh.step_pointer(current.pointer, step))
+                self.accept(current, sdh.step_pointer(current.pointer, step), True)
                 if step > 0:
                     self.events.increments[au4] += 1
                 else:
                     self.events.decrements[au4] += 1
-            elif kind == "new":
-                current.invalid_count = 0
-                if value == current.new_value:
+            else:
+                # a new value also counts as invalid until three equal ones are taken
+                current.invalid_count += 1
+                if kind == "new" and value == current.new_value and current.new_count:
                     current.new_count += 1
-                else:
+                elif kind == "new":
                     current.new_value = value
                     current.new_count = 1
+                else:
+                    current.new_count = 0
                 if current.new_count >= EQUAL_POINTERS:
-                    if current.state != NORM:
-                        self.enter(au4, NORM, number)
-                    self.accept(current, value)
-            else:
-                current.new_count = 0
-                current.invalid_count += 1
-                if current.state != LOP and current.invalid_count >= LOP_FRAMES:
+                    self.enter(au4, NORM, number)
+                    self.accept(current, value, False)
+                elif current.state != LOP and current.invalid_count >= LOP_FRAMES:
                     self.enter(au4, LOP, number)
         current.since_change += 1
         return step
+
+    def lose_frames(self):
+        """Frames not read: no pointer is used until it has been found again, as after a reset."""
+        for au4, current in enumerate(self.states):
+            fresh = PointerState()
+            fresh.wrong_kind = current.wrong_kind
+            fresh.right_kind = current.right_kind
+            fresh.mismatch = current.mismatch
+            self.states[au4] = fresh
 
     def member(self, au4, h1, h2, number):
         current = self.states[au4]
@@ -185,7 +204,9 @@ class PointerInterpreter:
             if current.state != LOP and current.invalid_count >= LOP_FRAMES:
                 self.enter(au4, LOP, number)
 
-    def frame(self, data, number):
+    def frame(self, data, number, contiguous=True):
+        if not contiguous:
+            self.lose_frames()
         row = data[sdh.POINTER_ROW * sdh.ROW_BYTES:]
         steps = np.zeros(sdh.AU4_COUNT, dtype=np.int64)
         for members in self.groups:

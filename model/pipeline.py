@@ -32,7 +32,7 @@ def receive(odu2, scenario):
         client = odu_receive.demap_opu1(tributaries[channel], odu2, config.bmp)
         framed = framer.frame_stm16(client)
         pointers = interpreter.PointerInterpreter(config)
-        decisions = [pointers.frame(frame.data, frame.number) for frame in framed.frames]
+        decisions = [pointers.frame(frame.data, frame.number, frame.contiguous) for frame in framed.frames]
         logs = writer.write_store(framed, decisions, config, client.oof)
         results.append(ChannelResult(client, framed, pointers, decisions, logs, None))
     return results

@@ -162,7 +162,7 @@ def is_ais(h1, h2):
 
 
 def is_concatenation(h1, h2):
-    return (h1 & 0xF3) == 0x93 and h2 == 0xFF
+    return ndf_is_enabled(h1) and (h1 & 0x3) == 0x3 and h2 == 0xFF
 
 
 def majority_inverted(value, reference, mask):
