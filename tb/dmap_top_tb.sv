@@ -1304,7 +1304,8 @@ module dmap_top_tb;
   // three frames, the last with the data moved, and an increment one, two or three frames later;
   // AU-4 5 its pointer with SS bits 00, 01 and 11. Channel 2: the members of two groups get the
   // concatenation indication with one NDF bit wrong or other SS bits. Channel 3: four frames
-  // with every A1 and A2 errored, and justifications in the fourth and the next.
+  // with every A1 and A2 errored, and justifications of AU-4s 1 to 6 in the fourth and of 7 to
+  // 12 in the next.
   task automatic test_pointers();
     int base;
     int active [4][16];
@@ -1401,16 +1402,12 @@ module dmap_top_tb;
         u_monitor.expect_recentre(3, 1);
         u_source.request_oof[3] = 4;
       end
-      if (step == 3) begin
-        u_source.request_inc[3][1] = 1;
-        u_source.request_inc[3][2] = 1;
-        u_source.request_dec[3][3] = 1;
-      end
-      if (step == 4) begin
-        u_source.request_inc[3][4] = 1;
-        u_source.request_dec[3][5] = 1;
-        u_source.request_dec[3][6] = 1;
-      end
+      // which stale pointer shows depends on where the generator reads its first J1
+      if (step == 3 || step == 4)
+        for (int n = (step == 3) ? 1 : 7; n <= ((step == 3) ? 6 : 12); n++) begin
+          if (n % 2 == 1) u_source.request_inc[3][n] = 1;
+          else u_source.request_dec[3][n] = 1;
+        end
 
       wait_source_sample(base + 1 + step);
       check_pointer_step(step);
@@ -1441,7 +1438,7 @@ module dmap_top_tb;
     // the stimulus went out as meant
     for (int n = 1; n <= 3; n++)
       if (u_source.sent_inc[1][n] - sent[1][n] != 1) fail($sformatf("channel 1 AU-4 %0d: increment not sent", n));
-    for (int n = 1; n <= 6; n++)
+    for (int n = 1; n <= 12; n++)
       if (u_source.sent_inc[3][n] + u_source.sent_dec[3][n] - sent[3][n] != 1)
         fail($sformatf("channel 3 AU-4 %0d: justification not sent", n));
   endtask
