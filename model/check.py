@@ -136,6 +136,15 @@ def interpreter_rules():
         norm.append(bool(engine.frame(pointer_row({0: pointer(value)}), number, number != 3).norm[0]))
     expect("after frames not read, the pointer is found again", norm, [False, False, True, False, False, True, True, True])
     expect("pointer found again", engine.states[0].pointer, 101)
+
+    engine = interpreter.PointerInterpreter(ChannelConfig())
+    found = []
+    for number in range(5):
+        value = pointer(200, enabled=True) if number == 3 else pointer(100)
+        decision = engine.frame(pointer_row({0: value}), number, number != 3)
+        found.append((bool(decision.norm[0]), bool(decision.lop[0]), int(decision.pointer[0])))
+    expect("after frames not read, an NDF enabled value is taken at once and no LOP is shown",
+           found[2:], [(True, False, 100), (True, False, 200), (True, False, 200)])
     return failures
 
 

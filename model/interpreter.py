@@ -7,6 +7,7 @@ from . import sdh
 NORM = "norm"
 AIS = "ais"
 LOP = "lop"
+SEARCH = "search"
 
 ADJUST_SPACING = 4
 EQUAL_POINTERS = 3
@@ -109,10 +110,11 @@ class PointerInterpreter:
             if current.state != AIS and current.ais_count >= AIS_FRAMES:
                 self.enter(au4, AIS, number)
         elif sdh.ndf_is_enabled(h1) and valid:
-            # LOP is left only by three equal new values or AU-AIS
+            # LOP is left only by three equal new values or AU-AIS, but every NDF enabled holds off adjustments
             current.ais_count = 0
             current.new_count = 0
             current.invalid_count = 0
+            current.since_change = 0
             if current.state != LOP:
                 current.ndf_count += 1
                 if current.state == NORM and current.ndf_count >= LOP_FRAMES:
@@ -168,13 +170,15 @@ class PointerInterpreter:
         return step
 
     def lose_frames(self):
-        """Frames not read: no pointer is used until it has been found again, as after a reset."""
+        """Frames not read: a pointer in use is searched for again, and every run of values starts again."""
         for au4, current in enumerate(self.states):
-            fresh = PointerState()
-            fresh.wrong_kind = current.wrong_kind
-            fresh.right_kind = current.right_kind
-            fresh.mismatch = current.mismatch
-            self.states[au4] = fresh
+            if current.state == NORM and self.first_of[au4] == au4:
+                current.state = SEARCH
+            current.new_count = 0
+            current.invalid_count = 0
+            current.ndf_count = 0
+            current.ais_count = 0
+            current.concatenation_count = 0
 
     def member(self, au4, h1, h2, number):
         current = self.states[au4]
