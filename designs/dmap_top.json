@@ -74,7 +74,8 @@
       "+test=network",
       "+test=alarms",
       "+test=framing",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=pointers"
     ]
   },
   "spec": "doc/plan.rst",
