@@ -383,7 +383,7 @@ include scripts/eco.mk
 # signoff lists them without starting the build.
 SUBMAKE = $(MAKE)
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
-SIGNOFF_CHECKS := check-rules check-x check-scan check-flat-timing check-clock check-ir check-models check-models-faults
+SIGNOFF_CHECKS := check-rules check-x check-rdc check-scan check-flat-timing check-clock check-ir check-models check-models-faults
 
 # The ECO top's checks read its folder, its whole sign-off run and the
 # patched RTL, and write folders of their own. check-models-faults is not
@@ -391,7 +391,8 @@ SIGNOFF_CHECKS := check-rules check-x check-scan check-flat-timing check-clock c
 # which the ECO leaves as it is.
 ECO_CHECKS := $(filter-out check-models-faults,$(SIGNOFF_CHECKS))
 ECO_CHECK_SETTINGS = TOP_DIR=$(ECO_DIR) TOP_SIGNOFF_DIR=$(BUILD_ROOT)/signoff/dmap_top_eco \
-  XCHECK_RTL_FILES="$(eco_design_files)" CHECKS_DIR=$(BUILD_ROOT)/checks-eco LAYOUT_CHECKS_DIR=$(BUILD_ROOT)/checks2-eco
+  XCHECK_RTL_FILES="$(eco_design_files)" RDC_RTL_FILES="$(eco_design_files)" CHECKS_DIR=$(BUILD_ROOT)/checks-eco \
+  LAYOUT_CHECKS_DIR=$(BUILD_ROOT)/checks2-eco
 
 SIGNOFF_STEPS := build build-eco signoff-dmap_channel signoff-dmap_top signoff-dmap_top_eco \
   $(SIGNOFF_CHECKS) $(addsuffix -eco,$(ECO_CHECKS)) handoff

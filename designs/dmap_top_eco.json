@@ -72,7 +72,10 @@
     "plusargs": [
       "+test=workload",
       "+test=network",
-      "+test=alarms"
+      "+test=alarms",
+      "+test=framing",
+      "+test=alignment",
+      "+test=pointers"
     ]
   },
   "spec": "doc/plan.rst",

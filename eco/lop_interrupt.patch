@@ -1,5 +1,5 @@
 diff --git a/rtl/top/ahb_regs.sv b/rtl/top/ahb_regs.sv
-index 378866a..7f4c7a1 100644
+index 3163595..91eef54 100644
 --- a/rtl/top/ahb_regs.sv
 +++ b/rtl/top/ahb_regs.sv
 @@ -65,6 +65,11 @@ module ahb_regs (
@@ -14,7 +14,7 @@ index 378866a..7f4c7a1 100644
  
    // configuration kept as {margin, threshold, filter_shift, concat_16c, concat_4c, bmp, enable}
    // verilator lint_off UNUSEDSIGNAL
-@@ -119,6 +124,8 @@ module ahb_regs (
+@@ -124,6 +129,8 @@ module ahb_regs (
  
    logic [3:0]  cfg_select;
    logic [3:0]  latch_select;
@@ -23,7 +23,7 @@ index 378866a..7f4c7a1 100644
    logic        write_ctrl;
    logic        write_irq_status;
    logic        write_irq_enable;
-@@ -134,6 +141,9 @@ module ahb_regs (
+@@ -139,6 +146,9 @@ module ahb_regs (
    logic [15:0]  tx_ais [4];
    logic [4:0]   alarm_previous [4];
    logic [4:0]   alarm_latch [4];
@@ -33,7 +33,7 @@ index 378866a..7f4c7a1 100644
    logic [19:0]  config_register [4];
  
    // address phase
-@@ -330,6 +340,8 @@ module ahb_regs (
+@@ -366,6 +376,8 @@ module ahb_regs (
      for (int k = 0; k < 4; k++) begin
        cfg_select[k] = write_phase && phase_address[9:6] == 4'h1 && phase_address[5:4] == 2'(k) && phase_address[3:0] == CHANNEL_CFG;
        latch_select[k] = write_phase && phase_address[9:6] == 4'h1 && phase_address[5:4] == 2'(k) && phase_address[3:0] == CHANNEL_ALARM_LATCH;
@@ -42,7 +42,7 @@ index 378866a..7f4c7a1 100644
      end
    end
  
-@@ -345,6 +357,9 @@ module ahb_regs (
+@@ -381,6 +393,9 @@ module ahb_regs (
        for (int k = 0; k < 4; k++) begin
          alarm_previous[k] <= 5'd0;
          alarm_latch[k] <= 5'd0;
@@ -52,7 +52,7 @@ index 378866a..7f4c7a1 100644
        end
      end else begin
        if (write_irq_enable) begin
-@@ -357,6 +372,11 @@ module ahb_regs (
+@@ -393,6 +408,11 @@ module ahb_regs (
        for (int k = 0; k < 4; k++) begin
          alarm_previous[k] <= alarm[k];
          alarm_latch[k] <= (alarm[k] & ~alarm_previous[k]) | (alarm_latch[k] & ~(latch_select[k] ? ahb_hwdata[4:0] : 5'd0));
@@ -64,7 +64,7 @@ index 378866a..7f4c7a1 100644
        end
  
        ahb_irq <= (irq_status & irq_enable) != 6'd0;
-@@ -365,7 +385,7 @@ module ahb_regs (
+@@ -401,7 +421,7 @@ module ahb_regs (
  
    always_comb begin
      for (int k = 0; k < 4; k++) begin
@@ -73,7 +73,7 @@ index 378866a..7f4c7a1 100644
      end
      irq_status[5:4] = irq_sticky;
    end
-@@ -504,6 +524,8 @@ module ahb_regs (
+@@ -554,6 +574,8 @@ module ahb_regs (
            CHANNEL_AIS: register_data = {16'd0, ais[k]};
            CHANNEL_TX_AIS: register_data = {16'd0, tx_ais[k]};
            CHANNEL_ALARM_LATCH: register_data = {27'd0, alarm_latch[k]};
@@ -142,10 +142,10 @@ index 4043021..f36ac4d 100644
      logic [9:0] field;
      field = 10'(value);
 diff --git a/tb/dmap_top_tb.sv b/tb/dmap_top_tb.sv
-index d19aa63..60e1743 100644
+index 70c78b0..dfbc420 100644
 --- a/tb/dmap_top_tb.sv
 +++ b/tb/dmap_top_tb.sv
-@@ -383,6 +383,133 @@ module dmap_top_tb;
+@@ -406,6 +406,133 @@ module dmap_top_tb;
      if (value != 32'(expected)) fail($sformatf("%s: channel %0d counter %0d is %0d, expected %0d", what, k, index, value, expected));
    endtask
  
@@ -279,7 +279,7 @@ index d19aa63..60e1743 100644
    task automatic measure_throughput();
      real window_from = 0.0;
      int limit;
-@@ -458,6 +585,7 @@ module dmap_top_tb;
+@@ -481,6 +608,7 @@ module dmap_top_tb;
            fail($sformatf("channel %0d AU-4 %0d sent a new pointer while pulses were missing", k, g));
      expect_clean_alarms("steady traffic");
  
@@ -287,7 +287,7 @@ index d19aa63..60e1743 100644
      control_latches();
      control_counts();
      control_odu_reset();
-@@ -491,7 +619,8 @@ module dmap_top_tb;
+@@ -514,7 +642,8 @@ module dmap_top_tb;
      bit error;
      int waits;
      logic [11:0] unlisted [9];
@@ -297,7 +297,7 @@ index d19aa63..60e1743 100644
  
      // an access in the first cycle after ahb_rst_n, with odu and sys still in reset
      ahb_cycles(3);
-@@ -507,8 +636,23 @@ module dmap_top_tb;
+@@ -530,8 +659,23 @@ module dmap_top_tb;
      for (int k = 0; k < 4; k++) begin
        expect_reg(channel_reg(k, REG_CFG), CFG_RESET, 32'hFFFFFFFF, "CFG reset value");
        expect_reg(channel_reg(k, REG_ALARM_LATCH), 0, 32'hFFFFFFFF, "ALARM_LATCH reset value");
@@ -321,7 +321,7 @@ index d19aa63..60e1743 100644
      reg_write(12'h014, 32'hFFFFFFFF);
      reg_write(12'hC00, 32'hFFFFFFFF);
      for (int i = 0; i < 9; i++) expect_reg(unlisted[i], 0, 32'hFFFFFFFF, "unlisted address");
-@@ -559,6 +703,36 @@ module dmap_top_tb;
+@@ -582,6 +726,36 @@ module dmap_top_tb;
      reg_write(REG_IRQ_ENABLE, 0);
    endtask
  
@@ -358,7 +358,7 @@ index d19aa63..60e1743 100644
    task automatic control_latches();
      logic [31:0] data;
      logic [31:0] status;
-@@ -731,25 +905,63 @@ module dmap_top_tb;
+@@ -754,25 +928,63 @@ module dmap_top_tb;
      if (pending) fail("received adjustments not sent before odu_rst_n");
      sys_cycles(1000);
      snapshot();
@@ -425,7 +425,7 @@ index d19aa63..60e1743 100644
      snapshot();
      for (int k = 0; k < 4; k++) begin
        for (int i = 0; i < 32; i++) expect_count(k, i, 0, "received adjustments after odu_rst_n");
-@@ -769,6 +981,9 @@ module dmap_top_tb;
+@@ -792,6 +1004,9 @@ module dmap_top_tb;
      read_count(0, EV_NDF_TX, kept);
      read_count(0, EV_NDF_TX, kept);
      if (kept == 0) fail("no generated NDF counted before sys_rst_n");
@@ -435,7 +435,7 @@ index d19aa63..60e1743 100644
      sys_cycles(3000);
  
      // sys_rst_n falls while a COUNT read waits for its answer
-@@ -790,18 +1005,44 @@ module dmap_top_tb;
+@@ -813,18 +1028,44 @@ module dmap_top_tb;
          u_ahb.read(count_reg(2, EV_B1), data, error);
          if (!error || u_ahb.item_waits[0] > 2)
            fail($sformatf("COUNT read with sys alone in reset: error %0d after %0d wait states", error, u_ahb.item_waits[0]));
@@ -481,7 +481,7 @@ index d19aa63..60e1743 100644
      snapshot();
      for (int k = 0; k < 4; k++) begin
        for (int i = 0; i < 32; i++) expect_count(k, i, 0, "received adjustments after sys_rst_n");
-@@ -828,6 +1069,7 @@ module dmap_top_tb;
+@@ -851,6 +1092,7 @@ module dmap_top_tb;
      reg_write(channel_reg(3, REG_CFG), cfg_value[3]);
      sys_cycles(2000);
      u_monitor.expect_recentre(0, 1);
@@ -489,7 +489,7 @@ index d19aa63..60e1743 100644
  
      // the reset ends just after the pointer row, so that the stores are recentred well before
      // the first new pointer of the next frame
-@@ -840,15 +1082,26 @@ module dmap_top_tb;
+@@ -863,15 +1105,26 @@ module dmap_top_tb;
      if (error || data != CFG_RESET) fail($sformatf("CFG read in the first cycle after ahb_rst_n: %08h error %0d", data, error));
      for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_CFG), CFG_RESET, 32'hFFFFFFFF, "CFG after ahb_rst_n");
      expect_reg(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE after ahb_rst_n");
@@ -516,7 +516,7 @@ index d19aa63..60e1743 100644
      snapshot();
      expect_count(0, EV_RECENTRE, 0, "recentres after the new pointers");
      expect_count(0, EV_NDF_TX, 16, "generated NDF after BMP changed");
-@@ -899,12 +1152,18 @@ module dmap_top_tb;
+@@ -1009,12 +1262,18 @@ module dmap_top_tb;
      adjust_skip[2][5] = 1;
      adjust_skip[2][9] = 1;
      adjust_skip[1][2] = 1;
@@ -535,7 +535,7 @@ index d19aa63..60e1743 100644
      wait_output_word(4500);
      snapshot();
      for (int k = 0; k < 4; k++)
-@@ -924,6 +1183,8 @@ module dmap_top_tb;
+@@ -1034,6 +1293,8 @@ module dmap_top_tb;
      u_source.request_ais[2][5] = 6;
      u_monitor.expect_recentre_stream(2, 9, 1);
      u_source.request_lop[2][9] = 9;
@@ -544,7 +544,7 @@ index d19aa63..60e1743 100644
      u_monitor.disturb(1, 2, 1);
      u_source.request_ais[1][2] = 6;
  
-@@ -939,6 +1200,7 @@ module dmap_top_tb;
+@@ -1049,6 +1310,7 @@ module dmap_top_tb;
      expect_reg(channel_reg(2, REG_LOP), 32'h0200, 32'hFFFF, "LOP");
      expect_reg(channel_reg(2, REG_AIS), 32'h0000, 32'h0200, "AIS during LOP");
      expect_reg(channel_reg(2, REG_TX_AIS), 32'h0200, 32'hFFDF, "AU-AIS sent during LOP");
@@ -552,7 +552,7 @@ index d19aa63..60e1743 100644
      if (adjust_for > 9) sys_cycles((adjust_for - 9) * FRAME_WORDS - FRAME_WORDS / 2);
      wait_locked(lock_frames, "after the received failures");
  
-@@ -999,6 +1261,8 @@ module dmap_top_tb;
+@@ -1109,6 +1371,8 @@ module dmap_top_tb;
      expect_count(2, EV_AIS_RX, 1, "received AU-AIS entered");
      expect_count(2, EV_LOP, 1, "LOP entered");
      expect_count(2, EV_NDF_RX, 1, "received NDF after LOP");
@@ -561,7 +561,7 @@ index d19aa63..60e1743 100644
      expect_count(1, EV_NDF_RX, 1, "received NDF after AU-AIS of a group");
      read_count(1, EV_AIS_RX, value);
      if (value == 0) fail("received AU-AIS of a group not counted");
-@@ -1029,6 +1293,40 @@ module dmap_top_tb;
+@@ -1139,6 +1403,40 @@ module dmap_top_tb;
        count = u_monitor.channel_adjustments(2, g) - seen_a[2][g];
        if (count != 0) fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications with the fill inside a margin of 59", g, count));
      end
@@ -602,7 +602,7 @@ index d19aa63..60e1743 100644
    endtask
  
    // new pointers with NDF on single AU-4s while sys_clk stands, so that nothing leaves the queue
-@@ -1098,6 +1396,7 @@ module dmap_top_tb;
+@@ -1208,6 +1506,7 @@ module dmap_top_tb;
        expect_count(k, EV_OVERFLOW, queued_ndf[k] > QUEUE_DEPTH ? queued_ndf[k] - QUEUE_DEPTH : 0, "events lost while sys_clk stood");
      end
      for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_ALARM_LATCH), 32'h1F);
@@ -610,7 +610,7 @@ index d19aa63..60e1743 100644
  
      // STM-16 OOF from the fourth errored A1/A2 pattern until the pattern has been back for two frames
      stm_start = u_source.stm_frames[3];
-@@ -1124,6 +1423,15 @@ module dmap_top_tb;
+@@ -1234,6 +1533,15 @@ module dmap_top_tb;
      expect_count(3, EV_ODU_OOF, 1, "ODU1 OOF after five errored FAS");
      expect_reg(channel_reg(0, REG_ALARM_LATCH), 32'h00, 32'h1F, "ALARM_LATCH after errors short of OOF");
      expect_reg(channel_reg(3, REG_ALARM_LATCH), 32'h05, 32'h1F, "ALARM_LATCH after STM-16 and ODU1 OOF");
@@ -626,7 +626,7 @@ index d19aa63..60e1743 100644
      expect_reg(REG_IRQ_STATUS, 32'h08, 32'h09, "IRQ_STATUS after OOF");
      if (!ahb_irq) fail("ahb_irq low with a latched alarm enabled");
      reg_write(channel_reg(3, REG_ALARM_LATCH), 32'h1F);
-@@ -1184,6 +1492,7 @@ module dmap_top_tb;
+@@ -1294,6 +1602,7 @@ module dmap_top_tb;
      // ENABLE cleared and set again by two writes back to back, so that the channel is disabled
      // for under one round: every AU-4 must still recentre and send a new pointer
      snapshot();
@@ -634,7 +634,7 @@ index d19aa63..60e1743 100644
      u_monitor.expect_recentre(0, 1);
      for (int i = 0; i < 2; i++) begin
        u_ahb.item_write[i] = 1;
-@@ -1194,6 +1503,8 @@ module dmap_top_tb;
+@@ -1304,6 +1613,8 @@ module dmap_top_tb;
      @(posedge ahb_clk);
      u_ahb.run(2);
      wait_channel_locked(0, 3, "after ENABLE was cleared and set");
@@ -643,7 +643,7 @@ index d19aa63..60e1743 100644
      snapshot();
      expect_count(0, EV_RECENTRE, 16, "recentres after ENABLE was cleared and set");
      expect_count(0, EV_NDF_TX, 16, "generated NDF after ENABLE was cleared and set");
-@@ -1203,6 +1514,306 @@ module dmap_top_tb;
+@@ -1313,6 +1624,306 @@ module dmap_top_tb;
      reg_write(channel_reg(0, REG_CFG), cfg_word(0, 0, 4'b0000, 0, 4, 4, 16));
      sys_cycles(300);
      expect_reg(channel_reg(0, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent by a disabled channel");
@@ -949,8 +949,8 @@ index d19aa63..60e1743 100644
 +    reset_alarm_enables();
    endtask
  
-   initial begin
-@@ -1221,6 +1832,7 @@ module dmap_top_tb;
+   // framing: four errored A1/A2 patterns on channels 0 to 2 whose OOF falls in the output's
+@@ -1644,6 +2255,7 @@ module dmap_top_tb;
      case (test_name)
        "workload": watchdog_frames = 36;
        "network": watchdog_frames = 36;

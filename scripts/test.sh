@@ -35,6 +35,8 @@ step clock-model-faults make check-clock-model-faults
 step reset-x make check-x XCHECK_NETLISTS=rtl
 step reset-crossings make check-rdc
 step reset-crossings-faults make check-rdc-faults
+step reset-crossings-eco make check-rdc CHECKS_DIR=build/checks-eco \
+  RDC_RTL_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("designs/dmap_top_eco.json"))["files"]))')"
 step flow-channel make ci-flow THREADS="$threads"
 step early-channel signoff run signoff/dmap_channel.toml --early build/dmap_channel/gplace.odb -j "$threads" --out $out/ci-early-dmap_channel
 step synth-top make synth LEVEL=dmap_top THREADS="$threads"
