@@ -162,19 +162,22 @@ the input falls, and passes the input straight through in test mode.
    * - ``link_reset_odu_n``
      - odu
      - ``odu_rst_n`` and ``sys_rst_n``
-     - odu ends of the crossings: store write pointers and their Gray
-       registers, failure levels, the event queue's write side, the
-       configuration acknowledge
+     - no flop. The odu side reads it as the level ``sys_up`` through a
+       synchronizer on ``odu_clk``
    * - ``link_reset_sys_n``
      - sys
      - ``odu_rst_n`` and ``sys_rst_n``
-     - sys ends of the crossings: synchronizers of write pointers and
-       failure levels, the event queue's read side, the configuration request
+     - no flop. The sys side reads it as the level ``odu_up`` through a
+       synchronizer on ``sys_clk``
 
-A reset of either domain therefore clears both ends of every crossing
-together, so neither end can see a stale pointer or toggle from the other
-(DR-2, DR-3). The failure synchronizers reset to "failed", so the generator
-sends AU-AIS and recentres after any reset.
+Every flop is cleared asynchronously by its own domain's reset alone, so no
+flop that the other domain samples clears at a moment unrelated to that
+domain's clock. While a side sees the other side down, it clears or holds
+its end of each crossing on its own clock edge: the store writer stops and
+clears its write state, each half of the event queue empties, the
+configuration request and acknowledge fall, and the generator treats every
+AU-4 as failed, so it sends AU-AIS and recentres after any reset (DR-2, DR-3,
+TO-6).
 
 Internal signals
 ~~~~~~~~~~~~~~~~
@@ -318,16 +321,20 @@ Crossings
    * - events, odu to sys
      - asynchronous FIFO of 32 entries with Gray pointers
    * - configuration, sys to odu in the partition and ahb to sys in the top
-     - quasi-static bus loaded on a synchronized toggle
+     - quasi-static bus loaded on a synchronized request level, with a
+       returned acknowledge level
    * - alarms, sys to ahb
      - one synchronizer per level
    * - counter reads, ahb to sys and back
-     - request and acknowledge toggles with held data
+     - request and acknowledge levels with held data
    * - resets
      - each domain's reset synchronized into the domains that it talks to
 
-Each toggle pair is reset from both ends, because each end is reset by a
-reset that either domain's reset asserts.
+Each request and acknowledge pair is a pair of levels that return to 0,
+which a reset can only lower, so a reset is never read as a request or an
+answer. A side that sees the other domain's reset, as a synchronized level,
+drops its request and takes a new one only after it has seen the request low
+since the link came up.
 
 Size and the search width
 -------------------------

@@ -552,8 +552,9 @@ The counters and the snapshot keep their values over ``ahb_rst_n`` and
 Bench reach
 -----------
 
-The testbench of ``dmap_top`` has three runs, ``+test=workload``,
-``+test=network`` and ``+test=alarms``. The table names, for each register,
+The testbench of ``dmap_top`` has six runs, ``+test=workload``,
+``+test=network``, ``+test=alarms``, ``+test=framing``,
+``+test=alignment`` and ``+test=pointers``. The table names, for each register,
 the run and the task of the testbench that reads or writes it and compares
 what it reads. Every register access of the testbench also checks the
 response and, except for a ``COUNT`` read, that it had no wait state.
