@@ -991,6 +991,8 @@ module dmap_top_tb;
     int seen_next [4][16];
     int adjust_for = 12;
     int margin_frames = 6;
+    int quiet_margin = 54;
+    int ndf_sent;
     int last;
     int count;
     logic [31:0] value;
@@ -1023,6 +1025,7 @@ module dmap_top_tb;
         sent_a[k][g] = adjust_increment[k][g] ? u_source.sent_inc[k][g] : u_source.sent_dec[k][g];
         u_source.last_adjust[k][g] = u_source.stm_frames[k] - 4 + g % 4;
       end
+    ndf_sent = u_source.sent_ndf[2][9];
 
     // received adjustments at the fastest rate, AU-AIS, LOP and OOF, all at once
     keep_adjusting = 1;
@@ -1108,7 +1111,8 @@ module dmap_top_tb;
     // the failures, as counted and latched
     expect_count(2, EV_AIS_RX, 1, "received AU-AIS entered");
     expect_count(2, EV_LOP, 1, "LOP entered");
-    expect_count(2, EV_NDF_RX, 1, "received NDF after LOP");
+    // the source ends its LOP with one NDF, which is not taken in LOP
+    expect_count(2, EV_NDF_RX, 0, "received NDF in LOP");
     expect_count(1, EV_NDF_RX, 1, "received NDF after AU-AIS of a group");
     read_count(1, EV_AIS_RX, value);
     if (value == 0) fail("received AU-AIS of a group not counted");
@@ -1123,27 +1127,52 @@ module dmap_top_tb;
     if (ahb_irq) fail("ahb_irq high with no alarm latched");
 
     // the stimulus reached what it was meant to
+    if (u_source.sent_ndf[2][9] - ndf_sent != 1)
+      fail($sformatf("%0d NDF sent at the end of the LOP, expected 1", u_source.sent_ndf[2][9] - ndf_sent));
     if (u_source.sent_tsjc_errors[0] != 6) fail($sformatf("%0d ODTU12 JC copies sent in error, expected 6", u_source.sent_tsjc_errors[0]));
     for (int k = 0; k < 4; k += 3)
       if (u_source.njo_lanes[k][0] == 0 || u_source.njo_lanes[k][1] == 0 || u_source.njo_lanes[k][2] == 0)
         fail($sformatf("channel %0d: NJO data bytes in lanes %0d %0d %0d, expected some in each", k, u_source.njo_lanes[k][0],
                        u_source.njo_lanes[k][1], u_source.njo_lanes[k][2]));
 
-    // a margin of 59 words leaves the stores of channel 2 alone. The override at 63 has held every fill
-    // within a word of 64, and at -100 ppm the fill falls by about one word in 12 frames.
-    reg_write(channel_reg(2, REG_CFG), cfg_word(1, 0, 4'b0000, 0, 7, 15, 59));
+    // A margin of 54 leaves the stores of channel 2 alone. The override at 63 has justified at every
+    // fourth frame while a store's fill, apart from the up to 3 words of the overhead phase, stood at
+    // 60 or less, and the received increments came at most every fourth frame. One increment not yet
+    // answered and -100 ppm over the 14 frames of increments (1.1 words) take that fill to 57.9 at
+    // worst, so every sample stays above 54.
+    reg_write(channel_reg(2, REG_CFG), cfg_word(1, 0, 4'b0000, 0, 7, 15, quiet_margin));
     wait_frames(1);
     for (int g = 0; g < 16; g++) seen_a[2][g] = u_monitor.channel_adjustments(2, g);
     wait_frames(margin_frames);
     for (int g = 0; g < 16; g++) begin
       count = u_monitor.channel_adjustments(2, g) - seen_a[2][g];
-      if (count != 0) fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications with the fill inside a margin of 59", g, count));
+      if (count != 0)
+        fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications with the fill inside a margin of %0d", g, count, quiet_margin));
     end
   endtask
 
   // new pointers with NDF on single AU-4s while sys_clk stands, so that nothing leaves the queue
   localparam int QUEUE_DEPTH = 32;
   int queued_ndf [4] = '{35, 0, 0, 37};
+  localparam int FOUND_FRAMES = 8;
+
+  // every AU-4 out of LOP and AIS, so that an NDF is taken
+  task automatic wait_pointers_found(input int k, input int limit, input string what);
+    logic [31:0] lop;
+    logic [31:0] ais;
+    int waited;
+    waited = 0;
+    reg_read(channel_reg(k, REG_LOP), lop);
+    reg_read(channel_reg(k, REG_AIS), ais);
+    while ((lop[15:0] != 0 || ais[15:0] != 0) && waited < limit * FRAME_WORDS) begin
+      sys_cycles(500);
+      waited += 500;
+      reg_read(channel_reg(k, REG_LOP), lop);
+      reg_read(channel_reg(k, REG_AIS), ais);
+    end
+    if (lop[15:0] != 0 || ais[15:0] != 0)
+      fail($sformatf("%s: channel %0d LOP %04h AIS %04h after %0d frames", what, k, lop[15:0], ais[15:0], limit));
+  endtask
 
   task automatic fill_event_queues();
     int left [4];
@@ -1193,9 +1222,11 @@ module dmap_top_tb;
     start_traffic();
     reg_write(REG_IRQ_ENABLE, 32'h0F);
 
-    // the new pointers after AU-AIS are counted before the queues are filled
+    // every AU-4 starts in LOP, so the queues are filled once each has found its pointer, and
+    // the new pointers after AU-AIS are counted before that
     for (int k = 0; k < 4; k += 3)
       for (int g = 0; g < 16; g++) while (u_monitor.is_first(k, g) && u_source.sent_ndf[k][g] == 0) @(posedge odu_clk);
+    for (int k = 0; k < 4; k += 3) wait_pointers_found(k, FOUND_FRAMES, "pointers found before the queued NDFs");
     sys_cycles(2000);
     snapshot();
     sys_clock_stopped = 1;
