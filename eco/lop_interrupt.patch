@@ -142,7 +142,7 @@ index 4043021..f36ac4d 100644
      logic [9:0] field;
      field = 10'(value);
 diff --git a/tb/dmap_top_tb.sv b/tb/dmap_top_tb.sv
-index 70c78b0..dfbc420 100644
+index e173c91..db0102c 100644
 --- a/tb/dmap_top_tb.sv
 +++ b/tb/dmap_top_tb.sv
 @@ -406,6 +406,133 @@ module dmap_top_tb;
@@ -516,7 +516,7 @@ index 70c78b0..dfbc420 100644
      snapshot();
      expect_count(0, EV_RECENTRE, 0, "recentres after the new pointers");
      expect_count(0, EV_NDF_TX, 16, "generated NDF after BMP changed");
-@@ -1009,12 +1262,18 @@ module dmap_top_tb;
+@@ -1011,12 +1264,18 @@ module dmap_top_tb;
      adjust_skip[2][5] = 1;
      adjust_skip[2][9] = 1;
      adjust_skip[1][2] = 1;
@@ -535,7 +535,7 @@ index 70c78b0..dfbc420 100644
      wait_output_word(4500);
      snapshot();
      for (int k = 0; k < 4; k++)
-@@ -1034,6 +1293,8 @@ module dmap_top_tb;
+@@ -1037,6 +1296,8 @@ module dmap_top_tb;
      u_source.request_ais[2][5] = 6;
      u_monitor.expect_recentre_stream(2, 9, 1);
      u_source.request_lop[2][9] = 9;
@@ -544,7 +544,7 @@ index 70c78b0..dfbc420 100644
      u_monitor.disturb(1, 2, 1);
      u_source.request_ais[1][2] = 6;
  
-@@ -1049,6 +1310,7 @@ module dmap_top_tb;
+@@ -1052,6 +1313,7 @@ module dmap_top_tb;
      expect_reg(channel_reg(2, REG_LOP), 32'h0200, 32'hFFFF, "LOP");
      expect_reg(channel_reg(2, REG_AIS), 32'h0000, 32'h0200, "AIS during LOP");
      expect_reg(channel_reg(2, REG_TX_AIS), 32'h0200, 32'hFFDF, "AU-AIS sent during LOP");
@@ -552,18 +552,18 @@ index 70c78b0..dfbc420 100644
      if (adjust_for > 9) sys_cycles((adjust_for - 9) * FRAME_WORDS - FRAME_WORDS / 2);
      wait_locked(lock_frames, "after the received failures");
  
-@@ -1109,6 +1371,8 @@ module dmap_top_tb;
-     expect_count(2, EV_AIS_RX, 1, "received AU-AIS entered");
+@@ -1113,6 +1375,8 @@ module dmap_top_tb;
      expect_count(2, EV_LOP, 1, "LOP entered");
-     expect_count(2, EV_NDF_RX, 1, "received NDF after LOP");
+     // the source ends its LOP with one NDF, which is not taken in LOP
+     expect_count(2, EV_NDF_RX, 0, "received NDF in LOP");
 +    expect_count(3, EV_LOP, 1, "LOP entered by the first member of a group");
-+    expect_count(3, EV_NDF_RX, 1, "received NDF after LOP of a group");
++    expect_count(3, EV_NDF_RX, 0, "received NDF in LOP of a group");
      expect_count(1, EV_NDF_RX, 1, "received NDF after AU-AIS of a group");
      read_count(1, EV_AIS_RX, value);
      if (value == 0) fail("received AU-AIS of a group not counted");
-@@ -1139,6 +1403,40 @@ module dmap_top_tb;
-       count = u_monitor.channel_adjustments(2, g) - seen_a[2][g];
-       if (count != 0) fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications with the fill inside a margin of 59", g, count));
+@@ -1149,6 +1413,40 @@ module dmap_top_tb;
+       if (count != 0)
+         fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications with the fill inside a margin of %0d", g, count, quiet_margin));
      end
 +
 +    // neither the end of the losses of pointer nor a CFG write without a group change is latched
@@ -602,7 +602,7 @@ index 70c78b0..dfbc420 100644
    endtask
  
    // new pointers with NDF on single AU-4s while sys_clk stands, so that nothing leaves the queue
-@@ -1208,6 +1506,7 @@ module dmap_top_tb;
+@@ -1239,6 +1537,7 @@ module dmap_top_tb;
        expect_count(k, EV_OVERFLOW, queued_ndf[k] > QUEUE_DEPTH ? queued_ndf[k] - QUEUE_DEPTH : 0, "events lost while sys_clk stood");
      end
      for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_ALARM_LATCH), 32'h1F);
@@ -610,7 +610,7 @@ index 70c78b0..dfbc420 100644
  
      // STM-16 OOF from the fourth errored A1/A2 pattern until the pattern has been back for two frames
      stm_start = u_source.stm_frames[3];
-@@ -1234,6 +1533,15 @@ module dmap_top_tb;
+@@ -1265,6 +1564,15 @@ module dmap_top_tb;
      expect_count(3, EV_ODU_OOF, 1, "ODU1 OOF after five errored FAS");
      expect_reg(channel_reg(0, REG_ALARM_LATCH), 32'h00, 32'h1F, "ALARM_LATCH after errors short of OOF");
      expect_reg(channel_reg(3, REG_ALARM_LATCH), 32'h05, 32'h1F, "ALARM_LATCH after STM-16 and ODU1 OOF");
@@ -626,7 +626,7 @@ index 70c78b0..dfbc420 100644
      expect_reg(REG_IRQ_STATUS, 32'h08, 32'h09, "IRQ_STATUS after OOF");
      if (!ahb_irq) fail("ahb_irq low with a latched alarm enabled");
      reg_write(channel_reg(3, REG_ALARM_LATCH), 32'h1F);
-@@ -1294,6 +1602,7 @@ module dmap_top_tb;
+@@ -1325,6 +1633,7 @@ module dmap_top_tb;
      // ENABLE cleared and set again by two writes back to back, so that the channel is disabled
      // for under one round: every AU-4 must still recentre and send a new pointer
      snapshot();
@@ -634,7 +634,7 @@ index 70c78b0..dfbc420 100644
      u_monitor.expect_recentre(0, 1);
      for (int i = 0; i < 2; i++) begin
        u_ahb.item_write[i] = 1;
-@@ -1304,6 +1613,8 @@ module dmap_top_tb;
+@@ -1335,6 +1644,8 @@ module dmap_top_tb;
      @(posedge ahb_clk);
      u_ahb.run(2);
      wait_channel_locked(0, 3, "after ENABLE was cleared and set");
@@ -643,7 +643,7 @@ index 70c78b0..dfbc420 100644
      snapshot();
      expect_count(0, EV_RECENTRE, 16, "recentres after ENABLE was cleared and set");
      expect_count(0, EV_NDF_TX, 16, "generated NDF after ENABLE was cleared and set");
-@@ -1313,6 +1624,306 @@ module dmap_top_tb;
+@@ -1344,6 +1655,306 @@ module dmap_top_tb;
      reg_write(channel_reg(0, REG_CFG), cfg_word(0, 0, 4'b0000, 0, 4, 4, 16));
      sys_cycles(300);
      expect_reg(channel_reg(0, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent by a disabled channel");
@@ -950,7 +950,7 @@ index 70c78b0..dfbc420 100644
    endtask
  
    // framing: four errored A1/A2 patterns on channels 0 to 2 whose OOF falls in the output's
-@@ -1644,6 +2255,7 @@ module dmap_top_tb;
+@@ -1675,6 +2286,7 @@ module dmap_top_tb;
      case (test_name)
        "workload": watchdog_frames = 36;
        "network": watchdog_frames = 36;
