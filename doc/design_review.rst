@@ -34,10 +34,10 @@ First review
        which gives phantom or stale counter reads and configuration shadows
        that differ from the registers. A stopped ``sys_clk`` stalls the AHB.
      - breaks function
-     - Both ends of every toggle pair are reset by a reset that either
-       domain's reset asserts, configuration is loaded again after any reset,
-       and every AHB wait on another domain ends with ERROR after 256
-       ``ahb_clk`` cycles.
+     - Both ends of every handshake are cleared when either domain's reset
+       asserts, each end on its own clock (TO-6), configuration is loaded
+       again after any reset, and every AHB wait on another domain ends with
+       ERROR after 256 ``ahb_clk`` cycles.
      - bench runs of each reset alone in mid-traffic with configuration read
        back and a counter read in the first cycle after release, and of a
        stopped ``sys_clk``
@@ -390,3 +390,109 @@ Findings during verification
        counter 57.
      - The interface names the queue. Their overflow arms are the branches
        that coverage does not reach (runs/bench-2.rst).
+
+Defects found before tape-out
+-----------------------------
+
+The defects below were found against the specification and the
+recommendations that it names, after release 1.3 had been laid out. Each was
+mended in the RTL of both tops (release 1.3's ``dmap_top`` and the top with
+release 1.4's patch), and each has a test that fails on the RTL of release
+1.3 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - defect
+     - fix
+     - covering test or run
+   * - TO-1
+     - The pointer interpreter departed from G.707 annex C: eight NDF
+       enabled in a row did not give LOP, a new value was not counted as an
+       invalid pointer, LOP was left on a single NDF, the concatenation
+       indication needed an exact NDF, and a value taken by three equal
+       pointers restarted the justification hold-off. Random pointer bytes
+       from a failed upstream were taken as new pointers.
+     - The interpreter decodes the events of annex C (NDF by majority,
+       inv_point including every new_point but the third equal one) and
+       follows its state diagram. The reference model's interpreter follows
+       the same rules.
+     - ``+test=pointers``, channels 0 to 2; ``make model-check``
+   * - TO-2
+     - While the ODU1 was out of frame the demapper delivered no client bytes
+       and the STM-16 framer stayed in frame at its old place, so shifted
+       bytes were written into the stores and taken for pointers with NDF.
+     - The STM-16 framer is held out of frame while the ODU1 is out of frame,
+       with AU-AIS on every AU-4, and searches for A1/A2 again afterwards.
+     - ``+test=framing``, channel 3
+   * - TO-3
+     - After a short STM-16 OOF the interpreters resumed with the pointers
+       that they held, although a pointer could have changed in the frames
+       that were not read.
+     - Every AU-4 in NORM finds its pointer again (three equal pointers or
+       one NDF) before its payload is written.
+     - ``+test=pointers``, channel 3
+   * - TO-4
+     - A frame start a few bytes late dropped the bytes of the earlier frame
+       that shared the start word with the new FAS, so every ODU1 reframed.
+     - The realigner keeps the earlier frame's rotation and positions for the
+       groups ahead of the new FAS.
+     - ``+test=alignment``
+   * - TO-5
+     - AU-AIS (and the hold of a displaced pulse or a change of group
+       structure) could start between H1 and H2 of a pointer row, which sent
+       a valid-looking pointer of all ones in H2.
+     - One AU-AIS decision is taken for each pointer row, and a change of
+       structure waits until the row has been sent.
+     - ``+test=framing``, channels 0 to 3, and the monitor's check of every
+       pointer row in every run
+   * - TO-6
+     - The link resets cleared flops that another domain samples at a moment
+       unrelated to its clock, so a reset of one domain could end a counter
+       read with the wrong data, set an interrupt with no event or count an
+       event on another counter.
+     - Each flop is cleared asynchronously only by its own domain's reset.
+       The other domain's reset arrives as a synchronized level, and the
+       handshakes are levels that a reset can only lower.
+     - ``make check-rdc`` (reset-domain crossings of the RTL) and
+       ``check-rdc-faults``
+   * - TO-7
+     - The documents treated a stopped ``sys_clk`` as an expected condition,
+       but with ``sys_rst_n`` high and ODU2 words arriving the writer
+       overtakes the reader.
+     - The integration notes and the interface require ``sys_rst_n`` to be
+       held low while ``sys_clk`` is stopped.
+     - documents only
+
+Each new run, and the network run's check of an NDF in LOP, fails on the
+RTL of release 1.3 and passes on the mended RTL,
+and the crossing check reports 298 unsafe crossings on the RTL of release
+1.3 and none on the mended RTL (runs/repairs-1.rst).
+
+Found while these defects were mended, and not mended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - case
+     - finding
+     - outcome
+   * - TO-8
+     - More than 16 filler bytes between a frame's last byte and a late
+       frame start are counted into the payload columns of a frame that is
+       not there and delivered to the tributaries.
+     - Open. The bench's late starts carry 1 to 16 filler bytes.
+   * - TO-9
+     - When an AU-4 that announced a decrement fails between its H1 and H3
+       rounds, H3 carries 00 instead of the data byte, and AU-AIS follows
+       from the next round.
+     - Open. No run places a failure there during a decrement.
+   * - TO-10
+     - The fill sample stands up to 4 words below 64 just after a store
+       start (seen in the bench runs), so the reset value of ``THRESHOLD``
+       can justify without a rate offset.
+     - The interface states the 4 words (Pointer generation and the elastic
+       store). The RTL is unchanged.

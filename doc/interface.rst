@@ -294,8 +294,9 @@ one:
 
 The fill is sampled once a frame, at the end of row 3 of the output frame.
 Because the input's and the output's section overhead fall at different
-times, the sample can stand up to 3 words from 64 at equal rates, so a
-``THRESHOLD`` below 4 can justify without a rate offset. A concatenated group
+times, the sample can stand up to 4 words from 64 at equal rates (4 below
+64 just after a store start in the bench runs), so a ``THRESHOLD`` of 4 or
+less can justify without a rate offset. A concatenated group
 takes one decision from the fill of its first member and applies it to every
 member in the same frame.
 
