@@ -10,6 +10,25 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
   global_route -start_incremental
   set ::held_cells {}
   move_off_markers $markers
+
+  # The trunks' cells and diodes stay where they are, since a cell that
+  # the legaliser moves loses its nets' wires, and a trunk routed again
+  # here leaves the rule's layers.
+  set trunk_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        lappend trunk_cells [$iterm getInst]
+      }
+    }
+  }
+  set trunk_cells [lsort -unique $trunk_cells]
+  foreach inst $trunk_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend ::held_cells $inst
+    }
+  }
   if {[split_wide_clock_nets] > 0} {
     apply_clock_rule
   }
