@@ -1273,7 +1273,15 @@ module dmap_top_tb;
     // the long stop of sys_clk has left channel 0 running on new pointers long since
     wait_output_word(3 * ROW_WORDS + 40);
     u_monitor.resync(0);
-    wait_channel_locked(0, 2, "followed from its pointers");
+    // meanwhile the ODU1 of channel 3, found again at the first intact FAS, is in frame at the second
+    fork
+      wait_channel_locked(0, 2, "followed from its pointers");
+      begin
+        while (u_source.odu1_frames[3] < odu1_start + 7) @(posedge odu_clk);
+        repeat (1000) @(posedge odu_clk);
+        expect_reg(channel_reg(3, REG_ALARM), 32'h00, 32'h04, "ODU1 in frame at the second intact FAS");
+      end
+    join
     control_ahb_reset();
 
     // a stopped ODU2 input: AU-AIS on every AU-4, then new pointers; the LOF timers stand meanwhile.
@@ -1538,7 +1546,7 @@ module dmap_top_tb;
     other_ss = '{8'h93, 8'h97, 8'h9F};
     setup_channel(0, 0, 4'b0000, 0, 3, 0.0, 4, 4, 16);
     setup_channel(1, 1, 4'b0000, 0, 5, 0.0, 4, 4, 16);
-    setup_channel(2, 0, 4'b0011, 0, 1, 0.0, 4, 4, 16);
+    setup_channel(2, 0, 4'b0011, 0, 1, 0.0, 4, 8, 59);
     setup_channel(3, 1, 4'b0000, 0, 6, 0.0, 4, 4, 16);
     u_source.start_lane = 2;
     for (int k = 0; k < 4; k++) u_source.start_byte[k] = 20000;
@@ -1650,6 +1658,13 @@ module dmap_top_tb;
     for (int n = 1; n <= 4; n++)
       if (u_monitor.ais_domains[0][n] == ais_seen[n]) fail($sformatf("channel 0 AU-4 %0d sent no AU-AIS in LOP", n));
     expect_clean_alarms("after the pointer cases");
+
+    // At equal rates every fill sample stands within 4 words of 64, so a margin of 59 and a
+    // threshold of 8 leave the stores of channel 2 alone.
+    for (int g = 0; g < 16; g++)
+      if (u_monitor.is_first(2, g) && u_monitor.channel_adjustments(2, g) != 0)
+        fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications at equal rates inside a margin of 59", g,
+                       u_monitor.channel_adjustments(2, g)));
 
     // the stimulus went out as meant
     for (int n = 1; n <= 3; n++)
