@@ -142,7 +142,7 @@ index 4043021..f36ac4d 100644
      logic [9:0] field;
      field = 10'(value);
 diff --git a/tb/dmap_top_tb.sv b/tb/dmap_top_tb.sv
-index e173c91..db0102c 100644
+index 3fab83f..2f8f75f 100644
 --- a/tb/dmap_top_tb.sv
 +++ b/tb/dmap_top_tb.sv
 @@ -406,6 +406,133 @@ module dmap_top_tb;
@@ -626,7 +626,7 @@ index e173c91..db0102c 100644
      expect_reg(REG_IRQ_STATUS, 32'h08, 32'h09, "IRQ_STATUS after OOF");
      if (!ahb_irq) fail("ahb_irq low with a latched alarm enabled");
      reg_write(channel_reg(3, REG_ALARM_LATCH), 32'h1F);
-@@ -1325,6 +1633,7 @@ module dmap_top_tb;
+@@ -1333,6 +1641,7 @@ module dmap_top_tb;
      // ENABLE cleared and set again by two writes back to back, so that the channel is disabled
      // for under one round: every AU-4 must still recentre and send a new pointer
      snapshot();
@@ -634,7 +634,7 @@ index e173c91..db0102c 100644
      u_monitor.expect_recentre(0, 1);
      for (int i = 0; i < 2; i++) begin
        u_ahb.item_write[i] = 1;
-@@ -1335,6 +1644,8 @@ module dmap_top_tb;
+@@ -1343,6 +1652,8 @@ module dmap_top_tb;
      @(posedge ahb_clk);
      u_ahb.run(2);
      wait_channel_locked(0, 3, "after ENABLE was cleared and set");
@@ -643,7 +643,7 @@ index e173c91..db0102c 100644
      snapshot();
      expect_count(0, EV_RECENTRE, 16, "recentres after ENABLE was cleared and set");
      expect_count(0, EV_NDF_TX, 16, "generated NDF after ENABLE was cleared and set");
-@@ -1344,6 +1655,306 @@ module dmap_top_tb;
+@@ -1352,6 +1663,306 @@ module dmap_top_tb;
      reg_write(channel_reg(0, REG_CFG), cfg_word(0, 0, 4'b0000, 0, 4, 4, 16));
      sys_cycles(300);
      expect_reg(channel_reg(0, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent by a disabled channel");
@@ -950,7 +950,7 @@ index e173c91..db0102c 100644
    endtask
  
    // framing: four errored A1/A2 patterns on channels 0 to 2 whose OOF falls in the output's
-@@ -1675,6 +2286,7 @@ module dmap_top_tb;
+@@ -1690,6 +2301,7 @@ module dmap_top_tb;
      case (test_name)
        "workload": watchdog_frames = 36;
        "network": watchdog_frames = 36;

@@ -68,3 +68,7 @@ eco-2a,uncommitted (scripts of 78b5c75 before its driver-side split and net free
 eco-2d,78b5c75 (without the sg13g2_buf_16 leaf rule; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-3.064,,0.048,1106,311,,
 eco-2g,a30e42d (recipe of make eco step by step in a scratch folder; signoff --only frozen equiv timing on the route pass),dmap_top_eco,route,-2.735,,0.077,,338,,
 eco-2g,a30e42d (as above; signoff --only frozen equiv timing after the repair round),dmap_top_eco,round,-0.993,,0.077,,1142,,
+repairs-1,a4b4932 (bench and check-rdc on release 1.3's RTL and on the mended RTL),dmap_top,rtl,,,,,,,
+clean-signoff-8,38ccb18 (make all THREADS=12; check-rules failed on the top: 14 trunk shapes on Metal2 and Metal3),dmap_top,final,,,,0,,,
+clean-signoff-8,d75aee2 (top final stage again; whole runs of both levels with --record and the own checks),dmap_channel,final,0.984,0.000,0.055,0,0,602375,22287
+clean-signoff-8,d75aee2 (top final stage again; whole runs of both levels with --record and the own checks),dmap_top,final,0.482,0.000,0.132,0,0,310326,9870

@@ -13,9 +13,13 @@ handles one ODU1 and is hardened once and placed four times in the top
 <img src="runs/dmap_channel-final.png" alt="dmap_channel routed" width="360">
 
 The released state is release 1.3 (commit eb68217), signed off at both
-levels by clean-signoff-7. Release 1.4, which adds the loss-of-pointer
-interrupt (`LOP_LATCH`, `ALARM_ENABLE`) as a functional ECO on release
-1.3's routed top, is in progress and not signed off (see Open). The
+levels by clean-signoff-7. Since then the defects found before tape-out
+(doc/design_review.rst, TO-1 to TO-7) have been mended in the RTL of both
+tops, and both levels were laid out again and signed off by
+clean-signoff-8 at d75aee2. No release run has been made on that build, so
+it is not yet a declared release. Release 1.4, which adds the
+loss-of-pointer interrupt (`LOP_LATCH`, `ALARM_ENABLE`) as a functional ECO
+on the routed top, is in progress and not signed off (see Open). The
 specification is in doc/ (plan.rst, interface.rst, constraints.rst,
 registers.rst, design_review.rst), the chip team's notes in
 doc/integration.rst, the release history in doc/releases.rst, and runs/
@@ -23,39 +27,38 @@ records every run that decided something.
 
 ## Targets and results
 
-Every figure comes from clean-signoff-7 (runs/clean-signoff-7.rst):
-`make signoff THREADS=12` from a clean checkout of efe9baa, with the whole
-run of each level with `--record`, the own checks and the hand-off, and the
-release run of each level after it. The partition's layout is release
-1.2's (`final.odb` 6d5e75c3); the top was built again over the partition's
-bounded reset models (`final.odb` 7d555757).
-A row that names another run comes from
-it, and runs/runs.csv gives the commit of each run.
+Every figure comes from clean-signoff-8 (runs/clean-signoff-8.rst): `make
+all THREADS=12` from an empty build folder, the top's final stage run again
+after its trunk fix, the whole run of each level with `--record`, and the
+own checks and the hand-off of `make signoff`, run step by step. A row that
+names another run comes from it, and runs/runs.csv gives the commit of each
+run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.988 ns, hold +0.076 ns; top setup +0.527 ns, hold +0.120 ns; TNS 0 | clean-signoff-7 |
-| flat timing over both levels, func and shift, slow and fast | setup +0.527 ns (func, slow), hold +0.074 ns (func, fast) | clean-signoff-7 (check-flat-timing) |
-| frame pulse to all four partitions within 35% of a period (3.38 ns) | 2.981 to 3.081 ns, spread 0.099 ns | clean-signoff-7 (check-flat-timing) |
-| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-7 (bench) |
-| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-7 (bench) |
-| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.298 to 2.708 ns, skew 0.410 ns | clean-signoff-7 (check-clock) |
-| clock slew at most 150 ps (typical) | 73.8 ps partition, 89.7 ps top | clean-signoff-7 |
-| static IR drop at most 3% | VDD 0.111% + 0.284% = 0.395%, VSS 0.074% + 0.274% = 0.349% | clean-signoff-7 (check-ir) |
-| power | partition 44.7 mW; top 204.5 mW with the four partitions | clean-signoff-7 |
-| partition outline at most 2,045,000 um2 | 2,013,178 um2 (1,799.28 x 1,118.88 um) | clean-signoff-7 |
-| top outline at most 10,200,000 um2 | 10,033,886 um2 (2,010.96 x 4,989.60 um) | clean-signoff-7 |
+| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.984 ns, hold +0.055 ns; top setup +0.482 ns, hold +0.132 ns; TNS 0 | clean-signoff-8 |
+| flat timing over both levels, func and shift, slow and fast | setup +0.482 ns (func, slow), hold +0.061 ns (func, fast) | clean-signoff-8 (check-flat-timing) |
+| frame pulse to all four partitions within 35% of a period (3.38 ns) | 2.949 to 3.155 ns, spread 0.205 ns | clean-signoff-8 (check-flat-timing) |
+| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-8 (bench) |
+| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-8 (bench) |
+| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.745 ns at most, skew 0.398 ns | clean-signoff-8 (check-clock) |
+| clock slew at most 150 ps (typical) | 81.2 ps partition, 69.0 ps top | clean-signoff-8 |
+| static IR drop at most 3% | VDD 0.096% + 0.285% = 0.381%, VSS 0.075% + 0.276% = 0.351% | clean-signoff-8 (check-ir) |
+| power | partition 45.0 mW; top 206.6 mW with the four partitions | clean-signoff-8 |
+| partition outline at most 2,045,000 um2 | 2,013,178 um2 (1,799.28 x 1,118.88 um) | clean-signoff-8 |
+| top outline at most 10,200,000 um2 | 10,033,886 um2 (2,010.96 x 4,989.60 um) | clean-signoff-8 |
 | partition 1.5:1 to 2:1 at 52% | 1.608:1 at 51.85% placed | channel-place-1 |
-| about 80,500 cells | 21,767 in the partition and 9,629 at the top after synthesis | clean-signoff-7 |
-| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-7 (check-rules) |
-| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-7 |
-| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,279 scan flops | clean-signoff-7 (check-scan) |
-| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-7 (check-x) |
-| testbench passes, under 40 s | 3 of 3 runs pass; over 40 s in the partition's whole run (55 s, the run's own groups beside it), under 40 s in the top's whole run and both release runs (no note); 36.2 s and 37.1 s in clean-signoff-5 (see Open) | clean-signoff-7, clean-signoff-5 (bench) |
-| coverage 90% of lines and branches | 98.7% and 97.4% (top), 98.6% and 97.3% (partition) | clean-signoff-7 |
-| mutants: 85% over all modules, 70% in control logic | partition 93.3% and 85%; top 90% and 85% | clean-signoff-7 |
-| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 296 partition and 655 top port checks at each of 3 corners and 2 modes, the resets under their bounds among them; a hold arc made 0.050 ns longer and a reset check 0.050 ns shorter are caught | clean-signoff-7 (check-models, check-models-faults) |
-| sign-off of both levels | SIGNOFF PASS at both levels, whole runs and release runs | clean-signoff-7 |
+| about 80,500 cells | 22,287 in the partition and 9,870 at the top after synthesis | clean-signoff-8 |
+| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-8 (check-rules) |
+| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-8 |
+| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,586 scan flops | clean-signoff-8 (check-scan) |
+| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-8 (check-x) |
+| reset-domain crossings of the RTL | 0 unsafe crossings (298 on release 1.3's RTL) | clean-signoff-8, repairs-1 (check-rdc) |
+| testbench passes, under 40 s | 6 of 6 runs pass; 64 s and 69 s in the whole runs (see Open) | clean-signoff-8 (bench) |
+| coverage 90% of lines and branches | 98.5% and 96.9% at both levels | clean-signoff-8 |
+| mutants: 85% over all modules, 70% in control logic | partition 90% and 80%; top 90% and 85% | clean-signoff-8 |
+| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 296 partition and 655 top port checks at each of 3 corners and 2 modes, the resets under their bounds among them; a hold arc made 0.050 ns longer and a reset check 0.050 ns shorter are caught | clean-signoff-8 (check-models, check-models-faults) |
+| sign-off of both levels | SIGNOFF PASS at both levels, whole runs | clean-signoff-8 |
 | release | 1.3 at eb68217; 1.2 at a6ac19f; 1.1 at 4d04ae6; 1.0 at 92b13ca | clean-signoff-7; clean-signoff-6, release-4; clean-signoff-5, release-3; clean-signoff-3, release-2 |
 
 ## Tools
@@ -155,26 +158,33 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
   violations inside `u_channel0`'s south-east corner, where the east
   channel has no tracks left for the new read multiplexer (runs/eco-2.rst).
   Antenna repair, views, own checks and a clean `make signoff` with the ECO
-  are not done.
-- `make eco` on this machine's build folder first reruns the partition's
-  final stage and the top, whose inputs changed after they were built, so
-  eco-1 and eco-2 ran the stage's steps in scratch folders with the
-  committed scripts.
-- Surviving mutants: 5 of the partition's draw (13, 18, 93, 95, 103) and 6
-  of the top's (9, 22, 23, 90, 92, 95), the same in clean-signoff-3 to
-  clean-signoff-7 as with the bench of d65c54a. Each is argued from the
-  RTL as out of reach of a legal stimulus or of a figure that the
-  specification gives
-  (runs/mutants-4.rst, runs/mutants-5.rst); the arguments were not run on
-  mutated copies, and 95 of the partition's draw was tried with a case
-  that does not catch it.
-- The bench's three runs take about 36 s side by side on a machine with
-  no other run (36.2 s and 37.1 s in the whole runs of clean-signoff-5,
-  36.2 s and 35.3 s in its release runs), and over 40 s when other runs
-  share the machine (50.5 s in clean-signoff-3's partition run, 44.1 s in
-  clean-signoff-4's, 47.9 s and 41.8 s in clean-signoff-6's whole runs);
-  over 40 s the sign-off notes that gatesim and mutants are slow
-  (runs/clean-signoff-5.rst, runs/clean-signoff-6.rst).
+  are not done. Those runs were made on release 1.3's top; the ECO has not
+  been run on clean-signoff-8's top, whose patched RTL and bench (the
+  patch brought to the mended RTL) pass lock, design, bench, coverage and
+  mutants in CI.
+- On the earlier machine's build folder `make eco` first reran the
+  partition's final stage and the top, whose inputs had changed after they
+  were built, so eco-1 and eco-2 ran the stage's steps in scratch folders
+  with the committed scripts.
+- Surviving mutants in clean-signoff-8: 27, 13, 93, 95 and 103 of the
+  partition's draw, and 10, 23, 24, 91, 95 and 98 of the top's. The
+  partition's 12 and 110 survived that run and are caught by two checks
+  that a4b4932 added, in a mutant bench rebuilt with them, which no whole
+  run has yet read. The partition's 27 and the top's 95 lie in the channel's
+  configuration handshake (TO-6); 27 is argued from the RTL and a probe
+  build to change nothing that the specification states, not proved. The
+  older survivors were argued in runs/mutants-4.rst and runs/mutants-5.rst
+  for earlier draws, and were not argued again for this one.
+- The bench's six runs take 64 s and 69 s in the whole runs of
+  clean-signoff-8, over the 40 s at which the sign-off notes that gatesim
+  and mutants are slow.
+- TO-8 and TO-9 of the design review are open: more than 16 filler bytes
+  before a late frame start reach the tributaries, and H3 of a decrement
+  row that a failure cuts carries 00.
+- The constraints' comments still call the configuration and counter
+  handshakes toggles, which are request and acknowledge levels since TO-6.
+  The constraint files are inputs of every stage, so the words wait for the
+  next layout run.
 - The hand-off models up to release 1.2 keep OpenSTA's raw checks at the
   resets, which are optimistic under sign-off's bounds (runs/reset-model-1.rst);
   release 1.3's are bounded. `test_mode`, `scan_en` and the top's eleven
