@@ -82,16 +82,16 @@ set_false_path -hold -from [get_cells u_status.fifo_event*] -to [get_clocks sys_
 set_max_delay -ignore_clock_latency 9.564 -from [get_clocks sys_clk] -to [get_cells u_status.g_read_gray_sync*.u_sync.stage1*]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells u_status.g_read_gray_sync*.u_sync.stage1*]
 
-# configuration request toggle, sys to odu
+# configuration request level, sys to odu
 set_max_delay -ignore_clock_latency 9.564 -from [get_clocks sys_clk] -to [get_cells u_status.u_request_sync.stage1*]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells u_status.u_request_sync.stage1*]
 
-# configuration acknowledge toggle, odu to sys
+# configuration acknowledge level, odu to sys
 set_max_delay -ignore_clock_latency 9.564 -from [get_clocks odu_clk] -to [get_cells u_status.u_acknowledge_sync.stage1*]
 set_false_path -hold -from [get_clocks odu_clk] -to [get_cells u_status.u_acknowledge_sync.stage1*]
 
-# configuration bus, sys to odu. The sys copy holds still from the request
-# toggle until the acknowledge returns, and the odu copy loads two odu cycles
-# after the toggle.
+# configuration bus, sys to odu. The sys copy holds still from the rise of
+# the request until the acknowledge returns, and the odu copy loads two odu
+# cycles after that rise.
 set_max_delay -ignore_clock_latency 9.564 -from [get_clocks sys_clk] -to [get_cells odu_cfg_*]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells odu_cfg_*]

@@ -91,36 +91,36 @@ set_false_path -hold -from [get_ports ahb_rst_n]
 set_max_delay -ignore_clock_latency 9.645 -from [get_clocks sys_clk] -to [get_cells u_regs.g_status_sync*.u_sync.stage1*]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells u_regs.g_status_sync*.u_sync.stage1*]
 
-# configuration request toggles, ahb to sys
+# configuration request levels, ahb to sys
 set_max_delay -ignore_clock_latency 9.645 -from [get_clocks ahb_clk] -to [get_cells u_regs.g_config*.u_request_sync.stage1*]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_cells u_regs.g_config*.u_request_sync.stage1*]
 
-# configuration acknowledge toggles, sys to ahb
+# configuration acknowledge levels, sys to ahb
 set_max_delay -ignore_clock_latency 9.645 -from [get_clocks sys_clk] -to [get_cells u_regs.g_config*.u_acknowledge_sync.stage1*]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells u_regs.g_config*.u_acknowledge_sync.stage1*]
 
-# configuration words, ahb to sys. The held copy stays still from the request
-# toggle until the acknowledge returns, and the shadow beside each partition
-# loads two sys cycles after the toggle.
+# configuration words, ahb to sys. The held copy stays still from the rise of
+# the request until the acknowledge returns, and the shadow beside each
+# partition loads two sys cycles after that rise.
 set_max_delay -ignore_clock_latency 9.645 -from [get_cells u_regs.g_config*.hold*] -to [get_clocks sys_clk]
 set_false_path -hold -from [get_cells u_regs.g_config*.hold*] -to [get_clocks sys_clk]
 
-# counter request toggle, ahb to sys
+# counter request level, ahb to sys
 set_max_delay -ignore_clock_latency 9.645 -from [get_clocks ahb_clk] -to [get_cells u_event_counters.u_request_sync.stage1*]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_cells u_event_counters.u_request_sync.stage1*]
 
-# counter index and snapshot flag, ahb to sys. Both are held from the request
-# toggle until the acknowledge returns, and the sys side reads them only in
+# counter index and snapshot flag, ahb to sys. Both are held from the rise of
+# the request until the acknowledge returns, and the sys side reads them only in
 # the cycle in which the synchronized request arrives.
 set_max_delay -ignore_clock_latency 9.645 -from [get_cells {count_index* count_snapshot*}] -to [get_clocks sys_clk]
 set_false_path -hold -from [get_cells {count_index* count_snapshot*}] -to [get_clocks sys_clk]
 
-# counter acknowledge, snapshot done and overflow toggles, sys to ahb
+# counter acknowledge level, snapshot done and overflow pulses, sys to ahb
 set_max_delay -ignore_clock_latency 9.645 -from [get_clocks sys_clk] -to [get_cells {u_regs.u_ack_sync.stage1* u_regs.u_done_sync.stage1* u_regs.u_overflow_sync.stage1*}]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells {u_regs.u_ack_sync.stage1* u_regs.u_done_sync.stage1* u_regs.u_overflow_sync.stage1*}]
 
-# counter value, sys to ahb. count_data holds still from the acknowledge
-# toggle until the next request, and the ahb side loads it only after the
+# counter value, sys to ahb. count_data holds still from the rise of
+# the acknowledge until the next request, and the ahb side loads it only after the
 # synchronized acknowledge.
 set_max_delay -ignore_clock_latency 9.645 -from [get_clocks sys_clk] -to [get_cells u_regs.count_result*]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells u_regs.count_result*]
