@@ -1674,6 +1674,91 @@ module dmap_top_tb;
         fail($sformatf("channel 3 AU-4 %0d: justification not sent", n));
   endtask
 
+  // decrement: ENABLE of channel 0 cleared in the H1 round of a generated decrement, and set
+  // again. The system clock runs slow by as much as every client runs fast, so the source keeps
+  // its nominal justification while each store fills by about one word a frame. That is more than
+  // the one word in four frames that decrements can take, so every AU-4 decrements in every
+  // fourth frame once its fill has passed 128 - MARGIN.
+  task automatic test_decrement();
+    int cfg_ahead;
+    int target;
+    int waited;
+    int last_cut;
+    int first_ones;
+    string cut_line;
+    string ones_line;
+    cfg_ahead = 74;
+    void'($value$plusargs("cfg_ahead=%d", cfg_ahead));
+    sys_ppm = 1300.0;
+    setup_channel(0, 0, 4'b0000, 0, 3, 1300.0, 4, 8, 59);
+    setup_channel(1, 1, 4'b0000, 0, 5, 1300.0, 4, 8, 59);
+    setup_channel(2, 0, 4'b0011, 0, 1, 1300.0, 4, 8, 59);
+    setup_channel(3, 1, 4'b0000, 0, 6, 1300.0, 4, 8, 59);
+    u_source.start_lane = 2;
+    start_traffic();
+    wait_locked(lock_frames, "start");
+    snapshot();
+
+    // the next decrement of AU-4 0 is due four frames after its last
+    waited = 0;
+    while (u_monitor.decs[0][0] == 0 && waited < 12 * FRAME_WORDS) begin
+      sys_cycles(500);
+      waited += 500;
+    end
+    if (u_monitor.decs[0][0] == 0) begin
+      fail("channel 0 AU-4 0 sent no decrement in 12 frames");
+      return;
+    end
+    target = u_monitor.adjust_frames[0][0][$] + 4;
+    note($sformatf("channel 0 AU-4 0 decremented in frame %0d", u_monitor.adjust_frames[0][0][$]));
+
+    // a write 74 words ahead of the row covers the monitor's delay of 32 words, the generator's
+    // lead of 21 and the way of CFG to the sys side, and reaches the generator in its H1 round
+    u_monitor.expect_recentre(0, 1);
+    while (u_monitor.frames[0] < target) sys_cycles(100);
+    wait_output_word(3 * ROW_WORDS - cfg_ahead);
+    reg_write(channel_reg(0, REG_CFG), cfg_word(0, 0, 4'b0000, 0, 4, 8, 59));
+    wait_output_word(3 * ROW_WORDS + 100);
+
+    // ENABLE falls for every AU-4 in one cycle, and the generator visits them in turn. Where the
+    // later AU-4s already send the row all ones and the earlier ones a whole decrement row, the
+    // failure came before the H2 round of every AU-4, and so before any H3 byte was read.
+    cut_line = "";
+    ones_line = "";
+    last_cut = -1;
+    first_ones = 16;
+    for (int g = 0; g < 16; g++) begin
+      if (u_monitor.cut_decrement(0, g, target)) begin
+        cut_line = {cut_line, $sformatf(" %0d", g)};
+        last_cut = g;
+      end
+      if (u_monitor.ais_row(0, g, target)) begin
+        ones_line = {ones_line, $sformatf(" %0d", g)};
+        if (first_ones == 16) first_ones = g;
+      end
+    end
+    note($sformatf("frame %0d of channel 0: decrement rows sent whole before AU-AIS:%s; rows all ones:%s", target,
+                   cut_line, ones_line));
+    if (last_cut < 0 || first_ones == 16 || last_cut > first_ones)
+      fail("the failure did not fall between the H1 and H3 rounds of a decrement row");
+
+    // back in service
+    reg_write(channel_reg(0, REG_CFG), cfg_value[0]);
+    wait_channel_locked(0, 4, "after ENABLE was set again");
+    snapshot();
+    expect_count(0, EV_RECENTRE, 16, "recentres after ENABLE was set again");
+    expect_count(0, EV_NDF_TX, 16, "generated NDF after ENABLE was set again");
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 32; i++) expect_count(k, i, 0, "received justifications");
+      for (int i = EV_B1; i <= EV_AIS_RX; i++) expect_count(k, i, 0, "received failures");
+      if (k > 0) begin
+        expect_count(k, EV_RECENTRE, 0, "recentres");
+        expect_count(k, EV_NDF_TX, 0, "generated NDF");
+      end
+    end
+    expect_clean_alarms("after ENABLE was set again");
+  endtask
+
   initial begin
     int watchdog_frames;
     if (!$value$plusargs("period_ns=%f", sys_period)) sys_period = 9.645;
@@ -1708,6 +1793,7 @@ module dmap_top_tb;
       "framing": test_framing();
       "alignment": test_alignment();
       "pointers": test_pointers();
+      "decrement": test_decrement();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;

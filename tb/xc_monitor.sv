@@ -54,6 +54,11 @@ module xc_monitor
   bit window_done = 0;
   int ais_onset [4];
 
+  // first AU-AIS of each stream after expect_recentre: word, frame and the kind of the row before it
+  int onset_word [4][16];
+  int onset_frame [4][16];
+  int onset_kind [4][16];
+
   // per stream, by channel and first member
   int state [4][16];
   int kind [4][16];
@@ -127,6 +132,9 @@ module xc_monitor
       ais_onset[k] = -1;
       for (int n = 0; n < 16; n++) begin
         stream_hold[k][n] = 0;
+        onset_word[k][n] = -1;
+        onset_frame[k][n] = -1;
+        onset_kind[k][n] = D_NONE;
         last_h1[k][n] = 8'h00;
         last_h2[k][n] = 8'h00;
         for (int i = 0; i < 6; i++) pointer_bytes[k][n][i] = 8'h00;
@@ -195,7 +203,21 @@ module xc_monitor
 
   // word of the output frame where a stream that was expected to send AU-AIS first sent all ones
   function automatic void note_onset(int k, int g, int word);
-    if (state[k][g] == EXPECT_AIS && ais_onset[k] < 0) ais_onset[k] = word;
+    if (state[k][g] != EXPECT_AIS) return;
+    if (ais_onset[k] < 0) ais_onset[k] = word;
+    onset_word[k][g] = word;
+    onset_frame[k][g] = frames[k];
+    onset_kind[k][g] = kind[k][g];
+  endfunction
+
+  // a whole decrement row with AU-AIS from the first payload round after its H3
+  function automatic bit cut_decrement(int k, int g, int frame);
+    return onset_frame[k][g] == frame && onset_kind[k][g] == D_DEC
+           && onset_word[k][g] >= 3 * ROW_WORDS + 48 && onset_word[k][g] < 3 * ROW_WORDS + 64;
+  endfunction
+
+  function automatic bit ais_row(int k, int g, int frame);
+    return onset_frame[k][g] == frame && onset_kind[k][g] == D_AIS && onset_word[k][g] == 3 * ROW_WORDS;
   endfunction
 
   function automatic void disturb(int k, int g, bit require_ais);
