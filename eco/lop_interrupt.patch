@@ -142,7 +142,7 @@ index 4043021..f36ac4d 100644
      logic [9:0] field;
      field = 10'(value);
 diff --git a/tb/dmap_top_tb.sv b/tb/dmap_top_tb.sv
-index 3fab83f..2f8f75f 100644
+index 7a77521..ff65ff6 100644
 --- a/tb/dmap_top_tb.sv
 +++ b/tb/dmap_top_tb.sv
 @@ -406,6 +406,133 @@ module dmap_top_tb;
@@ -950,7 +950,7 @@ index 3fab83f..2f8f75f 100644
    endtask
  
    // framing: four errored A1/A2 patterns on channels 0 to 2 whose OOF falls in the output's
-@@ -1690,6 +2301,7 @@ module dmap_top_tb;
+@@ -1775,6 +2386,7 @@ module dmap_top_tb;
      case (test_name)
        "workload": watchdog_frames = 36;
        "network": watchdog_frames = 36;
