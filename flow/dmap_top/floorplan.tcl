@@ -26,7 +26,7 @@ proc partition_master {} {
 # of 15.12 um so that rows and reserved tracks match inside them. The two
 # counter macros sit side by side at the north edge, pins facing south.
 proc place_block_macros {} {
-  global core_margin_x core_margin_y side_channel partition_gap south_channel macro_halo
+  global core_margin_x core_margin_y side_channel partition_gap south_channel macro_halo partition_band
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set partitions [lsort -command compare_names [insts_of_master dmap_channel]]
@@ -68,6 +68,20 @@ proc place_block_macros {} {
     set y [expr {$y - $height - $partition_gap}]
   }
   cut_rows -halo_width_x 0 -halo_width_y 0
+
+  # A partition's pins are reached only from outside its edges, so no cell
+  # stands in a band round it, where a via stack to the clock layers on a
+  # pin's track would block the pin.
+  set band [ord::microns_to_dbu $partition_band]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $band}]
+    set x1 [expr {[$box xMax] + $band}]
+    odb::dbBlockage_create $block $x0 [$box yMin] [$box xMin] [$box yMax]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] $x1 [$box yMax]
+    odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $band}] $x1 [$box yMin]
+    odb::dbBlockage_create $block $x0 [$box yMax] $x1 [expr {[$box yMax] + $band}]
+  }
 }
 
 proc compare_names {a b} {

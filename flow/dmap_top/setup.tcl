@@ -16,6 +16,7 @@ set partition_gap 45.36
 set south_channel 45.36
 set north_band 302.4
 set macro_halo 40.0
+set partition_band 2.4
 
 # routing
 set min_routing_layer Metal2

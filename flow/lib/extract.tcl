@@ -8,3 +8,26 @@ read_db $env(ODB)
 set_timing_setup
 extract_corners $env(PREFIX)
 puts "parasitics: $env(PREFIX)_slow.spef, _typ.spef, _fast.spef"
+
+# A terminal that the router left off its net's wire is missing from the
+# net's parasitics, and OpenSTA then reports the driver unannotated. The
+# detailed router reports no violation for such an open.
+read_spef -corner slow $env(PREFIX)_slow.spef
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $report]} {
+  error "no parasitic annotation report"
+}
+set open {}
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $report] {
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend open $name
+  }
+}
+if {[llength $open] > 0} {
+  error "drivers whose net lacks parasitics for a terminal (open): [llength $open]: [lrange $open 0 19]"
+}
+puts "parasitics: every loaded driver annotated"
