@@ -640,6 +640,7 @@ module dmap_top_tb;
     int ndf0;
     int b1 [4];
     int jc0;
+    int b1_last;
     longint expected;
     snapshot();
     for (int k = 0; k < 4; k++) begin
@@ -652,6 +653,18 @@ module dmap_top_tb;
     end
     ndf0 = u_source.sent_ndf[3][7];
     jc0 = u_source.sent_jc_errors[3];
+
+    // B1 errors on channel 3 in three frames in a row, each of them counted
+    b1_last = -1;
+    fork
+      begin
+        for (int n = 0; n < 3; n++) begin
+          u_source.request_b1[3] = 8'h11 << n;
+          while (u_source.request_b1[3] != 0) @(posedge odu_clk);
+        end
+        b1_last = u_source.stm_frames[3];
+      end
+    join_none
     for (int round = 0; round < 2; round++) begin
       for (int n = 0; n < 16; n++)
         if (n % 4 == round) begin
@@ -681,6 +694,7 @@ module dmap_top_tb;
       reg_write(REG_IRQ_STATUS, 32'h10);
     end
     wait_locked(4, "after the received NDF");
+    while (b1_last < 0 || u_source.stm_frames[3] <= b1_last) @(posedge odu_clk);
     snapshot();
     add_counts(total, 1);
     for (int k = 0; k < 4; k++) begin
@@ -1196,6 +1210,40 @@ module dmap_top_tb;
     repeat (200) @(posedge odu_clk);
   endtask
 
+  // Channel 3 loses its ODU1 30 to 79 us after the A1/A2 pattern of source frame found_frame,
+  // where its framer finds the STM-16 again and then waits a frame for the second pattern. Six
+  // errored FAS keep the ODU1 out of frame for three of its frames (147 us), so that the first
+  // pattern after the ODU1 is back comes 24 to 73 us later.
+  task automatic lose_client_after_found(input int found_frame, output int odu1_start);
+    realtime last;
+    realtime pattern_period;
+    realtime odu1_period;
+    realtime found_time;
+    int frames;
+    last = u_source.pattern_time[3];
+    while (u_source.pattern_time[3] == last) @(posedge odu_clk);
+    last = u_source.pattern_time[3];
+    while (u_source.pattern_time[3] == last) @(posedge odu_clk);
+    pattern_period = u_source.pattern_time[3] - last;
+    found_time = u_source.pattern_time[3] + (found_frame - u_source.stm_frames[3]) * pattern_period;
+
+    frames = u_source.odu1_frames[3];
+    while (u_source.odu1_frames[3] == frames) @(posedge odu_clk);
+    last = $realtime;
+    frames = u_source.odu1_frames[3];
+    while (u_source.odu1_frames[3] == frames) @(posedge odu_clk);
+    odu1_period = $realtime - last;
+
+    // the fifth errored FAS goes out five ODU1 frames after the one that starts now
+    while ($realtime + 5 * odu1_period < found_time + 30us) begin
+      frames = u_source.odu1_frames[3];
+      while (u_source.odu1_frames[3] == frames) @(posedge odu_clk);
+    end
+    if ($realtime + 4 * odu1_period >= found_time + 30us) fail("ODU1 loss of channel 3 placed too late");
+    odu1_start = u_source.odu1_frames[3];
+    u_source.request_fas_errors[3] = 6;
+  endtask
+
   // stall detection after 64 rounds of 16 cycles; the slack covers the input pipeline, the
   // round in progress and the register read, and stays well short of the 30 extra rounds
   // that the raised fill would take to drain to its end stop
@@ -1210,6 +1258,9 @@ module dmap_top_tb;
   task automatic test_alarms();
     int stm_start;
     int odu1_start;
+    int odu1_mark;
+    realtime last;
+    bit stm_back;
     setup_channel(0, 1, 4'b0000, 0, 1, 20.0, 4, 4, 16);
     setup_channel(1, 0, 4'b0000, 0, 2, 0.0, 4, 4, 16);
     setup_channel(2, 1, 4'b0000, 0, 7, 0.0, 4, 4, 16);
@@ -1244,19 +1295,37 @@ module dmap_top_tb;
     stm_start = u_source.stm_frames[3];
     u_source.request_oof[0] = 3;
     u_source.request_oof[3] = 4;
+    // channel 3 also loses its ODU1 while its framer waits for the second pattern
+    stm_back = 0;
+    lose_client_after_found(stm_start + 5, odu1_start);
     while (u_source.stm_frames[3] < stm_start + 5) @(posedge odu_clk);
     repeat (2000) @(posedge odu_clk);
     expect_reg(channel_reg(3, REG_ALARM), 32'h01, 32'h1F, "STM-16 OOF after four errored frames");
     expect_reg(channel_reg(3, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent during STM-16 OOF");
     expect_reg(channel_reg(0, REG_ALARM), 32'h00, 32'h1F, "STM-16 in frame after three errored frames");
 
-    // ODU1 OOF from the fifth errored FAS, which also costs channel 3 its STM-16 frame later
-    odu1_start = u_source.odu1_frames[3];
+    // ODU1 OOF from the fifth errored FAS
+    odu1_mark = u_source.odu1_frames[3];
     u_source.request_fas_errors[0] = 4;
-    u_source.request_fas_errors[3] = 5;
     while (u_source.odu1_frames[3] < odu1_start + 6) @(posedge odu_clk);
     repeat (300) @(posedge odu_clk);
     expect_reg(channel_reg(3, REG_ALARM), 32'h04, 32'h0C, "ODU1 OOF after five errored FAS");
+
+    // the search starts again once the ODU1 is in frame, at its second intact FAS, so the
+    // STM-16 is in frame at the second pattern after that
+    fork
+      begin
+        while (u_source.odu1_frames[3] < odu1_start + 8) @(posedge odu_clk);
+        repeat (2) begin
+          last = u_source.pattern_time[3];
+          while (u_source.pattern_time[3] == last) @(posedge odu_clk);
+        end
+        repeat (1000) @(posedge odu_clk);
+        stm_back = 1;
+      end
+    join_none
+    while (u_source.odu1_frames[3] < odu1_mark + 6) @(posedge odu_clk);
+    repeat (300) @(posedge odu_clk);
     expect_reg(channel_reg(0, REG_ALARM), 32'h00, 32'h1F, "ODU1 in frame after four errored FAS");
     snapshot();
     expect_count(0, EV_OOF, 0, "STM-16 OOF after three errored frames");
@@ -1277,9 +1346,11 @@ module dmap_top_tb;
     fork
       wait_channel_locked(0, 2, "followed from its pointers");
       begin
-        while (u_source.odu1_frames[3] < odu1_start + 7) @(posedge odu_clk);
+        while (u_source.odu1_frames[3] < odu1_start + 8) @(posedge odu_clk);
         repeat (1000) @(posedge odu_clk);
         expect_reg(channel_reg(3, REG_ALARM), 32'h00, 32'h04, "ODU1 in frame at the second intact FAS");
+        wait (stm_back);
+        expect_reg(channel_reg(3, REG_ALARM), 32'h00, 32'h0F, "STM-16 in frame at the second pattern after the ODU1");
       end
     join
     control_ahb_reset();
