@@ -142,7 +142,7 @@ index 4043021..f36ac4d 100644
      logic [9:0] field;
      field = 10'(value);
 diff --git a/tb/dmap_top_tb.sv b/tb/dmap_top_tb.sv
-index 7a77521..ff65ff6 100644
+index 1c4a327..88fc016 100644
 --- a/tb/dmap_top_tb.sv
 +++ b/tb/dmap_top_tb.sv
 @@ -406,6 +406,133 @@ module dmap_top_tb;
@@ -358,7 +358,7 @@ index 7a77521..ff65ff6 100644
    task automatic control_latches();
      logic [31:0] data;
      logic [31:0] status;
-@@ -754,25 +928,63 @@ module dmap_top_tb;
+@@ -768,25 +942,63 @@ module dmap_top_tb;
      if (pending) fail("received adjustments not sent before odu_rst_n");
      sys_cycles(1000);
      snapshot();
@@ -425,7 +425,7 @@ index 7a77521..ff65ff6 100644
      snapshot();
      for (int k = 0; k < 4; k++) begin
        for (int i = 0; i < 32; i++) expect_count(k, i, 0, "received adjustments after odu_rst_n");
-@@ -792,6 +1004,9 @@ module dmap_top_tb;
+@@ -806,6 +1018,9 @@ module dmap_top_tb;
      read_count(0, EV_NDF_TX, kept);
      read_count(0, EV_NDF_TX, kept);
      if (kept == 0) fail("no generated NDF counted before sys_rst_n");
@@ -435,7 +435,7 @@ index 7a77521..ff65ff6 100644
      sys_cycles(3000);
  
      // sys_rst_n falls while a COUNT read waits for its answer
-@@ -813,18 +1028,44 @@ module dmap_top_tb;
+@@ -827,18 +1042,44 @@ module dmap_top_tb;
          u_ahb.read(count_reg(2, EV_B1), data, error);
          if (!error || u_ahb.item_waits[0] > 2)
            fail($sformatf("COUNT read with sys alone in reset: error %0d after %0d wait states", error, u_ahb.item_waits[0]));
@@ -481,7 +481,7 @@ index 7a77521..ff65ff6 100644
      snapshot();
      for (int k = 0; k < 4; k++) begin
        for (int i = 0; i < 32; i++) expect_count(k, i, 0, "received adjustments after sys_rst_n");
-@@ -851,6 +1092,7 @@ module dmap_top_tb;
+@@ -865,6 +1106,7 @@ module dmap_top_tb;
      reg_write(channel_reg(3, REG_CFG), cfg_value[3]);
      sys_cycles(2000);
      u_monitor.expect_recentre(0, 1);
@@ -489,7 +489,7 @@ index 7a77521..ff65ff6 100644
  
      // the reset ends just after the pointer row, so that the stores are recentred well before
      // the first new pointer of the next frame
-@@ -863,15 +1105,26 @@ module dmap_top_tb;
+@@ -877,15 +1119,26 @@ module dmap_top_tb;
      if (error || data != CFG_RESET) fail($sformatf("CFG read in the first cycle after ahb_rst_n: %08h error %0d", data, error));
      for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_CFG), CFG_RESET, 32'hFFFFFFFF, "CFG after ahb_rst_n");
      expect_reg(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE after ahb_rst_n");
@@ -516,7 +516,7 @@ index 7a77521..ff65ff6 100644
      snapshot();
      expect_count(0, EV_RECENTRE, 0, "recentres after the new pointers");
      expect_count(0, EV_NDF_TX, 16, "generated NDF after BMP changed");
-@@ -1011,12 +1264,18 @@ module dmap_top_tb;
+@@ -1025,12 +1278,18 @@ module dmap_top_tb;
      adjust_skip[2][5] = 1;
      adjust_skip[2][9] = 1;
      adjust_skip[1][2] = 1;
@@ -535,7 +535,7 @@ index 7a77521..ff65ff6 100644
      wait_output_word(4500);
      snapshot();
      for (int k = 0; k < 4; k++)
-@@ -1037,6 +1296,8 @@ module dmap_top_tb;
+@@ -1051,6 +1310,8 @@ module dmap_top_tb;
      u_source.request_ais[2][5] = 6;
      u_monitor.expect_recentre_stream(2, 9, 1);
      u_source.request_lop[2][9] = 9;
@@ -544,7 +544,7 @@ index 7a77521..ff65ff6 100644
      u_monitor.disturb(1, 2, 1);
      u_source.request_ais[1][2] = 6;
  
-@@ -1052,6 +1313,7 @@ module dmap_top_tb;
+@@ -1066,6 +1327,7 @@ module dmap_top_tb;
      expect_reg(channel_reg(2, REG_LOP), 32'h0200, 32'hFFFF, "LOP");
      expect_reg(channel_reg(2, REG_AIS), 32'h0000, 32'h0200, "AIS during LOP");
      expect_reg(channel_reg(2, REG_TX_AIS), 32'h0200, 32'hFFDF, "AU-AIS sent during LOP");
@@ -552,7 +552,7 @@ index 7a77521..ff65ff6 100644
      if (adjust_for > 9) sys_cycles((adjust_for - 9) * FRAME_WORDS - FRAME_WORDS / 2);
      wait_locked(lock_frames, "after the received failures");
  
-@@ -1113,6 +1375,8 @@ module dmap_top_tb;
+@@ -1127,6 +1389,8 @@ module dmap_top_tb;
      expect_count(2, EV_LOP, 1, "LOP entered");
      // the source ends its LOP with one NDF, which is not taken in LOP
      expect_count(2, EV_NDF_RX, 0, "received NDF in LOP");
@@ -561,7 +561,7 @@ index 7a77521..ff65ff6 100644
      expect_count(1, EV_NDF_RX, 1, "received NDF after AU-AIS of a group");
      read_count(1, EV_AIS_RX, value);
      if (value == 0) fail("received AU-AIS of a group not counted");
-@@ -1149,6 +1413,40 @@ module dmap_top_tb;
+@@ -1163,6 +1427,40 @@ module dmap_top_tb;
        if (count != 0)
          fail($sformatf("channel 2 AU-4 %0d: %0d generated justifications with the fill inside a margin of %0d", g, count, quiet_margin));
      end
@@ -602,7 +602,7 @@ index 7a77521..ff65ff6 100644
    endtask
  
    // new pointers with NDF on single AU-4s while sys_clk stands, so that nothing leaves the queue
-@@ -1239,6 +1537,7 @@ module dmap_top_tb;
+@@ -1290,6 +1588,7 @@ module dmap_top_tb;
        expect_count(k, EV_OVERFLOW, queued_ndf[k] > QUEUE_DEPTH ? queued_ndf[k] - QUEUE_DEPTH : 0, "events lost while sys_clk stood");
      end
      for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_ALARM_LATCH), 32'h1F);
@@ -610,7 +610,7 @@ index 7a77521..ff65ff6 100644
  
      // STM-16 OOF from the fourth errored A1/A2 pattern until the pattern has been back for two frames
      stm_start = u_source.stm_frames[3];
-@@ -1265,6 +1564,15 @@ module dmap_top_tb;
+@@ -1334,6 +1633,15 @@ module dmap_top_tb;
      expect_count(3, EV_ODU_OOF, 1, "ODU1 OOF after five errored FAS");
      expect_reg(channel_reg(0, REG_ALARM_LATCH), 32'h00, 32'h1F, "ALARM_LATCH after errors short of OOF");
      expect_reg(channel_reg(3, REG_ALARM_LATCH), 32'h05, 32'h1F, "ALARM_LATCH after STM-16 and ODU1 OOF");
@@ -626,7 +626,7 @@ index 7a77521..ff65ff6 100644
      expect_reg(REG_IRQ_STATUS, 32'h08, 32'h09, "IRQ_STATUS after OOF");
      if (!ahb_irq) fail("ahb_irq low with a latched alarm enabled");
      reg_write(channel_reg(3, REG_ALARM_LATCH), 32'h1F);
-@@ -1333,6 +1641,7 @@ module dmap_top_tb;
+@@ -1404,6 +1712,7 @@ module dmap_top_tb;
      // ENABLE cleared and set again by two writes back to back, so that the channel is disabled
      // for under one round: every AU-4 must still recentre and send a new pointer
      snapshot();
@@ -634,7 +634,7 @@ index 7a77521..ff65ff6 100644
      u_monitor.expect_recentre(0, 1);
      for (int i = 0; i < 2; i++) begin
        u_ahb.item_write[i] = 1;
-@@ -1343,6 +1652,8 @@ module dmap_top_tb;
+@@ -1414,6 +1723,8 @@ module dmap_top_tb;
      @(posedge ahb_clk);
      u_ahb.run(2);
      wait_channel_locked(0, 3, "after ENABLE was cleared and set");
@@ -643,7 +643,7 @@ index 7a77521..ff65ff6 100644
      snapshot();
      expect_count(0, EV_RECENTRE, 16, "recentres after ENABLE was cleared and set");
      expect_count(0, EV_NDF_TX, 16, "generated NDF after ENABLE was cleared and set");
-@@ -1352,6 +1663,306 @@ module dmap_top_tb;
+@@ -1423,6 +1734,306 @@ module dmap_top_tb;
      reg_write(channel_reg(0, REG_CFG), cfg_word(0, 0, 4'b0000, 0, 4, 4, 16));
      sys_cycles(300);
      expect_reg(channel_reg(0, REG_TX_AIS), 32'hFFFF, 32'hFFFF, "AU-AIS sent by a disabled channel");
@@ -950,7 +950,7 @@ index 7a77521..ff65ff6 100644
    endtask
  
    // framing: four errored A1/A2 patterns on channels 0 to 2 whose OOF falls in the output's
-@@ -1775,6 +2386,7 @@ module dmap_top_tb;
+@@ -1846,6 +2457,7 @@ module dmap_top_tb;
      case (test_name)
        "workload": watchdog_frames = 36;
        "network": watchdog_frames = 36;
