@@ -397,8 +397,8 @@ Defects found before tape-out
 The defects below were found against the specification and the
 recommendations that it names, after release 1.3 had been laid out. Each was
 mended in the RTL of both tops (release 1.3's ``dmap_top`` and the top with
-release 1.4's patch), and each has a test that fails on the RTL of release
-1.3 and passes on the mended RTL.
+release 1.4's patch), and each has a test that fails before the mend and
+passes after it.
 
 .. list-table::
    :header-rows: 1
@@ -465,11 +465,22 @@ release 1.4's patch), and each has a test that fails on the RTL of release
      - The integration notes and the interface require ``sys_rst_n`` to be
        held low while ``sys_clk`` is stopped.
      - documents only
+   * - TO-9
+     - When an AU-4 that announced a decrement failed between its H1 and H3
+       rounds, H3 carried 00 instead of the VC-4's bytes, and AU-AIS
+       followed from the next round.
+     - A decrement announced in the H1 round is read at H3 whatever the
+       AU-4's state since, and a failed AU-4 keeps its read word until that
+       read.
+     - ``+test=decrement`` (fails on the RTL of clean-signoff-8, which has
+       TO-1 to TO-7 mended)
 
-Each new run, and the network run's check of an NDF in LOP, fails on the
-RTL of release 1.3 and passes on the mended RTL,
-and the crossing check reports 298 unsafe crossings on the RTL of release
-1.3 and none on the mended RTL (runs/repairs-1.rst).
+Each new run for TO-1 to TO-5, and the network run's check of an NDF in
+LOP, fails on the RTL of release 1.3 and passes on the mended RTL, and the
+crossing check reports 298 unsafe crossings on the RTL of release 1.3 and
+none on the mended RTL (runs/repairs-1.rst). The decrement run fails on
+the RTL of clean-signoff-8 with H3 bytes of 00 on seven AU-4s and passes
+on the mended RTL (runs/clean-signoff-9.rst).
 
 Found while these defects were mended, and not mended:
 
@@ -485,11 +496,6 @@ Found while these defects were mended, and not mended:
        frame start are counted into the payload columns of a frame that is
        not there and delivered to the tributaries.
      - Open. The bench's late starts carry 1 to 16 filler bytes.
-   * - TO-9
-     - When an AU-4 that announced a decrement fails between its H1 and H3
-       rounds, H3 carries 00 instead of the data byte, and AU-AIS follows
-       from the next round.
-     - Open. No run places a failure there during a decrement.
    * - TO-10
      - The fill sample stands up to 4 words below 64 just after a store
        start (seen in the bench runs), so the reset value of ``THRESHOLD``

@@ -402,7 +402,9 @@ west and east channels are 90.48 and 90.72 um wide and carry the odu_clk
 and sys_clk buses. A north band of 302.40 um holds both counter memories in
 R0, pins facing south, and the AHB registers. Soft blockages over the gaps
 between partitions keep the placer from filling them, since global routing
-overflowed at their mouths without them.
+overflowed at their mouths without them. No cell stands within 2.4 um of a
+partition's outline, so that no via stack blocks the Metal3 approach to a
+partition pin.
 
 Power grid
 ----------

@@ -552,9 +552,9 @@ The counters and the snapshot keep their values over ``ahb_rst_n`` and
 Bench reach
 -----------
 
-The testbench of ``dmap_top`` has six runs, ``+test=workload``,
+The testbench of ``dmap_top`` has seven runs, ``+test=workload``,
 ``+test=network``, ``+test=alarms``, ``+test=framing``,
-``+test=alignment`` and ``+test=pointers``. The table names, for each register,
+``+test=alignment``, ``+test=pointers`` and ``+test=decrement``. The table names, for each register,
 the run and the task of the testbench that reads or writes it and compares
 what it reads. Every register access of the testbench also checks the
 response and, except for a ``COUNT`` read, that it had no wait state.
@@ -609,8 +609,10 @@ response and, except for a ``COUNT`` read, that it had no wait state.
      - reset value, every field read back with unused bits 0, value after
        each reset
    * - ``CFG.ENABLE``
-     - alarms: ``test_alarms``
-     - ``TX_AIS`` of a disabled channel
+     - alarms: ``test_alarms``; decrement: ``test_decrement``
+     - ``TX_AIS`` of a disabled channel; a decrement row that ENABLE cuts
+       goes out whole, then AU-AIS, and the channel recentres when ENABLE
+       is set again
    * - ``CFG.BMP``, ``CONCAT_4C``, ``CONCAT_16C``
      - every run: ``setup_channel``; alarms: ``control_ahb_reset``
      - payload, pointers and concatenation indication checked by the output
