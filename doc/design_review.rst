@@ -502,3 +502,13 @@ Found while these defects were mended, and not mended:
        can justify without a rate offset.
      - The interface states the 4 words (Pointer generation and the elastic
        store). The RTL is unchanged.
+   * - TO-11
+     - After ``sys_rst_n`` alone, the configuration shadow beside each
+       partition holds its reset value until the AHB side sends ``CFG``
+       again, and the channel loads that value into its odu copy at once.
+       For some 20 to 30 cycles a BMP or concatenated channel then runs as
+       AMP with no groups, so a pointer row of a member in that window could
+       give a concatenation mismatch or loss of pointer, while the register
+       map says that ``sys_rst_n`` does not reset the interpreters.
+     - Open. Found by reading the RTL, not simulated. The bench checks no
+       group's alarms or counts right after ``sys_rst_n`` alone.

@@ -74,7 +74,8 @@ The abstract asks for no halo. The block's cells keep 15.12 um from the
 outline, and every signal pin is a 0.20 x 1.00 um shape at the outline. A
 pin is reached only on its own layer from outside the outline, so the chip
 should keep cells whose pins carry via stacks off a pin's track near the
-edge. The top keeps every cell 2.4 um from the outline. The
+edge. The top of clean-signoff-9 keeps every cell 2.4 um from the
+outline (release 1.3's top does not). The
 abstract blocks Metal1 to Metal4 over the whole outline and Metal5 outside
 the reserved tracks (see Reserved Metal5 tracks), so the chip's tools keep
 their own spacing to the outline on those layers. TopMetal1 carries only

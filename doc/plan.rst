@@ -386,7 +386,7 @@ was added or removed to move the count.
 Floorplan
 ---------
 
-The partition is 1,799.28 x 1,118.88 um (aspect 1.61) and starts at 51.85%
+The partition is 1,784.16 x 1,134.00 um (aspect 1.57) and starts at 52.01%
 utilisation, with the outline stepped by 15.12 um. Both store macros sit on
 the north edge in R0, with their pins on their south edge facing a store
 strip of two register rows that spans both macros. Write data and read
@@ -396,7 +396,7 @@ edge, the sys_clk ports on the east edge, and ``test_mode``, ``scan_en`` and
 the scan ports on the south edge. Every port has a buffer of its own next to
 its pin.
 
-The top is 2,010.96 x 4,989.60 um. The four partitions stand in a column at
+The top is 1,995.84 x 5,050.08 um. The four partitions stand in a column at
 x = 105.84 um, ``u_channel0`` at the north, with 45.36 um between them. The
 west and east channels are 90.48 and 90.72 um wide and carry the odu_clk
 and sys_clk buses. A north band of 302.40 um holds both counter memories in
