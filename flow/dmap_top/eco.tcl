@@ -69,10 +69,10 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
   # at sign-off.
   buffer_slow_macro_pins 0.45
 
-  # The AHB read path reads about 0.4 ns worse at sign-off than on the
+  # The AHB read path reads up to 0.45 ns worse at sign-off than on the
   # routed parasitics that the ECO starts from, since the ECO reroutes its
-  # long wires, so setup is repaired with that much to spare.
-  repair_timing -setup -setup_margin 0.4
+  # long wires, so setup is repaired with twice that to spare.
+  repair_timing -setup -setup_margin 0.9
   repair_timing -hold -hold_margin $eco_hold_margin
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
