@@ -1758,6 +1758,7 @@ module dmap_top_tb;
     int first_ones;
     string cut_line;
     string ones_line;
+    int odu1_start;
     cfg_ahead = 74;
     void'($value$plusargs("cfg_ahead=%d", cfg_ahead));
     sys_ppm = 1300.0;
@@ -1828,6 +1829,20 @@ module dmap_top_tb;
       end
     end
     expect_clean_alarms("after ENABLE was set again");
+
+    // Five errored FAS on channel 3, placed so that the first intact FAS after them starts in
+    // the third byte of the demapper's word, as in every third ODU1 frame of this run. The ODU1
+    // must be in frame at the second intact FAS.
+    u_monitor.hold[3] = 1;
+    while (u_source.odu1_frames[3] % 3 != 0) @(posedge odu_clk);
+    odu1_start = u_source.odu1_frames[3];
+    u_source.request_fas_errors[3] = 5;
+    while (u_source.odu1_frames[3] < odu1_start + 6) @(posedge odu_clk);
+    repeat (300) @(posedge odu_clk);
+    expect_reg(channel_reg(3, REG_ALARM), 32'h04, 32'h0C, "ODU1 OOF after five errored FAS");
+    while (u_source.odu1_frames[3] < odu1_start + 7) @(posedge odu_clk);
+    repeat (1000) @(posedge odu_clk);
+    expect_reg(channel_reg(3, REG_ALARM), 32'h00, 32'h04, "ODU1 in frame at the second intact FAS");
   endtask
 
   initial begin
