@@ -142,7 +142,7 @@ index 4043021..f36ac4d 100644
      logic [9:0] field;
      field = 10'(value);
 diff --git a/tb/dmap_top_tb.sv b/tb/dmap_top_tb.sv
-index 1c4a327..88fc016 100644
+index 86c0055..6d2d1b1 100644
 --- a/tb/dmap_top_tb.sv
 +++ b/tb/dmap_top_tb.sv
 @@ -406,6 +406,133 @@ module dmap_top_tb;
@@ -950,7 +950,7 @@ index 1c4a327..88fc016 100644
    endtask
  
    // framing: four errored A1/A2 patterns on channels 0 to 2 whose OOF falls in the output's
-@@ -1846,6 +2457,7 @@ module dmap_top_tb;
+@@ -1861,6 +2472,7 @@ module dmap_top_tb;
      case (test_name)
        "workload": watchdog_frames = 36;
        "network": watchdog_frames = 36;
