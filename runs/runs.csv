@@ -72,3 +72,7 @@ repairs-1,a4b4932 (bench and check-rdc on release 1.3's RTL and on the mended RT
 clean-signoff-8,38ccb18 (make all THREADS=12; check-rules failed on the top: 14 trunk shapes on Metal2 and Metal3),dmap_top,final,,,,0,,,
 clean-signoff-8,d75aee2 (top final stage again; whole runs of both levels with --record and the own checks),dmap_channel,final,0.984,0.000,0.055,0,0,602375,22287
 clean-signoff-8,d75aee2 (top final stage again; whole runs of both levels with --record and the own checks),dmap_top,final,0.482,0.000,0.132,0,0,310326,9870
+clean-signoff-9,5018dcb (make all THREADS=12; the top's views stopped on an open partition pin at rx_data[29]),dmap_top,final,,,,,,,
+clean-signoff-9,b8478db (band round each partition and the extraction's open check; make top THREADS=12; signoff slack steps only),dmap_top,final,0.000,0.000,0.121,,,,
+clean-signoff-9,f0c5309 (top ECO repair margin 0.9 ns; whole runs of both levels with --record and the own checks),dmap_channel,final,0.989,0.000,0.069,0,0,604043,22483
+clean-signoff-9,f0c5309 (top ECO repair margin 0.9 ns; whole runs of both levels with --record and the own checks),dmap_top,final,0.546,0.000,0.122,0,0,308744,9870

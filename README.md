@@ -14,10 +14,10 @@ handles one ODU1 and is hardened once and placed four times in the top
 
 The released state is release 1.3 (commit eb68217), signed off at both
 levels by clean-signoff-7. Since then the defects found before tape-out
-(doc/design_review.rst, TO-1 to TO-7) have been mended in the RTL of both
-tops, and both levels were laid out again and signed off by
-clean-signoff-8 at d75aee2. No release run has been made on that build, so
-it is not yet a declared release. Release 1.4, which adds the
+(doc/design_review.rst, TO-1 to TO-7 and TO-9) have been mended in the RTL
+of both tops, and both levels were laid out again and signed off by
+clean-signoff-9 (the top's layout at f0c5309). No release run has been made
+on that build, so it is not yet a declared release. Release 1.4, which adds the
 loss-of-pointer interrupt (`LOP_LATCH`, `ALARM_ENABLE`) as a functional ECO
 on the routed top, is in progress and not signed off (see Open). The
 specification is in doc/ (plan.rst, interface.rst, constraints.rst,
@@ -27,38 +27,37 @@ records every run that decided something.
 
 ## Targets and results
 
-Every figure comes from clean-signoff-8 (runs/clean-signoff-8.rst): `make
-all THREADS=12` from an empty build folder, the top's final stage run again
-after its trunk fix, the whole run of each level with `--record`, and the
-own checks and the hand-off of `make signoff`, run step by step. A row that
-names another run comes from it, and runs/runs.csv gives the commit of each
-run.
+Every figure comes from clean-signoff-9 (runs/clean-signoff-9.rst): `make
+all THREADS=12`, the top built again after its floorplan and repair-margin
+fixes, the whole run of each level with `--record`, and the own checks and
+the hand-off of `make signoff`, run step by step. A row that names another
+run comes from it, and runs/runs.csv gives the commit of each run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.984 ns, hold +0.055 ns; top setup +0.482 ns, hold +0.132 ns; TNS 0 | clean-signoff-8 |
-| flat timing over both levels, func and shift, slow and fast | setup +0.482 ns (func, slow), hold +0.061 ns (func, fast) | clean-signoff-8 (check-flat-timing) |
-| frame pulse to all four partitions within 35% of a period (3.38 ns) | 2.949 to 3.155 ns, spread 0.205 ns | clean-signoff-8 (check-flat-timing) |
-| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-8 (bench) |
-| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-8 (bench) |
-| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.745 ns at most, skew 0.398 ns | clean-signoff-8 (check-clock) |
-| clock slew at most 150 ps (typical) | 81.2 ps partition, 69.0 ps top | clean-signoff-8 |
-| static IR drop at most 3% | VDD 0.096% + 0.285% = 0.381%, VSS 0.075% + 0.276% = 0.351% | clean-signoff-8 (check-ir) |
-| power | partition 45.0 mW; top 206.6 mW with the four partitions | clean-signoff-8 |
-| partition outline at most 2,045,000 um2 | 2,013,178 um2 (1,799.28 x 1,118.88 um) | clean-signoff-8 |
-| top outline at most 10,200,000 um2 | 10,033,886 um2 (2,010.96 x 4,989.60 um) | clean-signoff-8 |
-| partition 1.5:1 to 2:1 at 52% | 1.608:1 at 51.85% placed | channel-place-1 |
-| about 80,500 cells | 22,287 in the partition and 9,870 at the top after synthesis | clean-signoff-8 |
-| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-8 (check-rules) |
-| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-8 |
-| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,586 scan flops | clean-signoff-8 (check-scan) |
-| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-8 (check-x) |
-| reset-domain crossings of the RTL | 0 unsafe crossings (298 on release 1.3's RTL) | clean-signoff-8, repairs-1 (check-rdc) |
-| testbench passes, under 40 s | 6 of 6 runs pass; 64 s and 69 s in the whole runs (see Open) | clean-signoff-8 (bench) |
-| coverage 90% of lines and branches | 98.5% and 96.9% at both levels | clean-signoff-8 |
-| mutants: 85% over all modules, 70% in control logic | partition 90% and 80%; top 90% and 85% | clean-signoff-8 |
-| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 296 partition and 655 top port checks at each of 3 corners and 2 modes, the resets under their bounds among them; a hold arc made 0.050 ns longer and a reset check 0.050 ns shorter are caught | clean-signoff-8 (check-models, check-models-faults) |
-| sign-off of both levels | SIGNOFF PASS at both levels, whole runs | clean-signoff-8 |
+| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.989 ns, hold +0.069 ns; top setup +0.546 ns, hold +0.122 ns; TNS 0 | clean-signoff-9 |
+| flat timing over both levels, func and shift, slow and fast | setup +0.546 ns (func, slow), hold +0.069 ns (func and shift, fast) | clean-signoff-9 (check-flat-timing) |
+| frame pulse to all four partitions within 35% of a period (3.38 ns) | 3.004 to 3.165 ns, spread 0.160 ns | clean-signoff-9 (check-flat-timing) |
+| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-9 (bench) |
+| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-9 (bench) |
+| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.760 ns at most, skew 0.336 ns | clean-signoff-9 (check-clock) |
+| clock slew at most 150 ps (typical) | 79.2 ps partition, 116.9 ps top | clean-signoff-9 |
+| static IR drop at most 3% | VDD 0.096% + 0.290% = 0.386%, VSS 0.157% + 0.299% = 0.456% | clean-signoff-9 (check-ir) |
+| power | partition 45.3 mW; top 207.7 mW with the four partitions | clean-signoff-9 |
+| partition outline at most 2,045,000 um2 | 2,023,237 um2 (1,784.16 x 1,134.00 um) | clean-signoff-9 |
+| top outline at most 10,200,000 um2 | 10,079,152 um2 (1,995.84 x 5,050.08 um) | clean-signoff-9 |
+| partition 1.5:1 to 2:1 at 52% | 1.573:1 at 52.01% placed | clean-signoff-9 (floorplan) |
+| about 80,500 cells | 22,483 in the partition and 9,870 at the top after synthesis | clean-signoff-9 |
+| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-9 (check-rules) |
+| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-9 |
+| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,586 scan flops | clean-signoff-9 (check-scan) |
+| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-9 (check-x) |
+| reset-domain crossings of the RTL | 0 unsafe crossings (298 on release 1.3's RTL) | clean-signoff-9, repairs-1 (check-rdc) |
+| testbench passes, under 40 s | 7 of 7 runs pass; 73 s and 75 s in the whole runs (see Open) | clean-signoff-9 (bench) |
+| coverage 90% of lines and branches | 98.5% and 96.9% at both levels | clean-signoff-9 |
+| mutants: 85% over all modules, 70% in control logic | partition 90% and 85%; top 90% and 90% | clean-signoff-9 |
+| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 296 partition and 655 top port checks at each of 3 corners and 2 modes, the resets under their bounds among them; a hold arc made 0.050 ns longer and a reset check 0.050 ns shorter are caught | clean-signoff-9 (check-models, check-models-faults) |
+| sign-off of both levels | SIGNOFF PASS at both levels, whole runs | clean-signoff-9 |
 | release | 1.3 at eb68217; 1.2 at a6ac19f; 1.1 at 4d04ae6; 1.0 at 92b13ca | clean-signoff-7; clean-signoff-6, release-4; clean-signoff-5, release-3; clean-signoff-3, release-2 |
 
 ## Tools
@@ -131,7 +130,12 @@ the source, unless it enters the first stage of a synchronizer. It also
 fails on any reset, clock or cell that it cannot trace. `make test` runs
 it and `check-rdc-faults` (tests/cases/rdc_*.sv).
 
-The final stage of each level ends with `flow/lib/router_clean.sh`, which
+The extraction after each routed stage (flow/lib/extract.tcl) reads its
+SPEF back and fails on a loaded driver without parasitics, which is how a
+terminal left off its net's wire shows (the detailed router reports no
+violation for it). It failed on the first top build of clean-signoff-9 and
+passes on clean-signoff-8's top. The final stage of each level ends with
+`flow/lib/router_clean.sh`, which
 fails when the router's last run in that stage left a violation; `make
 check-router-faults`, a step of `make test`, shows it failing on such a
 report (tests/cases/router). The antenna sessions before it route again
@@ -159,32 +163,35 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
   channel has no tracks left for the new read multiplexer (runs/eco-2.rst).
   Antenna repair, views, own checks and a clean `make signoff` with the ECO
   are not done. Those runs were made on release 1.3's top; the ECO has not
-  been run on clean-signoff-8's top, whose patched RTL and bench (the
+  been run on the tops of clean-signoff-8 and clean-signoff-9, whose patched RTL and bench (the
   patch brought to the mended RTL) pass lock, design, bench, coverage and
   mutants in CI.
 - On the earlier machine's build folder `make eco` first reran the
   partition's final stage and the top, whose inputs had changed after they
   were built, so eco-1 and eco-2 ran the stage's steps in scratch folders
   with the committed scripts.
-- Surviving mutants in clean-signoff-8: 27, 13, 93, 95 and 103 of the
-  partition's draw, and 10, 23, 24, 91, 95 and 98 of the top's. The
-  partition's 12 and 110 survived that run and are caught by two checks
-  that a4b4932 added, in a mutant bench rebuilt with them, which no whole
-  run has yet read. The partition's 27 and the top's 95 lie in the channel's
-  configuration handshake (TO-6); 27 is argued from the RTL and a probe
-  build to change nothing that the specification states, not proved. The
-  older survivors were argued in runs/mutants-4.rst and runs/mutants-5.rst
-  for earlier draws, and were not argued again for this one.
-- The bench's six runs take 64 s and 69 s in the whole runs of
-  clean-signoff-8, over the 40 s at which the sign-off notes that gatesim
+- Surviving mutants in clean-signoff-9: partition 13, 22, 28, 93, 95 and 110;
+  top 10, 23, 24, 91 and 95. 110 is caught by a check that 66faeed added
+  after the whole runs (shown on the draw's mutant bench, not read by a
+  whole run). 22 lies in the TO-9 mend and is argued in runs/mutants-6.rst. The bench gained checks
+  for the survivors of clean-signoff-8 where the specification states an
+  effect at the ports: the top's 98 (B1 errors in three frames in a row)
+  and the partition's 103 (an ODU1 loss while the STM-16 framer waits for
+  its second pattern). The others of that draw (partition 13, 27, 93, 95;
+  top 10, 23, 24, 91, 95) were argued from the RTL to change nothing that
+  the specification states at the ports or registers (runs/mutants-6.rst);
+  the arguments are not proofs.
+- The bench's seven runs take 73 s and 75 s in the whole runs of
+  clean-signoff-9, over the 40 s at which the sign-off notes that gatesim
   and mutants are slow.
-- TO-8 and TO-9 of the design review are open: more than 16 filler bytes
-  before a late frame start reach the tributaries, and H3 of a decrement
-  row that a failure cuts carries 00.
-- The constraints' comments still call the configuration and counter
-  handshakes toggles, which are request and acknowledge levels since TO-6.
-  The constraint files are inputs of every stage, so the words wait for the
-  next layout run.
+- TO-8 of the design review is open: more than 16 filler bytes before a
+  late frame start reach the tributaries. TO-11 is open and was not
+  simulated: after `sys_rst_n` alone each channel's configuration shadow
+  holds its reset value for some 20 to 30 cycles, which a grouped channel
+  loads into its odu side.
+- The top's setup slack rests on the ECO round's repair margin: the
+  round's reroute cost the AHB read path 0.45 ns between repair and
+  sign-off, so repair now aims 0.9 ns above it (runs/clean-signoff-9.rst).
 - The hand-off models up to release 1.2 keep OpenSTA's raw checks at the
   resets, which are optimistic under sign-off's bounds (runs/reset-model-1.rst);
   release 1.3's are bounded. `test_mode`, `scan_en` and the top's eleven
@@ -195,11 +202,11 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
   0.014 to 0.038 ns later than the flat layout; release 1.2's take the
   flat figures (runs/model-insertion-1.rst, runs/release-4.rst).
 - The antenna sessions' reroute of nets that the last routing run left in
-  a violation has run only on a report taken from the route stage and put
-  where the ECO's would be (`make check-antenna-leftover`, one net of the
-  partition, runs/antenna-leftover-1.rst): in final-router-1 and
-  clean-signoff-5 the router's 16 iterations cleared every violation
-  before the sessions.
+  a violation ran for real once, in the first top build of
+  clean-signoff-9, and left the net open at a partition pin with no router
+  violation. The extraction's check now stops a build on such an open, and
+  the band round the partitions removed the cause seen there; the reroute
+  itself is unchanged (runs/clean-signoff-9.rst).
 - Why the top's antenna session stopped inside the router on the earlier
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
