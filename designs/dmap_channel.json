@@ -66,7 +66,8 @@
       "+test=alarms",
       "+test=framing",
       "+test=alignment",
-      "+test=pointers"
+      "+test=pointers",
+      "+test=decrement"
     ]
   },
   "spec": "doc/plan.rst",
