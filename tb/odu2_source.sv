@@ -41,6 +41,8 @@ module odu2_source
   int request_fas_flips [4];
   int request_tsjc_errors [4];
   bit gap_before_njo [4];
+  // jc bytes of a bmp client, which the demapper must ignore
+  logic [1:0] bmp_jc [4];
 
   // filler bytes after the last byte of the odu2 frame in progress, ahead of the next FAS
   int request_filler = 0;
@@ -144,6 +146,7 @@ module odu2_source
       request_fas_flips[k] = 0;
       request_tsjc_errors[k] = 0;
       gap_before_njo[k] = 0;
+      bmp_jc[k] = 2'b00;
       sent_njo_gaps[k] = 0;
       njo_gap_frame[k] = -1;
       sent_b1_bits[k] = 0;
@@ -443,7 +446,7 @@ module odu2_source
     else if (column <= 15) value = 8'h00;
     else if (column == 16) begin
       if (row < 3) begin
-        value = {6'b0, odu1_jc[k]};
+        value = {6'b0, bmp[k] ? bmp_jc[k] : odu1_jc[k]};
         if (jc_error_frame[k] && row == 1) value[0] = ~value[0];
       end else if (odu1_jc[k] == 2'b01) begin
         value = client_byte(k);
