@@ -486,6 +486,7 @@ module dmap_top_tb;
     control_odu_reset();
     control_sys_clock_stop();
     control_sys_reset();
+    control_sys_reset_train();
 
     // a displaced pulse restarts the frame, and every AU-4 sends AU-AIS and a new pointer
     for (int k = 0; k < 4; k++) for (int g = 0; g < 16; g++) ndf[k][g] = u_monitor.ndf_domains[k][g];
@@ -845,6 +846,93 @@ module dmap_top_tb;
       expect_count(k, EV_OVERFLOW, 0, "event overflow after sys_rst_n");
       expect_stream_count(k, EV_NDF_TX, "generated NDF after sys_rst_n");
     end
+  endtask
+
+  // ALARM and LOP of every channel, read while sys_rst_n pulses and after
+  int level_misses = 0;
+
+  task automatic check_levels(input string what);
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(channel_reg(k, REG_ALARM), data);
+      if (data[4:0] != 0) level_miss($sformatf("%s: ALARM channel %0d reads %02h", what, k, data[4:0]));
+      reg_read(channel_reg(k, REG_LOP), data);
+      if (data[15:0] != 0) level_miss($sformatf("%s: LOP channel %0d reads %04h", what, k, data[15:0]));
+    end
+  endtask
+
+  function automatic void level_miss(string message);
+    level_misses++;
+    if (level_misses <= 12) fail(message);
+    else errors++;
+  endfunction
+
+  // Many sys_rst_n pulses, 16 cycles low and 24 high. Each frame's train starts 8 cycles
+  // later than the last, so after five frames a release has fallen within 8 cycles ahead of
+  // every word of every channel's frame, pointer rows and NJO and PJO bytes included. No
+  // interpreter may leave its pointer, and channel 0 must stay BMP although its JC is 01.
+  task automatic control_sys_reset_train();
+    int train_start;
+    int pulses;
+    bit pulsing;
+    int odu1_start;
+    int from;
+    int ndf [4][16];
+    u_source.bmp_jc[0] = 2'b01;
+    odu1_start = u_source.odu1_frames[0];
+    while (u_source.odu1_frames[0] < odu1_start + 2) @(posedge odu_clk);
+    expect_clean_alarms("before the sys_rst_n pulses");
+    for (int k = 0; k < 4; k++) reg_write(channel_reg(k, REG_ALARM_LATCH), 32'h1F);
+    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_ALARM_LATCH), 0, 32'h1F, "ALARM_LATCH before the sys_rst_n pulses");
+
+    pulses = 0;
+    pulsing = 1;
+    @(posedge sys_clk);
+    train_start = sys_cycle;
+    fork
+      begin
+        for (int pass = 0; pass < 5; pass++) begin
+          while (sys_cycle < train_start + pass * (FRAME_WORDS + 8)) @(posedge sys_clk);
+          for (int i = 0; i < FRAME_WORDS / 40; i++) begin
+            sys_rst_n <= 0;
+            sys_cycles(16);
+            sys_rst_n <= 1;
+            sys_cycles(24);
+            pulses++;
+          end
+        end
+        pulsing = 0;
+      end
+      while (pulsing) check_levels("during the sys_rst_n pulses");
+    join
+    note($sformatf("%0d sys_rst_n pulses", pulses));
+    for (int k = 0; k < 4; k++) for (int g = 0; g < 16; g++) ndf[k][g] = u_monitor.ndf_domains[k][g];
+
+    // the levels again within the first frame, and while every AU-4 locks
+    ahb_cycles(10);
+    check_levels("right after the sys_rst_n pulses");
+    from = sys_cycle;
+    while (!u_monitor.all_locked() && sys_cycle - from < lock_frames * FRAME_WORDS) check_levels("after the sys_rst_n pulses");
+    wait_locked(1, "after the sys_rst_n pulses");
+    for (int k = 0; k < 4; k++)
+      for (int g = 0; g < 16; g++)
+        if (u_monitor.is_first(k, g) && u_monitor.ndf_domains[k][g] != ndf[k][g] + 1)
+          fail($sformatf("channel %0d AU-4 %0d sent %0d pointers with NDF after the sys_rst_n pulses, expected 1", k, g,
+                         u_monitor.ndf_domains[k][g] - ndf[k][g]));
+    from = sys_cycle;
+    while (sys_cycle - from < FRAME_WORDS) check_levels("locked after the sys_rst_n pulses");
+    if (level_misses > 0) note($sformatf("%0d ALARM or LOP reads not 0", level_misses));
+
+    for (int k = 0; k < 4; k++) expect_reg(channel_reg(k, REG_ALARM_LATCH), 0, 32'h1F, "ALARM_LATCH after the sys_rst_n pulses");
+    snapshot();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 32; i++) expect_count(k, i, 0, "received adjustments after the sys_rst_n pulses");
+      for (int i = EV_B1; i <= EV_AIS_RX; i++) expect_count(k, i, 0, "received failures after the sys_rst_n pulses");
+      expect_count(k, EV_JC, 0, "JC disagreements after the sys_rst_n pulses");
+      expect_count(k, EV_OVERFLOW, 0, "event overflow after the sys_rst_n pulses");
+      expect_stream_count(k, EV_NDF_TX, "generated NDF after the sys_rst_n pulses");
+    end
+    u_source.bmp_jc[0] = 2'b00;
   endtask
 
   // ahb_rst_n alone in traffic. The reset configuration is AMP without groups, so channel 0
@@ -1859,7 +1947,7 @@ module dmap_top_tb;
       cfg_value[k] = CFG_RESET;
     end
     case (test_name)
-      "workload": watchdog_frames = 36;
+      "workload": watchdog_frames = 44;
       "network": watchdog_frames = 36;
       default: watchdog_frames = 30;
     endcase
