@@ -474,13 +474,28 @@ passes after it.
        read.
      - ``+test=decrement`` (fails on the RTL of clean-signoff-8, which has
        TO-1 to TO-7 mended)
+   * - TO-11
+     - After ``sys_rst_n`` alone, the configuration shadow beside each
+       partition held its reset value until the AHB side sent ``CFG``
+       again, and the partition passed that value to its odu side at once.
+       Until the written value followed, a BMP or concatenated channel ran
+       as AMP with no groups: a pointer pass in that window restarted every
+       group member from loss of pointer, and a BMP client's JC bytes other
+       than 00 were taken as a justification.
+     - After ``sys_rst_n`` the partition passes nothing to its odu side
+       until the AHB side has sent ``CFG`` again.
+     - ``+test=workload``, ``control_sys_reset_train`` (1,620 pulses of
+       ``sys_rst_n`` over five frames, a BMP client with JC 01)
 
 Each new run for TO-1 to TO-5, and the network run's check of an NDF in
 LOP, fails on the RTL of release 1.3 and passes on the mended RTL, and the
 crossing check reports 298 unsafe crossings on the RTL of release 1.3 and
 none on the mended RTL (runs/repairs-1.rst). The decrement run fails on
 the RTL of clean-signoff-8 with H3 bytes of 00 on seven AU-4s and passes
-on the mended RTL (runs/clean-signoff-9.rst).
+on the mended RTL (runs/clean-signoff-9.rst). The workload run's pulse
+train fails on the RTL of clean-signoff-9, where ``LOP`` of channel 2 reads
+0x3330 during the pulses and channel 0 latches OOF, and passes on the mended
+RTL (runs/clean-signoff-10.rst).
 
 Found while these defects were mended, and not mended:
 
@@ -502,13 +517,3 @@ Found while these defects were mended, and not mended:
        can justify without a rate offset.
      - The interface states the 4 words (Pointer generation and the elastic
        store). The RTL is unchanged.
-   * - TO-11
-     - After ``sys_rst_n`` alone, the configuration shadow beside each
-       partition holds its reset value until the AHB side sends ``CFG``
-       again, and the channel loads that value into its odu copy at once.
-       For some 20 to 30 cycles a BMP or concatenated channel then runs as
-       AMP with no groups, so a pointer row of a member in that window could
-       give a concatenation mismatch or loss of pointer, while the register
-       map says that ``sys_rst_n`` does not reset the interpreters.
-     - Open. Found by reading the RTL, not simulated. The bench checks no
-       group's alarms or counts right after ``sys_rst_n`` alone.

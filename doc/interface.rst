@@ -436,7 +436,9 @@ first transfer can therefore start in that cycle.
        sent are dropped. After the reset the
        output runs on its own frame timing with AU-AIS until ``xc_fp``, all
        counters and snapshots are cleared before the first event is counted,
-       and the configuration is loaded again. While the AHB side sees the sys
+       and the configuration is loaded again. The odu side keeps the
+       configuration that it had until the AHB side has sent ``CFG`` again
+       after the reset. While the AHB side sees the sys
        domain in reset, ``COUNT`` reads and ``CTRL.SNAPSHOT`` writes end with
        ERROR at once.
    * - ``ahb_rst_n`` alone

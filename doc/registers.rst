@@ -339,7 +339,8 @@ ends with the last value written. Changing
 ``CONCAT_4C``, ``CONCAT_16C`` or ``BMP`` while traffic runs recentres every
 AU-4 of the channel. After ``ahb_rst_n`` the reset value is loaded into the
 channel in the same way, and after ``sys_rst_n`` or ``odu_rst_n`` the
-present value is loaded again.
+present value is loaded again. Across ``sys_rst_n`` alone the ``odu_clk``
+side keeps the value that it had.
 
 .. list-table:: ALARM (0x104 + 0x40k)
    :header-rows: 1
@@ -614,20 +615,25 @@ response and, except for a ``COUNT`` read, that it had no wait state.
        goes out whole, then AU-AIS, and the channel recentres when ENABLE
        is set again
    * - ``CFG.BMP``, ``CONCAT_4C``, ``CONCAT_16C``
-     - every run: ``setup_channel``; alarms: ``control_ahb_reset``
+     - every run: ``setup_channel``; alarms: ``control_ahb_reset``;
+       workload: ``control_sys_reset_train``
      - payload, pointers and concatenation indication checked by the output
-       monitor; recentres and new pointers after the fields change
+       monitor; recentres and new pointers after the fields change; kept on
+       the odu side across 1,620 ``sys_rst_n`` pulses, with a BMP client
+       sending JC 01
    * - ``CFG.FILTER_SHIFT``, ``THRESHOLD``, ``MARGIN``
      - network: ``test_network``
      - justification counts and sign under frequency offsets, four frames
        apart under the raw-fill margin, none inside a margin of 59
    * - ``ALARM`` bits 0 to 4
      - alarms: ``test_alarms``; workload and network:
-       ``expect_clean_alarms``
-     - each bit set on its own channel, 0 in steady traffic
+       ``expect_clean_alarms``; workload: ``control_sys_reset_train``
+     - each bit set on its own channel, 0 in steady traffic and across
+       ``sys_rst_n`` pulses
    * - ``LOP``
-     - network: ``test_network``
-     - AU-4 9 of channel 2
+     - network: ``test_network``; workload: ``control_sys_reset_train``
+     - AU-4 9 of channel 2; 0 on every channel during and after
+       ``sys_rst_n`` pulses
    * - ``AIS``
      - network: ``test_network``
      - AU-4 5 of channel 2, AU-4 2 of channel 1
@@ -635,12 +641,14 @@ response and, except for a ``COUNT`` read, that it had no wait state.
      - network, alarms, workload
      - single AU-4s, a group, every AU-4 of a channel
    * - ``ALARM_LATCH`` bits 0 to 4
-     - workload: ``control_latches``; alarms: ``test_alarms``
+     - workload: ``control_latches``, ``control_sys_reset_train``; alarms:
+       ``test_alarms``
      - bit 0 set after start, each bit set by its alarm, W1C of one bit and
-       of all
+       of all, no bit set by ``sys_rst_n`` pulses
    * - ``LOP_LATCH`` (from release 1.4)
      - workload: ``control_registers``, ``control_lop_latches``,
-       ``control_odu_reset``, ``control_sys_reset``; network:
+       ``control_odu_reset``, ``control_sys_reset``,
+       ``control_sys_reset_train``; network:
        ``network_lop_latches``; alarms: ``control_ahb_reset``,
        ``lop_ahb_resets``, ``lop_group_changes``, ``lop_sys_reset``,
        ``lop_odu_reset``
@@ -648,7 +656,7 @@ response and, except for a ``COUNT`` read, that it had no wait state.
        a group's first member alone, W1C of no bit, one bit and all bits, a
        W1C in every cycle across a rise, each reset alone and the first
        cycle after it, group changes, a standing loss of pointer through
-       ``ahb_rst_n``
+       ``ahb_rst_n``, no bit set by ``sys_rst_n`` pulses
    * - ``ALARM_ENABLE`` (from release 1.4)
      - workload: ``control_registers``, ``control_lop_latches``; alarms:
        ``control_ahb_reset``, ``check_alarm_enable``, ``lop_ahb_resets``
