@@ -386,7 +386,7 @@ was added or removed to move the count.
 Floorplan
 ---------
 
-The partition is 1,784.16 x 1,134.00 um (aspect 1.57) and starts at 52.01%
+The partition is 1,784.16 x 1,134.00 um (aspect 1.57) and starts at 52.00%
 utilisation, with the outline stepped by 15.12 um. Both store macros sit on
 the north edge in R0, with their pins on their south edge facing a store
 strip of two register rows that spans both macros. Write data and read

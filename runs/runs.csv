@@ -76,3 +76,5 @@ clean-signoff-9,5018dcb (make all THREADS=12; the top's views stopped on an open
 clean-signoff-9,b8478db (band round each partition and the extraction's open check; make top THREADS=12; signoff slack steps only),dmap_top,final,0.000,0.000,0.121,,,,
 clean-signoff-9,f0c5309 (top ECO repair margin 0.9 ns; whole runs of both levels with --record and the own checks),dmap_channel,final,0.989,0.000,0.069,0,0,604043,22483
 clean-signoff-9,f0c5309 (top ECO repair margin 0.9 ns; whole runs of both levels with --record and the own checks),dmap_top,final,0.546,0.000,0.122,0,0,308744,9870
+clean-signoff-10,806f814 (make all THREADS=12; whole runs of both levels with --record at a5ef0f2's bench and the own checks),dmap_channel,final,1.038,0.000,0.078,0,0,603694,22696
+clean-signoff-10,806f814 (make all THREADS=12; whole runs of both levels with --record at a5ef0f2's bench and the own checks),dmap_top,final,0.362,0.000,0.133,0,0,310295,9870

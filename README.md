@@ -14,9 +14,9 @@ handles one ODU1 and is hardened once and placed four times in the top
 
 The released state is release 1.3 (commit eb68217), signed off at both
 levels by clean-signoff-7. Since then the defects found before tape-out
-(doc/design_review.rst, TO-1 to TO-7 and TO-9) have been mended in the RTL
-of both tops, and both levels were laid out again and signed off by
-clean-signoff-9 (the top's layout at f0c5309). No release run has been made
+(doc/design_review.rst, TO-1 to TO-7, TO-9 and TO-11) have been mended in
+the RTL of both tops, and both levels were laid out again and signed off by
+clean-signoff-10 (the layout at 806f814). No release run has been made
 on that build, so it is not yet a declared release. Release 1.4, which adds the
 loss-of-pointer interrupt (`LOP_LATCH`, `ALARM_ENABLE`) as a functional ECO
 on the routed top, is in progress and not signed off (see Open). The
@@ -27,37 +27,37 @@ records every run that decided something.
 
 ## Targets and results
 
-Every figure comes from clean-signoff-9 (runs/clean-signoff-9.rst): `make
-all THREADS=12`, the top built again after its floorplan and repair-margin
-fixes, the whole run of each level with `--record`, and the own checks and
-the hand-off of `make signoff`, run step by step. A row that names another
-run comes from it, and runs/runs.csv gives the commit of each run.
+Every figure comes from clean-signoff-10 (runs/clean-signoff-10.rst): `make
+all THREADS=12`, the whole run of each level with `--record`, and the own
+checks and the hand-off of `make signoff`, run step by step. A row that
+names another run comes from it, and runs/runs.csv gives the commit of each
+run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +0.989 ns, hold +0.069 ns; top setup +0.546 ns, hold +0.122 ns; TNS 0 | clean-signoff-9 |
-| flat timing over both levels, func and shift, slow and fast | setup +0.546 ns (func, slow), hold +0.069 ns (func and shift, fast) | clean-signoff-9 (check-flat-timing) |
-| frame pulse to all four partitions within 35% of a period (3.38 ns) | 3.004 to 3.165 ns, spread 0.160 ns | clean-signoff-9 (check-flat-timing) |
-| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-9 (bench) |
-| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-9 (bench) |
-| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.760 ns at most, skew 0.336 ns | clean-signoff-9 (check-clock) |
-| clock slew at most 150 ps (typical) | 79.2 ps partition, 116.9 ps top | clean-signoff-9 |
-| static IR drop at most 3% | VDD 0.096% + 0.290% = 0.386%, VSS 0.157% + 0.299% = 0.456% | clean-signoff-9 (check-ir) |
-| power | partition 45.3 mW; top 207.7 mW with the four partitions | clean-signoff-9 |
-| partition outline at most 2,045,000 um2 | 2,023,237 um2 (1,784.16 x 1,134.00 um) | clean-signoff-9 |
-| top outline at most 10,200,000 um2 | 10,079,152 um2 (1,995.84 x 5,050.08 um) | clean-signoff-9 |
-| partition 1.5:1 to 2:1 at 52% | 1.573:1 at 52.01% placed | clean-signoff-9 (floorplan) |
-| about 80,500 cells | 22,483 in the partition and 9,870 at the top after synthesis | clean-signoff-9 |
-| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-9 (check-rules) |
-| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-9 |
-| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,586 scan flops | clean-signoff-9 (check-scan) |
-| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-9 (check-x) |
-| reset-domain crossings of the RTL | 0 unsafe crossings (298 on release 1.3's RTL) | clean-signoff-9, repairs-1 (check-rdc) |
-| testbench passes, under 40 s | 7 of 7 runs pass; 73 s and 75 s in the whole runs (see Open) | clean-signoff-9 (bench) |
-| coverage 90% of lines and branches | 98.5% and 96.9% at both levels | clean-signoff-9 |
-| mutants: 85% over all modules, 70% in control logic | partition 90% and 85%; top 90% and 90% | clean-signoff-9 |
-| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 296 partition and 655 top port checks at each of 3 corners and 2 modes, the resets under their bounds among them; a hold arc made 0.050 ns longer and a reset check 0.050 ns shorter are caught | clean-signoff-9 (check-models, check-models-faults) |
-| sign-off of both levels | SIGNOFF PASS at both levels, whole runs | clean-signoff-9 |
+| 103.68 MHz, slow corner, 5% OCV, both modes | partition setup +1.038 ns, hold +0.078 ns; top setup +0.362 ns, hold +0.133 ns; TNS 0 | clean-signoff-10 |
+| flat timing over both levels, func and shift, slow and fast | setup +0.362 ns (func, slow), hold +0.080 ns (func and shift, fast) | clean-signoff-10 (check-flat-timing) |
+| frame pulse to all four partitions within 35% of a period (3.38 ns) | 3.011 to 3.065 ns, spread 0.054 ns | clean-signoff-10 (check-flat-timing) |
+| throughput 3 bytes a cycle on every channel | 3.000 bytes a cycle on the slowest channel | clean-signoff-10 (bench) |
+| frame pulse to first A1 within 7 cycles | 5 cycles | clean-signoff-10 (bench) |
+| sys_clk insertion at most 5.1 ns, skew at most 0.6 ns, both levels | 2.693 ns at most, skew 0.297 ns | clean-signoff-10 (check-clock) |
+| clock slew at most 150 ps (typical) | 79.6 ps partition, 132.1 ps top | clean-signoff-10 |
+| static IR drop at most 3% | VDD 0.098% + 0.322% = 0.420%, VSS 0.157% + 0.291% = 0.448% | clean-signoff-10 (check-ir) |
+| power | partition 45.4 mW; top 208.1 mW with the four partitions | clean-signoff-10 |
+| partition outline at most 2,045,000 um2 | 2,023,237 um2 (1,784.16 x 1,134.00 um) | clean-signoff-10 |
+| top outline at most 10,200,000 um2 | 10,079,152 um2 (1,995.84 x 5,050.08 um) | clean-signoff-10 |
+| partition 1.5:1 to 2:1 at 52% | 1.573:1 at 52.00% placed | clean-signoff-10 (floorplan) |
+| about 80,500 cells | 22,696 in the partition and 9,870 at the top after synthesis | clean-signoff-10 |
+| manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-10 (check-rules) |
+| antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-10 |
+| scan: 19 chains, shift through every chain | 19 of 19 pass, 24,590 scan flops | clean-signoff-10 (check-scan) |
+| no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-10 (check-x) |
+| reset-domain crossings of the RTL | 0 unsafe crossings (298 on release 1.3's RTL) | clean-signoff-10, repairs-1 (check-rdc) |
+| testbench passes, under 40 s | 7 of 7 runs pass; 92 s in each whole run (see Open) | clean-signoff-10 (bench) |
+| coverage 90% of lines and branches | 98.5% and 96.9% at both levels | clean-signoff-10 |
+| mutants: 85% over all modules, 70% in control logic | partition 90% and 90%; top 90% and 90% | clean-signoff-10 |
+| timing models never more than 0.010 ns optimistic against sign-off, every corner, mode and clocked port (integration notes, Timing models and parasitics) | none over: 296 partition and 655 top port checks at each of 3 corners and 2 modes, the resets under their bounds among them; a hold arc made 0.050 ns longer and a reset check 0.050 ns shorter are caught | clean-signoff-10 (check-models, check-models-faults) |
+| sign-off of both levels | SIGNOFF PASS at both levels, whole runs | clean-signoff-10 |
 | release | 1.3 at eb68217; 1.2 at a6ac19f; 1.1 at 4d04ae6; 1.0 at 92b13ca | clean-signoff-7; clean-signoff-6, release-4; clean-signoff-5, release-3; clean-signoff-3, release-2 |
 
 ## Tools
@@ -163,32 +163,28 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
   channel has no tracks left for the new read multiplexer (runs/eco-2.rst).
   Antenna repair, views, own checks and a clean `make signoff` with the ECO
   are not done. Those runs were made on release 1.3's top; the ECO has not
-  been run on the tops of clean-signoff-8 and clean-signoff-9, whose patched RTL and bench (the
-  patch brought to the mended RTL) pass lock, design, bench, coverage and
-  mutants in CI.
+  been run on the tops of clean-signoff-8 to clean-signoff-10, whose
+  patched RTL and bench (the patch brought to the mended RTL) pass lock,
+  design, bench, coverage and mutants in CI.
 - On the earlier machine's build folder `make eco` first reran the
   partition's final stage and the top, whose inputs had changed after they
   were built, so eco-1 and eco-2 ran the stage's steps in scratch folders
   with the committed scripts.
-- Surviving mutants in clean-signoff-9: partition 13, 22, 28, 93, 95 and 110;
-  top 10, 23, 24, 91 and 95. 110 is caught by a check that 66faeed added
-  after the whole runs (shown on the draw's mutant bench, not read by a
-  whole run). 22 lies in the TO-9 mend and is argued in runs/mutants-6.rst. The bench gained checks
-  for the survivors of clean-signoff-8 where the specification states an
-  effect at the ports: the top's 98 (B1 errors in three frames in a row)
-  and the partition's 103 (an ODU1 loss while the STM-16 framer waits for
-  its second pattern). The others of that draw (partition 13, 27, 93, 95;
-  top 10, 23, 24, 91, 95) were argued from the RTL to change nothing that
-  the specification states at the ports or registers (runs/mutants-6.rst);
-  the arguments are not proofs.
-- The bench's seven runs take 73 s and 75 s in the whole runs of
-  clean-signoff-9, over the 40 s at which the sign-off notes that gatesim
-  and mutants are slow.
+- Surviving mutants in clean-signoff-10: partition 13, 22, 28, 93 and 95;
+  top 10, 23, 24, 91 and 95. They were argued from the RTL to change
+  nothing that the specification states at the ports or registers
+  (runs/mutants-6.rst, where partition 28 was 27, and
+  runs/clean-signoff-10.rst for top 95 with the TO-11 mend); the arguments
+  are not proofs. Partition 110 of clean-signoff-9 (a mutant of the ODU1
+  FAS search) is caught by the decrement run on that draw's mutant bench;
+  clean-signoff-10's draw holds no mutant of that search, and the
+  partition's bench list now holds the decrement run.
+- The bench's seven runs take 92 s in each whole run of clean-signoff-10
+  (the workload run's `sys_rst_n` pulse train added 1.25 ms of simulated
+  time), over the 40 s at which the sign-off notes that gatesim and mutants
+  are slow. CI took 80 minutes in a dry run beside the layout runs.
 - TO-8 of the design review is open: more than 16 filler bytes before a
-  late frame start reach the tributaries. TO-11 is open and was not
-  simulated: after `sys_rst_n` alone each channel's configuration shadow
-  holds its reset value for some 20 to 30 cycles, which a grouped channel
-  loads into its odu side.
+  late frame start reach the tributaries.
 - The top's setup slack rests on the ECO round's repair margin: the
   round's reroute cost the AHB read path 0.45 ns between repair and
   sign-off, so repair now aims 0.9 ns above it (runs/clean-signoff-9.rst).
