@@ -88,6 +88,7 @@ files, whose stages were redone as their inputs changed::
   make check-rules check-x check-rdc check-scan check-flat-timing check-clock THREADS=4
   make check-models check-models-faults check-ir
   make handoff
+  BUILD_ROOT=build openroad -no_init -exit scripts/handoff/integration_figures.tcl
 
 Both whole runs read the testbench of a5ef0f2. Only the partition's RTL
 changed, so the layout of both tops' partition is the same: release 1.3's
@@ -173,6 +174,28 @@ Own checks
 - check-models: 296 partition and 655 top port checks at each corner and
   mode, none more than 0.010 ns optimistic; check-models-faults caught both
   planted faults.
+- handoff: 22 files and the MANIFEST (checkout 9dd28dc, tree clean); the
+  first 16 digits of each file's SHA-256::
+
+    dmap_channel.gds        48ef3e57dea15a45    dmap_top.gds          12225206eda70ce5
+    dmap_channel.v          b4ec528ac598c0f7    dmap_top.v            dade84464d1f589e
+    dmap_channel.lef        5707c3511a5c7c05    dmap_top.lef          10ad19e1b4b9e70b
+    dmap_channel_slow.lib   b16dcf13de7c937c    dmap_top_slow.lib     988f28f492de6c63
+    dmap_channel_typ.lib    e26a6fa340c2ac80    dmap_top_typ.lib      28762078617e3e7f
+    dmap_channel_fast.lib   623c124ba3e84714    dmap_top_fast.lib     9a2fb3e31af8fab8
+    dmap_channel_slow.spef  66e288f69de7a67f    dmap_top_slow.spef    e7dd475b49876be0
+    dmap_channel_typ.spef   9565d355267cbd0f    dmap_top_typ.spef     887a2d1ead2cd808
+    dmap_channel_fast.spef  d19f2f4147483407    dmap_top_fast.spef    bc80680502ebf060
+    dmap_channel.func.sdc   57a0b90ca4946b0e    dmap_top.func.sdc     85b0cb335b2e1148
+    dmap_channel.shift.sdc  c08c1acd302fbf02    dmap_top.shift.sdc    6dd41b03d3e93817
+
+  The partition's LEF equals clean-signoff-9's.
+
+scripts/handoff/integration_figures.tcl printed runs/integration-figures-10.txt
+on this build. It differs from clean-signoff-9's in the clock insertion
+figures and the scan chains' ends, and the partition has 5,537 scan flops
+in place of 5,536 (the mend adds one flop to the RTL, ``update_seen`` on
+``sys_clk``).
 
 What this run does not cover
 ----------------------------
