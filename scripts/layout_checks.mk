@@ -315,3 +315,43 @@ check-router-faults:
 	@flow/lib/router_clean.sh tests/cases/router/clean || { echo "FAIL router check failed an empty report"; exit 1; }
 	@if flow/lib/router_clean.sh tests/cases/router/missing; then echo "FAIL router check passed without a folder"; exit 1; fi
 	@echo "PASS router check: caught the left violation, passed the empty report, failed without a folder"
+
+# The kit's antenna rules on each level's GDS, counted the strict way
+# (scripts/antenna/gds_check.sh): a driver or diode protects a gate only
+# from the layer that joins it, and the metal and gates inside the memories
+# and partitions count. check_antennas, which the flow and the sign-off run,
+# sees neither. It takes about half an hour on the partition.
+ANTENNA_GDS_THREADS ?= $(THREADS)
+.PHONY: check-antenna-gds check-antenna-gds-faults
+check-antenna-gds:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  gds=$$([ $$level = dmap_top ] && echo $(TOP_DIR) || echo $(CHANNEL_DIR))/final.gds; \
+	  echo "$$level $$gds"; \
+	  scripts/antenna/gds_check.sh $$gds $$level $(LAYOUT_CHECKS_DIR)/antenna_gds/$$level $(ANTENNA_GDS_THREADS) $${gds%.gds}.odb || failed=1; \
+	done; \
+	exit $$failed
+
+# The check must fail on a gate whose wire reaches its driver only through
+# Metal2 (which the kit's own deck passes), pass when the driver joins on
+# Metal1, and fail without a GDS. tests/cases/antenna/strict_gate.py writes
+# the cases.
+check-antenna-gds-faults:
+	@out=$(LAYOUT_CHECKS_DIR)/antenna_gds/faults; rm -rf $$out; mkdir -p $$out; \
+	$(PYTHON_EXE) tests/cases/antenna/strict_gate.py $$out > $$out/cases.log 2>&1 || { cat $$out/cases.log; exit 1; }; \
+	missed=0; \
+	if scripts/antenna/gds_check.sh $$out/late_driver.gds antenna_case $$out/late 2 > $$out/late.log 2>&1; then \
+	  echo "MISS late driver: the check passed"; missed=1; \
+	elif grep -q "first Ant.b_Metal1, 7 rules, highest 300.4" $$out/late.log; then \
+	  echo "caught late driver: $$(grep -m1 'gate in' $$out/late.log | sed 's/^ *//')"; \
+	else \
+	  echo "MISS late driver: failed elsewhere"; tail -3 $$out/late.log; missed=1; \
+	fi; \
+	scripts/antenna/gds_check.sh $$out/early_driver.gds antenna_case $$out/early 2 > $$out/early.log 2>&1 \
+	  && echo "passed early driver" || { echo "MISS early driver: the check failed"; tail -3 $$out/early.log; missed=1; }; \
+	if scripts/antenna/gds_check.sh $$out/missing.gds antenna_case $$out/missing 2 > $$out/missing.log 2>&1; then \
+	  echo "MISS missing GDS: the check passed"; missed=1; \
+	else \
+	  echo "caught missing GDS: $$(tail -1 $$out/missing.log)"; \
+	fi; \
+	[ $$missed -eq 0 ] && echo "PASS antenna GDS check faults" || { echo "FAIL antenna GDS check faults"; exit 1; }

@@ -31,6 +31,7 @@ step function-eco signoff run signoff/dmap_top_eco.toml --only lock,design,bench
 step function-channel signoff run signoff/dmap_channel.toml --only lock,design -j "$threads" --out $out/ci-dmap_channel
 step model make model-check
 step router-faults make check-router-faults
+step antenna-gds-faults make check-antenna-gds-faults
 step clock-model-faults make check-clock-model-faults
 step reset-x make check-x XCHECK_NETLISTS=rtl
 step reset-crossings make check-rdc
