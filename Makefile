@@ -203,16 +203,32 @@ $(BUILD_ROOT)/%/final.inputs: $(BUILD_ROOT)/%/route.odb flow/lib/final.tcl flow/
     $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
+# The extraction's check for a terminal left off its net's wire, run
+# between routing sessions on a scratch copy of the parasitics: it writes
+# the nets of such terminals for the next antenna session and goes on.
+define open_check
+	@echo "$(1) open terminals $(2)"
+	@BLOCK=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) ODB=$(BUILD_ROOT)/$(1)/final.odb PREFIX=$(BUILD_ROOT)/$(1)/open_check \
+	  OPEN_NETS=$(BUILD_ROOT)/$(1)/reports/open_nets.txt OPENS_ALLOWED=1 \
+	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl > $(BUILD_ROOT)/$(1)/logs/open_check_$(2).log 2>&1 \
+	  || { tail -40 $(BUILD_ROOT)/$(1)/logs/open_check_$(2).log; exit 1; }
+	@grep '^parasitics: .*open terminal' $(BUILD_ROOT)/$(1)/logs/open_check_$(2).log || true
+endef
+
 # The antenna sessions route again the nets that the run before them left
-# in a violation, and the stage fails if the last run left any.
+# in a violation or with a terminal off their wire, and the stage fails if
+# the last run left either.
 $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.inputs
-	@rm -f $(@D)/reports/eco_drc.rpt $(@D)/reports/antenna_drc.rpt
+	@rm -f $(@D)/reports/eco_drc.rpt $(@D)/reports/antenna_drc.rpt $(@D)/reports/open_nets.txt
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/route)
 	$(call run_stage,$*,final)
+	$(call open_check,$*,eco)
 	$(call run_stage,$*,antenna)
 	@mv $(@D)/logs/antenna.log $(@D)/logs/antenna_1.log
+	$(call open_check,$*,1)
 	$(call run_stage,$*,antenna)
 	@mv $(@D)/logs/antenna.log $(@D)/logs/antenna_2.log
+	$(call open_check,$*,2)
 	$(call run_stage,$*,antenna)
 	@flow/lib/router_clean.sh $(@D)/reports
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/final)
@@ -383,7 +399,7 @@ include scripts/eco.mk
 # signoff lists them without starting the build.
 SUBMAKE = $(MAKE)
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
-SIGNOFF_CHECKS := check-rules check-x check-rdc check-scan check-flat-timing check-clock check-ir check-models check-models-faults
+SIGNOFF_CHECKS := check-rules check-antenna-gds check-x check-rdc check-scan check-flat-timing check-clock check-ir check-models check-models-faults
 
 # The ECO top's checks read its folder, its whole sign-off run and the
 # patched RTL, and write folders of their own. check-models-faults is not

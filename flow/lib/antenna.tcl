@@ -67,6 +67,20 @@ proc leftover_nets {build} {
     close $report
   }
   puts "antenna: [llength $nets] nets in a violation left by the last routing run ($file)"
+  # and nets that the last routing run left with a terminal off their wire,
+  # which the router does not report (the extraction check between rounds)
+  set file $build/reports/open_nets.txt
+  if {[file exists $file]} {
+    set report [open $file]
+    set opens [lsearch -all -inline -not [split [string trim [read $report]] "\n"] {}]
+    close $report
+    foreach name $opens {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+    puts "antenna: [llength $opens] nets with an open terminal after the last routing run ($file)"
+  }
   return $nets
 }
 
@@ -124,9 +138,17 @@ if {$violations > 0 || [llength $leftover] > 0} {
   }
   puts "antenna: $buffered gates given a buffer"
   set before [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $kit(diode) ? $inst : [continue]}}]
-  set trunks [detach_clock_trunks]
-  repair_antennas $kit(diode) -iterations 3 -ratio_margin 30
-  attach_clock_trunks $trunks
+  # The repair runs only where a net breaks the rule: after it, the route
+  # of this session left a net that it routed again off its memory pin
+  # (the store input A_DIN[18] from the route stage's database, with the
+  # global route's guides or with guides over its span), and without it
+  # the pin was reached. An open net then waits for a session without
+  # antenna violations.
+  if {$violations > 0} {
+    set trunks [detach_clock_trunks]
+    repair_antennas $kit(diode) -iterations 3 -ratio_margin 30
+    attach_clock_trunks $trunks
+  }
 
   # The repair places its diodes without the padding rule, so they and the
   # new buffers are legalised again with every other cell held.
@@ -138,6 +160,7 @@ if {$violations > 0 || [llength $leftover] > 0} {
   }
   global_route -end_incremental -allow_congestion
   guide_local_nets
+  guide_block_nets $leftover
   route_around_clock_trunks -output_drc $build/reports/antenna_drc.rpt -droute_end_iter 16 -verbose 1
   check_routed_nets
   filler_placement $kit(fill_cells)

@@ -27,7 +27,21 @@ foreach {line name} [regexp -all -inline -line {^ (\S+)$} $report] {
     lappend open $name
   }
 }
-if {[llength $open] > 0} {
+# The nets of such drivers, for the antenna session after a between-rounds
+# check (OPEN_NETS), which routes them again; only that check may go on.
+if {[info exists env(OPEN_NETS)]} {
+  set file [open $env(OPEN_NETS) w]
+  foreach name $open {
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+    puts $file [get_full_name $net]
+  }
+  close $file
+  puts "parasitics: [llength $open] drivers with an open terminal written to $env(OPEN_NETS)"
+}
+if {[llength $open] > 0 && !([info exists env(OPENS_ALLOWED)] && $env(OPENS_ALLOWED) eq "1")} {
   error "drivers whose net lacks parasitics for a terminal (open): [llength $open]: [lrange $open 0 19]"
 }
-puts "parasitics: every loaded driver annotated"
+if {[llength $open] == 0} {
+  puts "parasitics: every loaded driver annotated"
+}

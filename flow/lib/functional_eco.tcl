@@ -839,6 +839,51 @@ dict for {inst master} $masters {
   $inst setDoNotTouch 0
 }
 thaw_nets $frozen_nets
+
+# The top's route stage puts a diode beside each input pin of a memory or
+# partition and beside each gate that one of their outputs drives
+# (flow/lib/grt.tcl). A new gate on such an output, and a block input on a
+# net left without a diode, get theirs here, since the abstracts leave the
+# metal and gates behind the blocks' pins out of check_antennas.
+proc protect_new_block_loads {start_status} {
+  global kit macro_masters
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $kit(diode)]
+  set count 0
+  foreach macro [concat {*}[lmap name $macro_masters {insts_of_master $name}]] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        set diodes [lmap other [$net getITerms] {
+          expr {[[[$other getInst] getMaster] getName] eq $kit(diode) ? $other : [continue]}}]
+        if {[llength $diodes] == 0} {
+          set targets [list $iterm]
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set targets [lmap load [$net getITerms] {
+          expr {[$load isInputSignal] && ![dict exists $start_status [$load getInst]]
+            && [[[$load getInst] getMaster] getName] ne $kit(diode) ? $load : [continue]}}]
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set diode [odb::dbInst_create $block $master eco_block_diode_$count]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  global_connect
+  puts "eco block pins: $count diodes"
+  return $count
+}
+puts $eco_report "block diodes added [protect_new_block_loads $start_status]"
+
 detailed_placement
 dict for {inst status} $start_status {
   $inst setPlacementStatus $status

@@ -9,30 +9,122 @@ apply_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock [lindex $rules(clock_layers) 0]-[lindex $rules(clock_layers) end]
 
-# A partition's abstract carries no antenna figures, so the nets that cross
-# its edge are protected here: a diode beside each of its input pins, and
-# beside each gate input that one of its outputs drives.
-proc protect_partition_pins {} {
-  global kit partition_masters
+# The abstracts of the hardened blocks, the memories and at the top the
+# partitions, leave out much of the metal and gate area behind their pins,
+# so check_antennas underrates the nets that cross their edges: a memory's
+# own wire alone takes up to 41% of the rule, and the kit's rule counts a
+# driver or diode only from the metal that joins it. Every such net is
+# protected here, before any wire is drawn: a diode beside each input pin
+# of a block, and beside each gate input that one of a block's outputs
+# drives. Nets with a routing rule of their own (the clock trunks) carry
+# their own diodes.
+#
+# A diode that the legaliser pushes away from a memory pin joins the net
+# through a higher metal, and the gate inside the memory then sees the
+# lower wires without it (diodes left 60 to 245 um away by the legaliser
+# kept 4 of 14 such gates over the rule). So each memory pin's diode is
+# put on a free site of the nearest row outside the halo, level with the
+# pin, held there while the other cells are legalised round it.
+proc memory_diode_site {memory pin master taken} {
+  upvar $taken used
+  global fixed_spans
+  set block [ord::get_db_block]
+  set box [$memory getBBox]
+  set width [$master getWidth]
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set south [expr {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax])}]
+  set rows {}
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] > $centre - $width || [$r xMax] < $centre + $width} {
+      continue
+    }
+    if {$south && [$r yMax] <= [$box yMin]} {
+      lappend rows [list [expr {[$box yMin] - [$r yMax]}] $row]
+    } elseif {!$south && [$r yMin] >= [$box yMax]} {
+      lappend rows [list [expr {[$r yMin] - [$box yMax]}] $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set r [$row getBBox]
+    set site [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set ideal [expr {$origin + round(double($centre - $width / 2 - $origin) / $site) * $site}]
+    # the nearest free place in this row, at most 8 diode widths aside
+    for {set step 0} {$step <= 16} {incr step} {
+      set x [expr {$ideal + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $width}]
+      if {$x < [$r xMin] || $x + $width > [$r xMax]} {
+        continue
+      }
+      set free 1
+      set y [lindex [$row getOrigin] 1]
+      foreach {lo hi} [concat [expr {[dict exists $used $row] ? [dict get $used $row] : {}}] \
+          [expr {[dict exists $fixed_spans $y] ? [dict get $fixed_spans $y] : {}}]] {
+        if {$x < $hi && $x + $width > $lo} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        dict lappend used $row $x [expr {$x + $width}]
+        return [list $x [lindex [$row getOrigin] 1] [$row getOrient]]
+      }
+    }
+  }
+  return {}
+}
+
+proc protect_block_pins {} {
+  global kit macro_masters memory_masters
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $kit(diode)]
   set count 0
-  foreach partition [concat {*}[lmap name $partition_masters {insts_of_master $name}]] {
-    foreach iterm [$partition getITerms] {
+  set nets 0
+  set held {}
+  set taken [dict create]
+  # cells that the legaliser may not move (taps, end caps, trunk cells), by
+  # the y of their row
+  global fixed_spans
+  set fixed_spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} && [[$inst getMaster] getType] ne "BLOCK"} {
+      set b [$inst getBBox]
+      dict lappend fixed_spans [$b yMin] [$b xMin] [$b xMax]
+    }
+  }
+  foreach macro [concat {*}[lmap name $macro_masters {insts_of_master $name}]] {
+    set memory [expr {[[$macro getMaster] getName] in $memory_masters}]
+    foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getNonDefaultRule] ne "NULL"} {
         continue
       }
       if {[$iterm isInputSignal]} {
         set targets [list $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set targets [lmap load [$net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $macro ? $load : [continue]}}]
       } else {
-        set targets [lmap load [$net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $partition ? $load : [continue]}}]
+        continue
       }
+      incr nets
       foreach target $targets {
         set box [$target getBBox]
-        set diode [odb::dbInst_create $block $master partition_diode_$count]
-        $diode setLocation [$box xMin] [$box yMin]
-        $diode setPlacementStatus PLACED
+        set diode [odb::dbInst_create $block $master block_diode_$count]
+        set site {}
+        if {$memory && $target eq $iterm} {
+          set site [memory_diode_site $macro $box $master taken]
+        }
+        if {[llength $site] == 3} {
+          lassign $site x y orient
+          $diode setOrient $orient
+          $diode setLocation $x $y
+          $diode setPlacementStatus FIRM
+          lappend held $diode
+        } else {
+          $diode setLocation [$box xMin] [$box yMin]
+          $diode setPlacementStatus PLACED
+        }
         [$diode findITerm A] connect $net
         incr count
       }
@@ -40,12 +132,13 @@ proc protect_partition_pins {} {
   }
   global_connect
   detailed_placement
-  puts "partition pins: $count diodes"
+  foreach diode $held {
+    $diode setPlacementStatus PLACED
+  }
+  puts "block pins: $count diodes on $nets pins, [llength $held] of them level with their memory pins"
 }
 
-if {[llength $partition_masters] > 0} {
-  protect_partition_pins
-}
+protect_block_pins
 
 # Metal2 carries the pin access and the jogs under the straps, so it is
 # derated most, unless the level's setup sets its own figure

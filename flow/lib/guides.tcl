@@ -55,6 +55,66 @@ proc guide_local_nets {} {
   return $guided
 }
 
+# A net routed again in an incremental session gets new guides from the
+# global route. Where the net ends on a memory pin, the route of the
+# antenna session has left the pin off the wire without reporting it (the
+# partition's store input A_DIN[18], routed again from the route stage's
+# database). It reached the pin with these guides, over the span of the
+# net's pins on every routing layer, in a session without the antenna
+# repair (flow/lib/antenna.tcl), so each named net with a memory or
+# partition pin gets them in place of the global route's.
+proc guide_block_nets {names} {
+  global min_routing_layer max_routing_layer
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  set layers [list [$tech findLayer Metal1]]
+  for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} \
+      {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
+    lappend layers [$tech findRoutingLayer $level]
+  }
+  set guided {}
+  foreach name $names {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"
+        || [llength [lmap iterm [$net getITerms] {
+          expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK" ? $iterm : [continue]}}]] == 0} {
+      continue
+    }
+    set x0 [$die xMax]; set y0 [$die yMax]; set x1 [$die xMin]; set y1 [$die yMin]
+    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lassign [gcell_span $xs $x0 $x1 [$die xMin] [$die xMax]] gx0 gx1
+    lassign [gcell_span $ys $y0 $y1 [$die yMin] [$die yMax]] gy0 gy1
+    set rect [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    for {set i 0} {$i < [llength $layers]} {incr i} {
+      set layer [lindex $layers $i]
+      foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
+        if {$j >= 0 && $j < [llength $layers]} {
+          set guide [odb::dbGuide_create $net $layer [lindex $layers $j] $rect 0]
+          $guide setIsConnectedToTerm 1
+        }
+      }
+    }
+    lappend guided [$net getName]
+  }
+  puts "nets on memory or partition pins given guides over their span: [llength $guided] [lrange $guided 0 9]"
+  return $guided
+}
+
 # the grid lines round the span lo..hi, within the die
 proc gcell_span {lines lo hi die_lo die_hi} {
   set from $die_lo
