@@ -25,6 +25,8 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || fail "no kit antenna deck in $decks"
 command -v klayout > /dev/null || fail "klayout is not on PATH"
 mkdir -p "$out" || fail "cannot make $out"
+# KLayout takes a relative report path from the layout's folder
+gds=$(realpath "$gds") out=$(realpath "$out")
 rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/klayout.log"
 
 # 1. no net is taken to carry a protection diode, so the no-diode limits
