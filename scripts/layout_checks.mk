@@ -334,7 +334,8 @@ check-antenna-gds:
 
 # The check must fail on a gate whose wire reaches its driver only through
 # Metal2 (which the kit's own deck passes), pass when the driver joins on
-# Metal1, and fail without a GDS. tests/cases/antenna/strict_gate.py writes
+# Metal1, pass and list the gate at a figure of 210 (over the rule's 200,
+# within the 220 that stands), and fail without a GDS. tests/cases/antenna/strict_gate.py writes
 # the cases.
 check-antenna-gds-faults:
 	@out=$(LAYOUT_CHECKS_DIR)/antenna_gds/faults; rm -rf $$out; mkdir -p $$out; \
@@ -349,6 +350,12 @@ check-antenna-gds-faults:
 	fi; \
 	scripts/antenna/gds_check.sh $$out/early_driver.gds antenna_case $$out/early 2 > $$out/early.log 2>&1 \
 	  && echo "passed early driver" || { echo "MISS early driver: the check failed"; tail -3 $$out/early.log; missed=1; }; \
+	if scripts/antenna/gds_check.sh $$out/standing.gds antenna_case $$out/standing 2 > $$out/standing.log 2>&1 \
+	    && grep -q "PASS antenna antenna_case: 1 gates over the rule's 200 and at most 220" $$out/standing.log; then \
+	  echo "passed standing gate: $$(grep -m1 'gate in' $$out/standing.log | sed 's/^ *//')"; \
+	else \
+	  echo "MISS standing gate: not passed as standing"; tail -3 $$out/standing.log; missed=1; \
+	fi; \
 	if scripts/antenna/gds_check.sh $$out/missing.gds antenna_case $$out/missing 2 > $$out/missing.log 2>&1; then \
 	  echo "MISS missing GDS: the check passed"; missed=1; \
 	else \

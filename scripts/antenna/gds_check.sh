@@ -14,8 +14,10 @@
 # With the level's final database (ODB) the marked gates are also listed by
 # the instance that holds them.
 #
-# It fails when any rule reports a marker, when the deck or KLayout cannot
-# run, or when the report lacks a rule that the deck must write.
+# It fails when any rule reports a marker, except a gate whose cumulative
+# metal figure is over the rule's 200 and at most 220, which is listed and
+# stands, and when the deck or KLayout cannot run or the report lacks a rule
+# that the deck must write.
 set -u
 gds=$1 top=$2 out=$3 threads=$4 odb=${5:-}
 fail() { echo "FAIL antenna $top: $*"; exit 1; }

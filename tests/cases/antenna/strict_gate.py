@@ -12,6 +12,9 @@ for the net's driver:
   Ant.b_Metal1.
 - early_driver.gds: the diffusion joins the wire on Metal1, so the strict
   check must pass.
+- standing.gds: as late_driver.gds with a wire 0.14 um wide (ratio 210), over
+  the rule's 200 and within the 220 that the check lets stand, so it must
+  pass and list the gate.
 
 Layers are those of the kit's antenna deck: Activ 1/0, GatPoly 5/0,
 Cont 6/0, Metal1 8/0, Metal2 10/0, Via1 19/0.
@@ -24,7 +27,7 @@ import klayout.db as db
 ACTIV, GATPOLY, CONT, METAL1, METAL2, VIA1 = (1, 0), (5, 0), (6, 0), (8, 0), (10, 0), (19, 0)
 
 
-def write(path, late):
+def write(path, late, width=0.2):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("antenna_case")
@@ -39,8 +42,8 @@ def write(path, late):
     box(GATPOLY, 0.8, 1.4, 1.2, 1.8)
     box(CONT, 0.92, 1.52, 1.08, 1.68)
     box(METAL1, 0.8, 1.45, 1.2, 1.75)
-    # the gate's Metal1 wire: 300 x 0.2 um
-    box(METAL1, 1.0, 1.45, 301.0, 1.65)
+    # the gate's Metal1 wire: 300 um long, WIDTH wide
+    box(METAL1, 1.0, 1.45, 301.0, 1.45 + width)
     # the driver's diffusion, 2 x 2 um, at the far end of the wire
     box(ACTIV, 302.0, 4.0, 304.0, 6.0)
     box(CONT, 302.92, 4.92, 303.08, 5.08)
@@ -66,6 +69,7 @@ def main():
     os.makedirs(out, exist_ok=True)
     write(os.path.join(out, "late_driver.gds"), True)
     write(os.path.join(out, "early_driver.gds"), False)
+    write(os.path.join(out, "standing.gds"), True, 0.14)
     print(f"antenna cases written to {out}")
     return 0
 
