@@ -95,10 +95,7 @@ if {$violations > 0 || [llength $leftover] > 0} {
   remove_fillers
   global_route -start_incremental
   foreach name $leftover {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [$block findNet $name]
-    }
+    set net [find_named_net $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
@@ -108,10 +105,7 @@ if {$violations > 0 || [llength $leftover] > 0} {
   set buffered 0
   foreach pair $pins {
     lassign $pair name pin
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [$block findNet $name]
-    }
+    set net [find_named_net $name]
     if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }

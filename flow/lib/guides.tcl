@@ -63,6 +63,19 @@ proc guide_local_nets {} {
 # net's pins on every routing layer, in a session without the antenna
 # repair (flow/lib/antenna.tcl), so each named net with a memory or
 # partition pin gets them in place of the global route's.
+# A net by a name as a report gives it: the router's (brackets escaped),
+# OpenSTA's (brackets bare) or the database's own.
+proc find_named_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
 proc guide_block_nets {names} {
   global min_routing_layer max_routing_layer
   set block [ord::get_db_block]
@@ -78,10 +91,7 @@ proc guide_block_nets {names} {
   }
   set guided {}
   foreach name $names {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [$block findNet $name]
-    }
+    set net [find_named_net $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"
         || [llength [lmap iterm [$net getITerms] {
           expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK" ? $iterm : [continue]}}]] == 0} {
