@@ -45,14 +45,17 @@ proc memory_diode_site {memory pin master taken} {
       lappend rows [list [expr {[$r yMin] - [$box yMax]}] $row]
     }
   }
-  foreach entry [lsort -integer -index 0 $rows] {
-    set row [lindex $entry 1]
-    set r [$row getBBox]
-    set site [$row getSpacing]
-    set origin [lindex [$row getOrigin] 0]
-    set ideal [expr {$origin + round(double($centre - $width / 2 - $origin) / $site) * $site}]
-    # the nearest free place in this row, at most 8 diode widths aside
-    for {set step 0} {$step <= 16} {incr step} {
+  # Level with the pin first, in the four nearest rows, so that the wire
+  # that comes up to the pin passes over the diode and joins it on its own
+  # layer; then a diode width aside at a time, up to eight.
+  set rows [lrange [lsort -integer -index 0 $rows] 0 3]
+  for {set step 0} {$step <= 16} {incr step} {
+    foreach entry $rows {
+      set row [lindex $entry 1]
+      set r [$row getBBox]
+      set site [$row getSpacing]
+      set origin [lindex [$row getOrigin] 0]
+      set ideal [expr {$origin + round(double($centre - $width / 2 - $origin) / $site) * $site}]
       set x [expr {$ideal + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $width}]
       if {$x < [$r xMin] || $x + $width > [$r xMax]} {
         continue
@@ -68,7 +71,7 @@ proc memory_diode_site {memory pin master taken} {
       }
       if {$free} {
         dict lappend used $row $x [expr {$x + $width}]
-        return [list $x [lindex [$row getOrigin] 1] [$row getOrient]]
+        return [list $x $y [$row getOrient]]
       }
     }
   }
