@@ -19,39 +19,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # drives. Nets with a routing rule of their own (the clock trunks) carry
 # their own diodes.
 #
-# A diode that the legaliser pushes away from a memory pin joins the net
-# through a higher metal, and the gate inside the memory then sees the
-# lower wires without it (diodes left 60 to 245 um away by the legaliser
-# kept 4 of 14 such gates over the rule). So each memory pin's diode is
-# put on a free site of the nearest row outside the halo, level with the
-# pin, held there while the other cells are legalised round it.
-proc memory_diode_site {memory pin master taken} {
+# A diode that the legaliser pushes away from its pin joins the net through
+# a higher metal, and a gate inside the memory then sees the lower wires
+# without it (diodes left 60 to 245 um away by the legaliser kept 4 of 14
+# such gates over the rule); a far diode also loads the net with its own
+# wire (a memory output's net went 20 fF over its 60 fF limit). So each
+# diode is put on a free site beside its pin and held there while the
+# other cells are legalised round it: a memory pin's in the nearest rows
+# outside the halo, a gate's in its own row or the nearest ones.
+# The first free site for a diode centred on x = CENTRE, in ROWS (most
+# wanted first): level with CENTRE in every row first, then one diode width
+# aside at a time, up to sixteen. Taken are the diodes placed so far and the
+# cells that the legaliser may not move; every other cell is moved off the
+# diode when it is legalised. Returns {x y orient}, or {} when none is free.
+proc free_diode_site {rows centre master taken} {
   upvar $taken used
   global fixed_spans
-  set block [ord::get_db_block]
-  set box [$memory getBBox]
   set width [$master getWidth]
-  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set south [expr {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax])}]
-  set rows {}
-  foreach row [$block getRows] {
-    set r [$row getBBox]
-    if {[$r xMin] > $centre - $width || [$r xMax] < $centre + $width} {
-      continue
-    }
-    if {$south && [$r yMax] <= [$box yMin]} {
-      lappend rows [list [expr {[$box yMin] - [$r yMax]}] $row]
-    } elseif {!$south && [$r yMin] >= [$box yMax]} {
-      lappend rows [list [expr {[$r yMin] - [$box yMax]}] $row]
-    }
-  }
-  # Level with the pin first, in the four nearest rows, so that the wire
-  # that comes up to the pin passes over the diode and joins it on its own
-  # layer; then a diode width aside at a time, up to eight.
-  set rows [lrange [lsort -integer -index 0 $rows] 0 3]
-  for {set step 0} {$step <= 16} {incr step} {
-    foreach entry $rows {
-      set row [lindex $entry 1]
+  for {set step 0} {$step <= 32} {incr step} {
+    foreach row $rows {
       set r [$row getBBox]
       set site [$row getSpacing]
       set origin [lindex [$row getOrigin] 0]
@@ -76,6 +62,54 @@ proc memory_diode_site {memory pin master taken} {
     }
   }
   return {}
+}
+
+# rows that hold x = CENTRE, by their distance from y = Y, nearest first
+proc rows_near {centre y width {count 5}} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] > $centre - $width || [$r xMax] < $centre + $width} {
+      continue
+    }
+    set middle [expr {([$r yMin] + [$r yMax]) / 2}]
+    lappend rows [list [expr {abs($middle - $y)}] $row]
+  }
+  return [lmap entry [lrange [lsort -integer -index 0 $rows] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+# A memory pin's diode goes in the rows outside the halo on the pin's side,
+# level with the pin first, so that the wire that comes up to the pin
+# passes over its diode and joins it on its own layer.
+proc memory_diode_site {memory pin master taken} {
+  upvar $taken used
+  set box [$memory getBBox]
+  set width [$master getWidth]
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set south [expr {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax])}]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] > $centre - $width || [$r xMax] < $centre + $width} {
+      continue
+    }
+    if {$south && [$r yMax] <= [$box yMin]} {
+      lappend rows [list [expr {[$box yMin] - [$r yMax]}] $row]
+    } elseif {!$south && [$r yMin] >= [$box yMax]} {
+      lappend rows [list [expr {[$r yMin] - [$box yMax]}] $row]
+    }
+  }
+  set rows [lmap entry [lrange [lsort -integer -index 0 $rows] 0 5] {lindex $entry 1}]
+  return [free_diode_site $rows $centre $master used]
+}
+
+# A gate's diode goes beside the gate's pin, in its own row or the nearest
+# ones, so that it adds no wire of its own.
+proc gate_diode_site {pin master taken} {
+  upvar $taken used
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  return [free_diode_site [rows_near $centre $y [$master getWidth]] $centre $master used]
 }
 
 proc protect_block_pins {} {
@@ -114,9 +148,12 @@ proc protect_block_pins {} {
       foreach target $targets {
         set box [$target getBBox]
         set diode [odb::dbInst_create $block $master block_diode_$count]
-        set site {}
-        if {$memory && $target eq $iterm} {
+        if {$target ne $iterm} {
+          set site [gate_diode_site $box $master taken]
+        } elseif {$memory} {
           set site [memory_diode_site $macro $box $master taken]
+        } else {
+          set site {}
         }
         if {[llength $site] == 3} {
           lassign $site x y orient
@@ -138,7 +175,14 @@ proc protect_block_pins {} {
   foreach diode $held {
     $diode setPlacementStatus PLACED
   }
-  puts "block pins: $count diodes on $nets pins, [llength $held] of them level with their memory pins"
+  # A site that the legaliser does not take as one (it rejected 7 of the
+  # partition's gate diodes as outside its rows) loses its diode to the
+  # legaliser, which moves only cells that are not legal.
+  if {[catch {check_placement} message]} {
+    puts "block pins: placement check after the held diodes: $message"
+    detailed_placement
+  }
+  puts "block pins: $count diodes on $nets pins, [llength $held] of them put on a free site beside their pin"
 }
 
 protect_block_pins
