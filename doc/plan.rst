@@ -485,17 +485,36 @@ derate and the difference between the estimated and the extracted wires.
 Antenna rules
 -------------
 
-The partition's abstract carries no antenna figures, so at the top a diode
-is placed beside each partition input pin and beside each gate that a
-partition output drives. Every gate on a clock trunk gets a diode as well,
-because the trunks are routed alone and the later repair leaves them
-untouched. The global router's repair inserts diodes on the remaining
-nets. Nets that still break the rule once routed are repaired by diodes and
-routed again in a session after the ECO, three times at most, since a second
-routing run in one session stops the router. Long top nets get repeaters
-(above), which with this repair left one net of 63 over the rule, where
-diodes at every load of every net over 200 um had needed 3,884 diodes
+The abstracts of the hardened blocks (the store and event memories and, at
+the top, the partitions) leave the metal and gates behind their pins out of
+``check_antennas``: a memory's own wire takes up to 41% of the rule, and
+the kit's rule counts a driver or diode only from the metal that joins it
+to the gate. So at each level, before any wire is drawn, a diode is placed
+beside each input pin of each memory and partition and beside each gate
+that one of their outputs drives (``flow/lib/grt.tcl``; 682 diodes in the
+partition in clean-signoff-11, 632 of them at memory pins). A memory pin's
+diode takes a free site in the nearest row outside the halo, level with
+the pin, so that a short wire on the lower metals joins it; the ECO does
+the same for the gates and block inputs that it adds. Every gate on a
+clock trunk gets a diode as well, because the trunks are routed alone and the later repair leaves them untouched. The
+global router's repair inserts diodes on the remaining nets. Nets that
+still break the rule once routed are repaired by diodes and routed again in
+a session after the ECO, three times at most, since a second routing run in
+one session stops the router. Long top nets get repeaters (above), which
+with this repair left one net of 63 over the rule, where diodes at every
+load of every net over 200 um had needed 3,884 diodes
 (runs/top-antenna-1.rst).
+
+``make check-antenna-gds`` runs the kit's antenna rules on each level's
+GDS, with the metal and gates inside the memories and partitions, counted
+the strict way: a driver or diode protects a gate only from the layer that
+joins it, so the limits without a diode hold wherever the gate's wire
+reaches its driver through a higher metal only. The kit's own deck gives
+such a net its diode limits and passes it. A gate whose cumulative metal
+figure under this count lies over the rule's 200 and at most 220 is listed
+and stands; any other marker fails the check. The check writes its copy of
+the kit's deck into the build folder at each run
+(``scripts/antenna/gds_check.sh``).
 
 Each incremental global route of the final stage (the ECO and each antenna
 session) gives route guides to any net of two terminals or more that has
@@ -503,4 +522,12 @@ neither a wire nor a guide, since the global router leaves a new net whose
 pins lie in one routing cell without one and the detailed router then
 leaves it unrouted. Each of those sessions stops when a signal net of two
 terminals or more has no wire after its detailed route
-(runs/clean-signoff-2.rst, runs/final-guides-1.rst).
+(runs/clean-signoff-2.rst, runs/final-guides-1.rst). A net can also have
+a wire that leaves one terminal off, which the detailed router does not
+report. After the ECO and after each antenna session the extraction's
+check for such a terminal runs on a scratch copy of the parasitics and
+names the nets to the next antenna session, which routes them again with
+guides over each net's span on every routing layer; the session runs the
+global router's antenna repair only where a net breaks the rule, since a
+session with the repair left a memory pin off its net's new wire. The
+final extraction fails the stage on any terminal still left off.

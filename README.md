@@ -17,7 +17,12 @@ levels by clean-signoff-7. Since then the defects found before tape-out
 (doc/design_review.rst, TO-1 to TO-7, TO-9 and TO-11) have been mended in
 the RTL of both tops, and both levels were laid out again and signed off by
 clean-signoff-10 (the layout at 806f814). No release run has been made
-on that build, so it is not yet a declared release. Release 1.4, which adds the
+on that build, so it is not yet a declared release. Counted on the GDS
+with the memories' own metal and gates, that partition broke the kit's
+antenna rule at its store memory's inputs; the partition now has a diode
+beside each memory pin and each gate that a memory output drives, and was
+laid out again and checked in clean-signoff-11, while the top has not yet
+been laid out with it (see Open). Release 1.4, which adds the
 loss-of-pointer interrupt (`LOP_LATCH`, `ALARM_ENABLE`) as a functional ECO
 on the routed top, is in progress and not signed off (see Open). The
 specification is in doc/ (plan.rst, interface.rst, constraints.rst,
@@ -50,6 +55,7 @@ run.
 | about 80,500 cells | 22,696 in the partition and 9,870 at the top after synthesis | clean-signoff-10 |
 | manufacturability rules on the routed databases | clean at both levels: reserved tracks, clock trunks, padding | clean-signoff-10 (check-rules) |
 | antenna, DRC and LVS | 0 antenna nets, 0 DRC markers, LVS clean, at both levels | clean-signoff-10 |
+| antenna rule on the GDS with the memories' metal and gates, a driver or diode counted only from the layer that joins it (check-antenna-gds) | partition: 0 markers (14 gates, 8 of them over 220, on 17566e3's flow); top: not run | clean-signoff-11 |
 | scan: 19 chains, shift through every chain | 19 of 19 pass, 24,590 scan flops | clean-signoff-10 (check-scan) |
 | no control output unknown after reset | 8 of 8 outputs known on RTL, synthesized and final netlists | clean-signoff-10 (check-x) |
 | reset-domain crossings of the RTL | 0 unsafe crossings (298 on release 1.3's RTL) | clean-signoff-10, repairs-1 (check-rdc) |
@@ -103,7 +109,11 @@ more than two runs with DRC go side by side.
 
 The project's own checks of the routed levels are `make check-rules`
 (reserved tracks, clock trunks, padding), `check-flat-timing`,
-`check-clock` (flat sys_clk insertion and skew at the slow corner, and
+`check-antenna-gds` (the kit's antenna rules on each level's GDS, with the
+memories' and partitions' own metal and gates, counted so that a driver
+or diode protects a gate only from the layer that joins it; the kit's own
+deck and the sign-off's `check_antennas` pass nets that this counts over
+the rule), `check-clock` (flat sys_clk insertion and skew at the slow corner, and
 every clock tree path of the top's three models against the flat
 insertion of its clock at the model's corner, in both modes), `check-ir` (both levels'
 drop added), `check-scan` (shift through every chain), `check-x`
@@ -115,7 +125,7 @@ whole runs' timing reports). Each has a
 `check-clock`, whose `check-clock-faults` covers its insertion and skew
 limits and `check-clock-model-faults` its model comparison;
 `make signoff` runs `check-models-faults` too, and `make test` runs
-`check-router-faults` and `check-clock-model-faults`. `make signoff` runs
+`check-router-faults`, `check-antenna-gds-faults` and `check-clock-model-faults`. `make signoff` runs
 the checks again on the ECO top (steps ending in `-eco`, with
 `TOP_DIR=build/dmap_top_eco`), except `check-models-faults`, which reads
 only the partition's model.
@@ -161,11 +171,14 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
   13.6 fF over its capacitance limit, and the router leaves over 1,000
   violations inside `u_channel0`'s south-east corner, where the east
   channel has no tracks left for the new read multiplexer (runs/eco-2.rst).
-  Antenna repair, views, own checks and a clean `make signoff` with the ECO
-  are not done. Those runs were made on release 1.3's top; the ECO has not
-  been run on the tops of clean-signoff-8 to clean-signoff-10, whose
-  patched RTL and bench (the patch brought to the mended RTL) pass lock,
-  design, bench, coverage and mutants in CI.
+  Antenna repair, views and own checks with the ECO are not done, and
+  `make signoff` fails at its `build-eco` step, whose final check of the
+  ECO's last routing run finds the violations that it leaves; the steps
+  that need the ECO top are then not run, and the command counts them
+  failed (`make signoff` was not run on the clean-signoff-11 build). Those runs were made on release
+  1.3's top; the ECO has not been run on the tops of clean-signoff-8 to
+  clean-signoff-11, whose patched RTL and bench (the patch brought to the
+  mended RTL) pass lock, design, bench, coverage and mutants in CI.
 - On the earlier machine's build folder `make eco` first reran the
   partition's final stage and the top, whose inputs had changed after they
   were built, so eco-1 and eco-2 ran the stage's steps in scratch folders
@@ -197,13 +210,20 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
 - Release 1.1's top models put each clock tree path through a partition
   0.014 to 0.038 ns later than the flat layout; release 1.2's take the
   flat figures (runs/model-insertion-1.rst, runs/release-4.rst).
-- The antenna sessions' reroute of nets that the last routing run left in
-  a violation ran for real once, in the first top build of
-  clean-signoff-9, and left the net open at a partition pin with no router
-  violation. The extraction's check now stops a build on such an open, and
-  the band round the partitions removed the cause seen there; the reroute
-  itself is unchanged (runs/clean-signoff-9.rst).
+- A net that an incremental session routes again can come out with a
+  terminal off its wire and no router violation (a partition pin in
+  clean-signoff-9's first top build, store memory pins in the partition
+  builds of clean-signoff-11). The final stage now runs the extraction's
+  open-terminal check after the ECO and after each antenna session and
+  routes the named nets again, and the final extraction stops the build on
+  any that is left; why the router drops the pin is not known
+  (runs/clean-signoff-11.rst).
 - Why the top's antenna session stopped inside the router on the earlier
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
+- The top has not been laid out with clean-signoff-11's partition, so the
+  top's figures above and its hand-off are clean-signoff-10's, for the
+  partition of 806f814; the strict antenna check (`check-antenna-gds`) has
+  not been run on any top. The partition's own checks other than that one
+  were not run on clean-signoff-11's layout.
 - The kit's density rules were not run (the sign-off's default).
