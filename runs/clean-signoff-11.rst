@@ -154,14 +154,35 @@ Sign-off
 
 ``signoff run signoff/dmap_channel.toml --out build/signoff/dmap_channel
 -j 10 --record`` at 1e98d51 was still running when this record was
-written: lock, design, size, structure, equiv, crossings, placement and
-antenna had passed.
+written (after 4,400 s): 25 groups had passed (lock, design, size,
+structure, equiv, crossings, placement, antenna, lvs, parasitics,
+electrical, slack, corners, grid, bench, macros, gatesim, clocks,
+constrained, exceptions, sdc, coverage, routing, power, ir), none had
+failed, and DRC's extra rules and the mutants were still running; so
+this layout has no SIGNOFF PASS on record. The partition's figures in the
+README stay clean-signoff-10's.
+
+The top with this partition
+---------------------------
+
+``make top THREADS=5`` at 1e98d51 after the partition's views (about an
+hour beside the partition's sign-off run): 981 block diodes on 984 pins,
+753 of them on a free site beside their pin (the memories' pins and the
+gates that the memories and partitions drive; a partition pin's diode is
+still placed at the pin and legalised). The route stage gave setup
++0.193 ns and hold -0.004 ns before the final stage, whose estimate left
+one capacitance miss; no open terminal after the ECO or either antenna
+session (the first session found 75 nets over the rule), and no router
+violation left. Its whole sign-off run, own checks and hand-off were not
+run: the session's time ran out. ``make check-antenna-gds
+CHECK_LEVELS=dmap_top`` was started on its GDS (92 MB) with 8 threads and
+had not ended when this record was written.
 
 Not run
 -------
 
-The top was not laid out with this partition: its build, whole sign-off
-run, own checks, strict antenna check and the hand-off of clean-signoff-10
-stand for the partition of 806f814. ``make signoff`` and ``make eco`` were
+The top's sign-off, own checks and hand-off with this partition: the
+README's top figures and hand-off stay clean-signoff-10's, for the
+partition of 806f814. ``make signoff`` and ``make eco`` were
 not run; release 1.4's ECO top does not route (runs/eco-2.rst). The own
 checks other than the strict antenna check were not run on this partition.

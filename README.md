@@ -21,8 +21,8 @@ on that build, so it is not yet a declared release. Counted on the GDS
 with the memories' own metal and gates, that partition broke the kit's
 antenna rule at its store memory's inputs; the partition now has a diode
 beside each memory pin and each gate that a memory output drives, and was
-laid out again and checked in clean-signoff-11, while the top has not yet
-been laid out with it (see Open). Release 1.4, which adds the
+laid out again and checked in clean-signoff-11, whose sign-off of either
+level did not finish (see Open). Release 1.4, which adds the
 loss-of-pointer interrupt (`LOP_LATCH`, `ALARM_ENABLE`) as a functional ECO
 on the routed top, is in progress and not signed off (see Open). The
 specification is in doc/ (plan.rst, interface.rst, constraints.rst,
@@ -221,9 +221,12 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
 - Why the top's antenna session stopped inside the router on the earlier
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
-- The top has not been laid out with clean-signoff-11's partition, so the
-  top's figures above and its hand-off are clean-signoff-10's, for the
-  partition of 806f814; the strict antenna check (`check-antenna-gds`) has
-  not been run on any top. The partition's own checks other than that one
-  were not run on clean-signoff-11's layout.
+- clean-signoff-11's layout (1e98d51) is not signed off: the partition's
+  whole run had passed 25 groups with none failed when the session's time
+  ran out (DRC's extra rules and the mutants unfinished), and the top was
+  built with that partition but not signed off. The figures above and the
+  hand-off are clean-signoff-10's, for the partition of 806f814, which
+  breaks the strict antenna count. The strict check has not been finished
+  on any top, and the partition's other own checks were not run on the
+  new layout.
 - The kit's density rules were not run (the sign-off's default).
