@@ -78,3 +78,5 @@ clean-signoff-9,f0c5309 (top ECO repair margin 0.9 ns; whole runs of both levels
 clean-signoff-9,f0c5309 (top ECO repair margin 0.9 ns; whole runs of both levels with --record and the own checks),dmap_top,final,0.546,0.000,0.122,0,0,308744,9870
 clean-signoff-10,806f814 (make all THREADS=12; whole runs of both levels with --record at a5ef0f2's bench and the own checks),dmap_channel,final,1.038,0.000,0.078,0,0,603694,22696
 clean-signoff-10,806f814 (make all THREADS=12; whole runs of both levels with --record at a5ef0f2's bench and the own checks),dmap_top,final,0.362,0.000,0.133,0,0,310295,9870
+clean-signoff-11,1e98d51 (make channel THREADS=12 from the tree stage; strict GDS antenna check 0 markers; whole sign-off run not finished),dmap_channel,route,1.024,0.000,-0.095,0,0,,
+clean-signoff-11,1e98d51 (make top THREADS=5 with that partition; not signed off),dmap_top,route,0.193,0.000,-0.004,0,0,,
