@@ -154,12 +154,12 @@ Sign-off
 
 ``signoff run signoff/dmap_channel.toml --out build/signoff/dmap_channel
 -j 10 --record`` at 1e98d51 was still running when this record was
-written (after 4,400 s): 25 groups had passed (lock, design, size,
+written (after about 5,400 s): 27 groups had passed (lock, design, size,
 structure, equiv, crossings, placement, antenna, lvs, parasitics,
 electrical, slack, corners, grid, bench, macros, gatesim, clocks,
-constrained, exceptions, sdc, coverage, routing, power, ir), none had
-failed, and DRC's extra rules and the mutants were still running; so
-this layout has no SIGNOFF PASS on record. The partition's figures in the
+constrained, exceptions, sdc, coverage, routing, power, ir, mutants at
+4,846 s, rtl), none had failed, and DRC's extra rules were still running;
+so this layout has no SIGNOFF PASS on record. The partition's figures in the
 README stay clean-signoff-10's.
 
 The top with this partition

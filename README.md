@@ -222,8 +222,8 @@ CI runs `.ci/run`, which calls `make test` with an empty home folder.
   machine is not known; it did not happen on this one
   (runs/top-antenna-2.rst, runs/top-antenna-3.rst).
 - clean-signoff-11's layout (1e98d51) is not signed off: the partition's
-  whole run had passed 25 groups with none failed when the session's time
-  ran out (DRC's extra rules and the mutants unfinished), and the top was
+  whole run had passed 27 groups, mutants among them, with none failed
+  when the session's time ran out (DRC's extra rules unfinished), and the top was
   built with that partition but not signed off. The figures above and the
   hand-off are clean-signoff-10's, for the partition of 806f814, which
   breaks the strict antenna count. The strict check has not been finished
