@@ -23,6 +23,12 @@ design_files = $(if $(wildcard designs/$(1).json),$(shell $(PYTHON) -c \
 # functional constraints of each level
 sdc = constraints/$(1).func.sdc
 
+# The top with release 1.4's patch (dmap_top_eco) is laid out from the
+# patched RTL with the top's own scripts and constraints, in a folder of its
+# own.
+level_block = $(if $(filter dmap_top_eco,$(1)),dmap_top,$(1))
+top_level = $(filter dmap_top dmap_top_eco,$(1))
+
 # A stage's inputs file holds a hash of the contents of all its
 # prerequisites and is rewritten only when that hash changes, so a stage
 # reruns when an input's content changes and not when only its date does.
@@ -35,7 +41,7 @@ endef
 # runs one stage script of a level, with its log in the level's folder
 define run_stage
 	@echo "$(1) $(2)"
-	@BLOCK=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC=$(call sdc,$(1)) \
+	@BLOCK=$(call level_block,$(1)) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC=$(call sdc,$(call level_block,$(1))) \
 	  RULES=$(BUILD_ROOT)/rules/rules.tcl \
 	  $(OPENROAD) -no_init -exit flow/lib/$(2).tcl > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
@@ -43,7 +49,10 @@ endef
 
 FLOW_LIB := flow/lib/kit.tcl flow/lib/common.tcl
 
-.PHONY: all channel top synth floorplan pdn gplace place cts grt route final views \
+# a level's scripts and constraints are found through level_block
+.SECONDEXPANSION:
+
+.PHONY: all channel top top-eco synth floorplan pdn gplace place cts grt route final views \
   ci-flow check-constraints check-floorplan check-floorplan-faults clean-level FORCE
 FORCE:
 
@@ -54,6 +63,9 @@ channel:
 
 top: channel
 	$(MAKE) views LEVEL=dmap_top
+
+top-eco: channel
+	$(MAKE) views LEVEL=dmap_top_eco
 
 synth: $(BUILD_ROOT)/$(LEVEL)/synth.v
 floorplan: $(BUILD_ROOT)/$(LEVEL)/floorplan.odb
@@ -86,7 +98,7 @@ $(BUILD_ROOT)/dmap_channel/synth.inputs: $(call design_files,dmap_channel)
 $(BUILD_ROOT)/dmap_top/synth.inputs: $(call design_files,dmap_top)
 
 $(BUILD_ROOT)/%/synth.inputs: flow/lib/synth.tcl flow/lib/abc.script flow/lib/kit.tcl \
-    flow/%/setup.tcl FORCE
+    flow/$$(call level_block,$$*)/setup.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.inputs
@@ -103,12 +115,13 @@ $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.inputs
 # counts them, since a floorplan that comes out the same would otherwise
 # keep a placement made with the partition's earlier models.
 TOP_STAGES := floorplan pdn gplace place cts grt route final
-$(foreach stage,$(TOP_STAGES),$(BUILD_ROOT)/dmap_top/$(stage).inputs): \
+$(foreach level,dmap_top dmap_top_eco,$(foreach stage,$(TOP_STAGES),$(BUILD_ROOT)/$(level)/$(stage).inputs)): \
     $(BUILD_ROOT)/dmap_channel/views/views.sha256
 
 $(BUILD_ROOT)/%/floorplan.inputs: $(BUILD_ROOT)/%/synth.v $(BUILD_ROOT)/rules/rules.tcl \
     flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/rules.tcl $(FLOW_LIB) \
-    flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.func.sdc constraints/%.common.sdc FORCE
+    flow/$$(call level_block,$$*)/setup.tcl flow/$$(call level_block,$$*)/floorplan.tcl \
+    constraints/$$(call level_block,$$*).func.sdc constraints/$$(call level_block,$$*).common.sdc FORCE
 	$(hash_inputs)
 
 $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/floorplan.inputs
@@ -151,7 +164,8 @@ $(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/place.inputs
 # clock trees, then timing repair against the propagated clocks
 
 $(BUILD_ROOT)/%/cts.inputs: $(BUILD_ROOT)/%/place.odb flow/lib/cts.tcl flow/lib/trees.tcl \
-    flow/%/clock.tcl flow/lib/rules.tcl $(FLOW_LIB) constraints/%.func.sdc constraints/%.common.sdc FORCE
+    flow/$$(call level_block,$$*)/clock.tcl flow/lib/rules.tcl $(FLOW_LIB) \
+    constraints/$$(call level_block,$$*).func.sdc constraints/$$(call level_block,$$*).common.sdc FORCE
 	$(hash_inputs)
 
 $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts.inputs
@@ -190,15 +204,15 @@ $(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/route.inputs
 
 define extract_stage
 	@echo "$(1) extract $(notdir $(2))"
-	@BLOCK=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) ODB=$(2).odb PREFIX=$(2) \
+	@BLOCK=$(call level_block,$(1)) BUILD_DIR=$(BUILD_ROOT)/$(1) ODB=$(2).odb PREFIX=$(2) \
 	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl > $(BUILD_ROOT)/$(1)/logs/extract_$(notdir $(2)).log 2>&1 \
 	  || { tail -40 $(BUILD_ROOT)/$(1)/logs/extract_$(notdir $(2)).log; exit 1; }
 endef
 
-$(BUILD_ROOT)/dmap_top/final.inputs: $(BUILD_ROOT)/dmap_channel/final.gds
+$(BUILD_ROOT)/dmap_top/final.inputs $(BUILD_ROOT)/dmap_top_eco/final.inputs: $(BUILD_ROOT)/dmap_channel/final.gds
 
 $(BUILD_ROOT)/%/final.inputs: $(BUILD_ROOT)/%/route.odb flow/lib/final.tcl flow/lib/extract.tcl \
-    flow/lib/parasitics.tcl flow/lib/gds.py flow/%/eco.tcl flow/lib/antenna.tcl flow/lib/rules.tcl flow/lib/trunks.tcl \
+    flow/lib/parasitics.tcl flow/lib/gds.py flow/$$(call level_block,$$*)/eco.tcl flow/lib/antenna.tcl flow/lib/rules.tcl flow/lib/trunks.tcl \
     flow/lib/trees.tcl flow/lib/guides.tcl flow/lib/router_clean.sh \
     $(FLOW_LIB) FORCE
 	$(hash_inputs)
@@ -208,7 +222,7 @@ $(BUILD_ROOT)/%/final.inputs: $(BUILD_ROOT)/%/route.odb flow/lib/final.tcl flow/
 # the nets of such terminals for the next antenna session and goes on.
 define open_check
 	@echo "$(1) open terminals $(2)"
-	@BLOCK=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) ODB=$(BUILD_ROOT)/$(1)/final.odb PREFIX=$(BUILD_ROOT)/$(1)/open_check \
+	@BLOCK=$(call level_block,$(1)) BUILD_DIR=$(BUILD_ROOT)/$(1) ODB=$(BUILD_ROOT)/$(1)/final.odb PREFIX=$(BUILD_ROOT)/$(1)/open_check \
 	  OPEN_NETS=$(BUILD_ROOT)/$(1)/reports/open_nets.txt OPENS_ALLOWED=1 \
 	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl > $(BUILD_ROOT)/$(1)/logs/open_check_$(2).log 2>&1 \
 	  || { tail -40 $(BUILD_ROOT)/$(1)/logs/open_check_$(2).log; exit 1; }
@@ -234,7 +248,7 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.inputs
 	$(call extract_stage,$*,$(BUILD_ROOT)/$*/final)
 	@head -4 $(@D)/reports/route.txt
 	@echo "$* gds"
-	@$(PYTHON_EXE) flow/lib/gds.py $* $(@D)/final.def $@.new $(KIT_PLATFORM)/sg13g2.lyt \
+	@$(PYTHON_EXE) flow/lib/gds.py $(call level_block,$*) $(@D)/final.def $@.new $(KIT_PLATFORM)/sg13g2.lyt \
 	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(call level_lefs,$*) \
 	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(call level_gds,$*) \
@@ -254,9 +268,9 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|L
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PYTHON_EXE ?= python3
-level_lefs = $(if $(filter dmap_top,$(1)),$(KIT_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+level_lefs = $(if $(call top_level,$(1)),$(KIT_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(BUILD_ROOT)/dmap_channel/views/dmap_channel.lef,$(KIT_SRAM)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef)
-level_gds = $(if $(filter dmap_top,$(1)),$(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+level_gds = $(if $(call top_level,$(1)),$(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
   $(KIT_SRAM)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(BUILD_ROOT)/dmap_channel/final.gds,\
   $(KIT_SRAM)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds)
 
@@ -270,18 +284,19 @@ level_gds = $(if $(filter dmap_top,$(1)),$(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2
 MODEL_MODES := func shift
 # The top's clock tree paths come from the flat layout of both levels, one
 # sta session for each corner and mode (scripts/flat/insertion.tcl).
-MODEL_FLAT = $(filter dmap_top,$(1))
+MODEL_FLAT = $(call top_level,$(1))
 MODEL_FLAT_SINKS = $(if $(call MODEL_FLAT,$(1)),--flat-sinks $(foreach mode,$(MODEL_MODES),$(BUILD_ROOT)/$(1)/views/model/flat_$${corner}_$(mode).tsv))
 
 $(BUILD_ROOT)/%/views.inputs: $(BUILD_ROOT)/%/final.gds \
     $(BUILD_ROOT)/rules/rules.tcl flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/bound_model.py \
-    flow/lib/liberty.py scripts/flat/insertion.tcl scripts/flat/design.tcl constraints/%.func.sdc constraints/%.shift.sdc constraints/%.common.sdc $(FLOW_LIB) FORCE
+    flow/lib/liberty.py scripts/flat/insertion.tcl scripts/flat/design.tcl constraints/$$(call level_block,$$*).func.sdc \
+    constraints/$$(call level_block,$$*).shift.sdc constraints/$$(call level_block,$$*).common.sdc $(FLOW_LIB) FORCE
 	$(hash_inputs)
 
 # the top's model reads the partition's model, and its clock insertion the
 # partition's final netlist and parasitics
-$(BUILD_ROOT)/dmap_top/views.inputs: $(BUILD_ROOT)/dmap_channel/views/views.sha256 \
-    $(BUILD_ROOT)/dmap_channel/final.gds
+$(BUILD_ROOT)/dmap_top/views.inputs $(BUILD_ROOT)/dmap_top_eco/views.inputs: \
+    $(BUILD_ROOT)/dmap_channel/views/views.sha256 $(BUILD_ROOT)/dmap_channel/final.gds
 
 # views.sha256 holds the hashes of the written views, so the top reruns when
 # their content changes
@@ -292,7 +307,7 @@ $(BUILD_ROOT)/%/views/views.sha256: $(BUILD_ROOT)/%/views.inputs
 	@for corner in slow typ fast; do \
 	  for mode in $(MODEL_MODES); do \
 	    echo "$* timing model $$corner $$mode"; \
-	    BLOCK=$* BUILD_DIR=$(BUILD_ROOT)/$* CORNER=$$corner MODE=$$mode \
+	    BLOCK=$(call level_block,$*) BUILD_DIR=$(BUILD_ROOT)/$* CORNER=$$corner MODE=$$mode \
 	      $(OPENROAD) -no_init -exit flow/lib/timing_model.tcl \
 	      > $(BUILD_ROOT)/$*/logs/timing_model_$${corner}_$$mode.log 2>&1 \
 	      || { tail -40 $(BUILD_ROOT)/$*/logs/timing_model_$${corner}_$$mode.log; exit 1; }; \
@@ -309,12 +324,12 @@ $(BUILD_ROOT)/%/views/views.sha256: $(BUILD_ROOT)/%/views.inputs
 	  done; \
 	  $(PYTHON) flow/lib/bound_model.py --raw $(@D)/model/raw_$$corner.lib \
 	    --figures $(foreach mode,$(MODEL_MODES),$(@D)/model/$${corner}_$(mode).tsv) \
-	    $(call MODEL_FLAT_SINKS,$*) --out $(@D)/$*_$$corner.lib || exit 1; \
-	  cp $(BUILD_ROOT)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; \
+	    $(call MODEL_FLAT_SINKS,$*) --out $(@D)/$(call level_block,$*)_$$corner.lib || exit 1; \
+	  cp $(BUILD_ROOT)/$*/final_$$corner.spef $(@D)/$(call level_block,$*)_$$corner.spef; \
 	done
-	@cp $(BUILD_ROOT)/$*/final.v $(@D)/$*.v
-	@cp $(BUILD_ROOT)/$*/final.gds $(@D)/$*.gds
-	@cd $(@D) && sha256sum $*.lef $*_slow.lib $*_typ.lib $*_fast.lib > views.sha256
+	@cp $(BUILD_ROOT)/$*/final.v $(@D)/$(call level_block,$*).v
+	@cp $(BUILD_ROOT)/$*/final.gds $(@D)/$(call level_block,$*).gds
+	@cd $(@D) && block=$(call level_block,$*) && sha256sum $$block.lef $${block}_slow.lib $${block}_typ.lib $${block}_fast.lib > views.sha256
 
 # checks
 
@@ -386,13 +401,13 @@ include scripts/layout_checks.mk
 # hand-off views and the rule report
 include scripts/handoff.mk
 
-# release 1.4's functional ECO on the routed top
+# release 1.4's patched RTL and its synthesis
 include scripts/eco.mk
 
-# Whole sign-off, outside CI: every level rebuilt to GDS and views with
-# release 1.4's ECO on the routed top, the command's whole run on each
+# Whole sign-off, outside CI: every level rebuilt to GDS and views, the top
+# with release 1.4's patch among them, the command's whole run on each
 # level, the project's own checks on release 1.3's top and again on the
-# ECO's, and the hand-off folder of release 1.4. Each whole run records its
+# patched one, and the hand-off folder of release 1.4. Each whole run records its
 # figures in runs/signoff.csv, which is committed with the run's record.
 # Every step is listed in the summary, which fails when any step fails. The
 # steps call make through SUBMAKE rather than $(MAKE), so that make -n
@@ -401,10 +416,10 @@ SUBMAKE = $(MAKE)
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
 SIGNOFF_CHECKS := check-rules check-antenna-gds check-x check-rdc check-scan check-flat-timing check-clock check-ir check-models check-models-faults
 
-# The ECO top's checks read its folder, its whole sign-off run and the
+# The patched top's checks read its folder, its whole sign-off run and the
 # patched RTL, and write folders of their own. check-models-faults is not
 # repeated, since it plants its faults in the partition's model alone,
-# which the ECO leaves as it is.
+# which both tops share.
 ECO_CHECKS := $(filter-out check-models-faults,$(SIGNOFF_CHECKS))
 ECO_CHECK_SETTINGS = TOP_DIR=$(ECO_DIR) TOP_SIGNOFF_DIR=$(BUILD_ROOT)/signoff/dmap_top_eco \
   XCHECK_RTL_FILES="$(eco_design_files)" RDC_RTL_FILES="$(eco_design_files)" CHECKS_DIR=$(BUILD_ROOT)/checks-eco \
@@ -435,7 +450,7 @@ signoff:
 	@[ "$(BUILD_ROOT)" = build ] || { echo "make signoff: the sign-off configurations name build/, not $(BUILD_ROOT)"; exit 1; }
 	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_DIR)/summary.txt
 	@$(call signoff_step,build,$(SUBMAKE) all)
-	@$(call signoff_step,build-eco,$(SUBMAKE) eco eco-views)
+	@$(call signoff_step,build-eco,$(SUBMAKE) top-eco)
 	@$(call signoff_step,signoff-dmap_channel,$(call signoff_run,dmap_channel),^SIGNOFF PASS)
 	@$(call signoff_step,signoff-dmap_top,$(call signoff_run,dmap_top),^SIGNOFF PASS)
 	@$(call signoff_step,signoff-dmap_top_eco,$(call signoff_run,dmap_top_eco),^SIGNOFF PASS,build-eco)

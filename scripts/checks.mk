@@ -8,7 +8,7 @@ CHECK_MEMORIES := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral
 
 # Each level's folder, which may lie in another build root. The checks and
 # the hand-off read the files there as they stand and never rebuild them,
-# and TOP_DIR=$(BUILD_ROOT)/dmap_top_eco gives release 1.4's ECO top.
+# and TOP_DIR=$(BUILD_ROOT)/dmap_top_eco gives the top with release 1.4's patch.
 CHANNEL_DIR ?= $(BUILD_ROOT)/dmap_channel
 TOP_DIR ?= $(BUILD_ROOT)/dmap_top
 level_dir = $(if $(filter dmap_top,$(1)),$(TOP_DIR),$(CHANNEL_DIR))

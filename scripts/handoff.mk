@@ -2,8 +2,8 @@
 # folder (CHANNEL_DIR and TOP_DIR), its budgeted constraints for both modes
 # and an abstract with antenna data, listed with their hashes in MANIFEST.
 # Nothing is rebuilt, and a missing or stale view stops the target. With
-# TOP_DIR=$(ECO_DIR) the top's files come from release 1.4's ECO and keep
-# the name dmap_top.
+# TOP_DIR=$(ECO_DIR) the top's files come from the top with release 1.4's
+# patch and keep the name dmap_top.
 
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 HANDOFF_LEVELS := dmap_channel dmap_top

@@ -1,10 +1,8 @@
-include = ["signoff/dmap_top.limits.toml", "signoff/dmap_top_eco.frozen.toml"]
+include = ["signoff/dmap_top.limits.toml"]
 design = "designs/dmap_top_eco.json"
 
-# Release 1.4: the top of release 1.3 with LOP_LATCH and ALARM_ENABLE added
-# by a functional ECO on its routed database (scripts/eco.mk). The frozen
-# table and the list of removed gates and new clock sinks are in
-# signoff/dmap_top_eco.frozen.toml.
+# Release 1.4: release 1.3's top with LOP_LATCH and ALARM_ENABLE, from the
+# patched RTL (scripts/eco.mk), laid out in full with the top's scripts.
 
 # the build root, which -D build=FOLDER points at another full build
 [vars]
@@ -135,10 +133,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops by scan flops after the floorplan and stitches the chains by placement"
-
-# the ECO's own targets: no start cell moves, and the cells added stay
-# within the bound that the patch's synthesis gives, which the frozen file
-# holds (runs/eco-1.rst)
-[[goal]]
-figure = "cells_moved"
-max = 0

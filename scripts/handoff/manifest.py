@@ -19,16 +19,15 @@ ANTENNA_NOTE = (
 )
 
 
-# A level from the ECO (make eco and make eco-views) keeps its name, and its
-# database is written by the ECO's sessions.
+# The top with release 1.4's patch (make top-eco) keeps the name dmap_top.
 def targets(eco):
-    return ("make eco", "make eco-views") if eco else ("make final", "make views")
+    return ("make top-eco", "make top-eco") if eco else ("make final", "make views")
 
 
 def hand_off_items(level, eco):
     """(hand-off name, view it is copied from within the level's folder or None, what wrote it)"""
     final, views = targets(eco)
-    netlist_writer = "flow/lib/eco_antenna.tcl" if eco else "flow/lib/final.tcl"
+    netlist_writer = "flow/lib/final.tcl"
     copied = "; make handoff copies it"
     yield (f"{level}.gds", f"views/{level}.gds",
            f"{final}: flow/lib/gds.py streams final.def with the kit's cell GDS and the macros' GDS" + copied)
@@ -76,7 +75,7 @@ def quoted(text):
 
 
 def remake(level, eco):
-    return "make eco-views" if eco else f"make views LEVEL={level}"
+    return "make top-eco" if eco else f"make views LEVEL={level}"
 
 
 # Every view must exist and be no older than the database, and the hashes
@@ -143,7 +142,7 @@ def write(build_root, out, folders, eco):
     databases = {}
     for level, folder in folders.items():
         databases[level] = sha256(os.path.join(folder, "final.odb"))
-        writer = ("make eco: flow/lib/functional_eco.tcl on release 1.3's final.odb, then flow/lib/eco_antenna.tcl"
+        writer = ("make top-eco: flow/lib/final.tcl on the top with release 1.4's patch"
                   if level in eco else "make final: flow/lib/final.tcl")
         lines += ["[[database]]", f"level = {quoted(level)}",
                   f"file = {quoted(in_build(build_root, folder, 'final.odb'))}",
@@ -173,7 +172,7 @@ parser.add_argument("step", choices=("collect", "write"))
 parser.add_argument("build_root")
 parser.add_argument("out")
 parser.add_argument("levels", nargs="+", help="LEVEL, or LEVEL=FOLDER where the level's files are elsewhere")
-parser.add_argument("--eco", action="append", default=[], help="a level whose folder holds make eco's database")
+parser.add_argument("--eco", action="append", default=[], help="a level whose folder holds the top with release 1.4's patch")
 args = parser.parse_args()
 folders = {}
 for entry in args.levels:
