@@ -210,7 +210,28 @@ global_route -end_incremental -allow_congestion -verbose -congestion_report_file
 
 # The diodes are legalised without the rule's padding, so their
 # neighbours are placed again and their nets routed again.
+#
+# The cells of the clock rule's nets keep their places through the repair.
+# A tree cell that the repair's legaliser moves sends its net back to the
+# maze route, which stopped there with GRT-0183 (heap underflow) on one of
+# the top's ahb_clk branch nets; the tree is balanced as placed, too.
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend tree_cells $inst
+    }
+  }
+}
 repair_antennas $kit(diode) -iterations 5 -ratio_margin 30
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/grt_congestion.rpt
