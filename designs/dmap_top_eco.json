@@ -76,7 +76,8 @@
       "+test=framing",
       "+test=alignment",
       "+test=pointers",
-      "+test=decrement"
+      "+test=decrement",
+      "+test=ndf_failure"
     ]
   },
   "spec": "doc/plan.rst",

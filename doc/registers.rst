@@ -553,9 +553,10 @@ The counters and the snapshot keep their values over ``ahb_rst_n`` and
 Bench reach
 -----------
 
-The testbench of ``dmap_top`` has seven runs, ``+test=workload``,
+The testbench of ``dmap_top`` has eight runs, ``+test=workload``,
 ``+test=network``, ``+test=alarms``, ``+test=framing``,
-``+test=alignment``, ``+test=pointers`` and ``+test=decrement``. The table names, for each register,
+``+test=alignment``, ``+test=pointers``, ``+test=decrement`` and
+``+test=ndf_failure``. The table names, for each register,
 the run and the task of the testbench that reads or writes it and compares
 what it reads. Every register access of the testbench also checks the
 response and, except for a ``COUNT`` read, that it had no wait state.
@@ -676,8 +677,10 @@ response and, except for a ``COUNT`` read, that it had no wait state.
    * - ``COUNT`` events 52 to 56
      - workload: ``control_counts``, ``control_odu_reset``,
        ``control_sys_reset``; network; alarms: ``test_alarms``,
-       ``control_ahb_reset``
-     - received NDF, LOP and AU-AIS entered, recentres and generated NDF
+       ``control_ahb_reset``; ndf_failure: ``test_ndf_failure``
+     - received NDF, LOP and AU-AIS entered, recentres and generated NDF;
+       generated NDF against the pointers with NDF sent when LOP reaches
+       the generator in the H1 round of a new pointer
    * - ``COUNT`` events 59 to 63
      - workload: ``control_counts``
      - 0

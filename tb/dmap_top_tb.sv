@@ -1933,6 +1933,146 @@ module dmap_top_tb;
     expect_reg(channel_reg(3, REG_ALARM), 32'h00, 32'h04, "ODU1 in frame at the second intact FAS");
   endtask
 
+  // ndf_failure: every AU-4 of every channel, in NORM, receives a pointer with NDF enabled and a
+  // new value in eight frames in a row. The first seven are taken and each makes the output send
+  // a new pointer with NDF in the next frame; the eighth gives LOP while the pointer taken from
+  // the seventh is still to be sent. The output frame is placed so that the failure reaches the
+  // generator of channel 0 in the middle of the H1 round of that row, and channels 1, 2 and 3
+  // receive their frames 8 and 16 cycles later and 8 cycles earlier. The generator visits the
+  // AU-4s of a round one a cycle, so the failure meets each AU-4 at another cycle of its H1
+  // round: the earlier AU-4s send the row whole with NDF and then AU-AIS, the later ones send it
+  // all ones. Counter 56 must count each pointer with NDF that went out.
+  localparam int NDF_FRAMES = 8;
+  localparam real NDF_FRAME_LEAD_NS = 42215.0;
+  int failure_lag [4] = '{0, 8, 16, -8};
+
+  function automatic bit sent_new_pointer(int k, int n);
+    logic [7:0] h1;
+    h1 = u_monitor.pointer_bytes[k][n][0];
+    if (h1[7:2] != 6'b100110 || int'({h1[1:0], u_monitor.pointer_bytes[k][n][3]}) >= UNITS) return 0;
+    if (u_monitor.pointer_bytes[k][n][1] != Y_BYTE || u_monitor.pointer_bytes[k][n][2] != Y_BYTE) return 0;
+    if (u_monitor.pointer_bytes[k][n][4] != 8'hFF || u_monitor.pointer_bytes[k][n][5] != 8'hFF) return 0;
+    for (int i = 0; i < 3; i++)
+      if (u_monitor.h3_bytes[k][n][i] != 8'h00 || u_monitor.offset_zero_bytes[k][n][i] != 8'hFF) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit sent_ais_row(int k, int n);
+    for (int i = 0; i < 6; i++) if (u_monitor.pointer_bytes[k][n][i] != 8'hFF) return 0;
+    for (int i = 0; i < 3; i++)
+      if (u_monitor.h3_bytes[k][n][i] != 8'hFF || u_monitor.offset_zero_bytes[k][n][i] != 8'hFF) return 0;
+    return 1;
+  endfunction
+
+  // values below 522 put each J1 in rows 4 to 9 of its frame, well ahead of the next pointer
+  // row at the output
+  function automatic int run_value(int active, int step);
+    return (active + 97 * (step + 1)) % 522;
+  endfunction
+
+  task automatic test_ndf_failure();
+    int base;
+    int active [4][16];
+    int rows_before [4][16];
+    int rows;
+    int last_whole;
+    int first_ones;
+    bit in_norm;
+    logic [31:0] lop;
+    logic [31:0] ais;
+    string line;
+    string whole_line;
+    string ones_line;
+    frame_lead_ns = NDF_FRAME_LEAD_NS;
+    void'($value$plusargs("frame_lead_ns=%f", frame_lead_ns));
+    setup_channel(0, 0, 4'b0000, 0, 3, 0.0, 4, 8, 59);
+    setup_channel(1, 1, 4'b0000, 0, 5, 0.0, 4, 8, 59);
+    setup_channel(2, 0, 4'b0000, 0, 1, 0.0, 4, 8, 59);
+    setup_channel(3, 1, 4'b0000, 0, 6, 0.0, 4, 8, 59);
+
+    // every source starts inside its first frame, so that the frame counts of all four agree
+    for (int k = 0; k < 4; k++) begin
+      u_source.start_byte[k] = 3 * (32 - failure_lag[k]);
+      u_monitor.hold[k] = 1;
+    end
+    u_source.start_lane = 2;
+
+    // AU-AIS and one NDF only before the framers can be in frame, so that each AU-4 goes from
+    // LOP to NORM on three equal normal pointers
+    fixed_ais = 1;
+    start_traffic();
+    line = "";
+    for (int k = 0; k < 4; k++) line = {line, $sformatf(" %0.1f", (u_source.pattern_time[k] - u_source.pattern_time[0]) / 1ns)};
+    note($sformatf("A1/A2 pattern ends against channel 0's, in ns:%s", line));
+
+    // every AU-4 in NORM
+    base = u_source.stm_frames[0];
+    do begin
+      base++;
+      wait_source_sample(base);
+      in_norm = 1;
+      for (int k = 0; k < 4; k++) begin
+        reg_read(channel_reg(k, REG_LOP), lop);
+        reg_read(channel_reg(k, REG_AIS), ais);
+        if (lop[15:0] != 0 || ais[15:0] != 0) in_norm = 0;
+      end
+    end while (!in_norm && base < 12);
+    if (!in_norm) fail($sformatf("not every AU-4 in NORM at source frame %0d", base));
+    note($sformatf("every AU-4 in NORM at source frame %0d", base));
+    snapshot();
+    for (int k = 0; k < 4; k++) for (int n = 0; n < 16; n++) rows_before[k][n] = u_monitor.ndf_rows[k][n];
+
+    // the run of NDF, from the next frame on
+    for (int k = 0; k < 4; k++) for (int n = 0; n < 16; n++) active[k][n] = u_source.pointer[k][n];
+    for (int step = 0; step < NDF_FRAMES; step++) begin
+      if (step > 0) wait_source_sample(base + step);
+      for (int k = 0; k < 4; k++) for (int n = 0; n < 16; n++) u_source.request_ndf[k][n] = run_value(active[k][n], step);
+    end
+
+    // the output's pointer row after the eighth NDF, a row later, when its events have reached
+    // the counters
+    while (u_source.stm_frames[0] < base + NDF_FRAMES) @(posedge odu_clk);
+    wait_output_word(4 * ROW_WORDS);
+    for (int k = 0; k < 4; k++) begin
+      whole_line = "";
+      ones_line = "";
+      last_whole = -1;
+      first_ones = 16;
+      for (int n = 0; n < 16; n++) begin
+        if (sent_new_pointer(k, n)) begin
+          whole_line = {whole_line, $sformatf(" %0d", n)};
+          last_whole = n;
+        end else if (sent_ais_row(k, n)) begin
+          ones_line = {ones_line, $sformatf(" %0d", n)};
+          if (first_ones == 16) first_ones = n;
+        end else begin
+          fail($sformatf("channel %0d AU-4 %0d: row %02h %02h %02h %02h %02h %02h H3 %02h %02h %02h offset 0 %02h %02h %02h after LOP",
+                         k, n, u_monitor.pointer_bytes[k][n][0], u_monitor.pointer_bytes[k][n][1], u_monitor.pointer_bytes[k][n][2],
+                         u_monitor.pointer_bytes[k][n][3], u_monitor.pointer_bytes[k][n][4], u_monitor.pointer_bytes[k][n][5],
+                         u_monitor.h3_bytes[k][n][0], u_monitor.h3_bytes[k][n][1], u_monitor.h3_bytes[k][n][2],
+                         u_monitor.offset_zero_bytes[k][n][0], u_monitor.offset_zero_bytes[k][n][1], u_monitor.offset_zero_bytes[k][n][2]));
+        end
+      end
+      note($sformatf("channel %0d, frame %0d: new pointers sent whole before AU-AIS:%s; rows all ones:%s", k, u_monitor.frames[k],
+                     whole_line, ones_line));
+      if (last_whole > first_ones) fail($sformatf("channel %0d: AU-4 %0d sent its new pointer after AU-4 %0d sent all ones", k, last_whole, first_ones));
+      if (k == 0 && (last_whole < 0 || first_ones == 16)) fail("the failure did not reach channel 0 inside the H1 round of its new pointers");
+    end
+
+    // every pointer with NDF that went out is counted, and the stimulus went in as meant
+    snapshot();
+    for (int k = 0; k < 4; k++) begin
+      rows = 0;
+      for (int n = 0; n < 16; n++) rows += u_monitor.ndf_rows[k][n] - rows_before[k][n];
+      note($sformatf("channel %0d: %0d pointers with NDF sent between the snapshots", k, rows));
+      expect_count(k, EV_NDF_TX, rows, "generated NDF against the pointers with NDF sent");
+      expect_count(k, EV_NDF_RX, 16 * (NDF_FRAMES - 1), "received NDF taken in NORM");
+      expect_count(k, EV_LOP, 16, "LOP entered on the eighth NDF");
+      expect_count(k, EV_OVERFLOW, 0, "event overflow");
+      expect_alarms(k, 0, 16'hFFFF, 16'h0000, 16'hFFFF, "after the eighth NDF");
+    end
+  endtask
+
   initial begin
     int watchdog_frames;
     if (!$value$plusargs("period_ns=%f", sys_period)) sys_period = 9.645;
@@ -1968,6 +2108,7 @@ module dmap_top_tb;
       "alignment": test_alignment();
       "pointers": test_pointers();
       "decrement": test_decrement();
+      "ndf_failure": test_ndf_failure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;

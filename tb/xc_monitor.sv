@@ -54,6 +54,9 @@ module xc_monitor
   bit window_done = 0;
   int ais_onset [4];
 
+  // pointer rows with NDF enabled sent by each first member, followed or not
+  int ndf_rows [4][16];
+
   // first AU-AIS of each stream after expect_recentre: word, frame and the kind of the row before it
   int onset_word [4][16];
   int onset_frame [4][16];
@@ -84,6 +87,7 @@ module xc_monitor
   // pointer bytes of the frame, by AU-4
   logic [7:0] pointer_bytes [4][16][6];
   logic [7:0] h3_bytes [4][16][3];
+  logic [7:0] offset_zero_bytes [4][16][3];
   logic [7:0] last_h1 [4][16];
   logic [7:0] last_h2 [4][16];
 
@@ -137,8 +141,12 @@ module xc_monitor
         onset_kind[k][n] = D_NONE;
         last_h1[k][n] = 8'h00;
         last_h2[k][n] = 8'h00;
+        ndf_rows[k][n] = 0;
         for (int i = 0; i < 6; i++) pointer_bytes[k][n][i] = 8'h00;
-        for (int i = 0; i < 3; i++) h3_bytes[k][n][i] = 8'h00;
+        for (int i = 0; i < 3; i++) begin
+          h3_bytes[k][n][i] = 8'h00;
+          offset_zero_bytes[k][n][i] = 8'h00;
+        end
       end
       reset_streams(k, START);
     end
@@ -423,6 +431,7 @@ module xc_monitor
       else if ((value ^ pointer[k][g]) == int'(I_BITS)) new_kind = D_INC;
       else if ((value ^ pointer[k][g]) == int'(D_BITS)) new_kind = D_DEC;
       else new_kind = D_BAD;
+      if (new_kind == D_NDF) ndf_rows[k][g]++;
       if (bad_bytes && state[k][g] != DISTURBED && state[k][g] != START)
         fail($sformatf("channel %0d AU-4 %0d: pointer bytes of the group wrong (H1 %02h H2 %02h)", k, g, h1, h2));
       // with a new pointer of 782 the frame number of a single AU-4 runs into the next frame
@@ -580,6 +589,7 @@ module xc_monitor
       endcase
     end else begin
       offset = payload_offset(row, round);
+      if (offset == 0) offset_zero_bytes[k][n][third] = value;
       if (kind[k][g] == D_AIS) begin
         ff_byte(k, g, value, j1, "payload");
         dirty[k] = 1;
