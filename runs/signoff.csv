@@ -4,19 +4,19 @@ dmap_channel,bench_cycles,509723
 dmap_channel,bench_fp_latency_cycles,5
 dmap_channel,bench_workload_from_ns,1.2094e+06
 dmap_channel,bench_workload_to_ns,1.45921e+06
-dmap_channel,cell_area_um2,603694
+dmap_channel,cell_area_um2,606717
 dmap_channel,core_area_um2,1.94703e+06
 dmap_channel,die_area_um2,2.02324e+06
 dmap_channel,excepted_endpoints,6612
 dmap_channel,exceptions,26
-dmap_channel,hold_slack_ns,0.077958
+dmap_channel,hold_slack_ns,0.072301
 dmap_channel,max_delays_ns,39.1685
 dmap_channel,period_ns,9.645
-dmap_channel,power_mw,45.3973
-dmap_channel,setup_slack_ns,1.03775
-dmap_channel,synth_cells,22696
+dmap_channel,power_mw,45.1911
+dmap_channel,setup_slack_ns,0.948658
+dmap_channel,synth_cells,22735
 dmap_channel,timed_endpoints,28397
-dmap_channel,wire_length_um,1.45199e+06
+dmap_channel,wire_length_um,1.45417e+06
 dmap_top,bench_channel_bytes_per_cycle,3
 dmap_top,bench_cycles,509723
 dmap_top,bench_fp_latency_cycles,5
