@@ -101,14 +101,14 @@ shutdown stopped, gave the same synthesized cells and route-stage slacks.
 Layout
 ------
 
-=====================  ===========  ==========  ========  ==============  ============
-level                  synthesis    route setup route     router          block-pin
-                       cells        (ns)        hold (ns) violations      diodes
-=====================  ===========  ==========  ========  ==============  ============
-dmap_channel           22,737       +0.949      +0.022    0               682 of 696 pins
-dmap_top               9,876        -0.002      +0.050    0               981 of 984 pins
-dmap_top_eco           10,394       +0.131      +0.031    0               981 of 984 pins
-=====================  ===========  ==========  ========  ==============  ============
+==============  ==========  ===========  ===========  ==========  ===============
+level           synthesis   route        route        router      block-pin
+                cells       setup (ns)   hold (ns)    violations  diodes
+==============  ==========  ===========  ===========  ==========  ===============
+dmap_channel    22,737      +0.949       +0.022       0           682 on 696 pins
+dmap_top        9,876       -0.002       +0.050       0           981 on 984 pins
+dmap_top_eco    10,394      +0.131       +0.031       0           981 on 984 pins
+==============  ==========  ===========  ===========  ==========  ===============
 
 The top's route-stage miss is one ``ahb_clk`` path (2 ps), which the final
 stage's repair mends. Every block-pin diode of the partition stands on a
