@@ -486,6 +486,18 @@ passes after it.
        until the AHB side has sent ``CFG`` again.
      - ``+test=workload``, ``control_sys_reset_train`` (1,620 pulses of
        ``sys_rst_n`` over five frames, a BMP client with JC 01)
+   * - TO-12
+     - Counter 56 missed a new pointer with NDF enabled when the AU-4
+       failed (LOP, AU-AIS, LOF, a stall, ``ENABLE`` cleared or an end
+       stop) between the AU-AIS snapshot of the row's H1 round and the
+       head's state update. The row went out whole with NDF, while the
+       update raised the event only for an AU-4 that had not failed.
+     - The state update raises the NDF event for every head in NEWPTR
+       whose H1 round went out without AU-AIS, failed or not.
+     - ``+test=ndf_failure`` (every AU-4 of the four channels loses its
+       pointer on the eighth NDF in a row, the failure meeting each AU-4 at
+       another cycle of its H1 round; counter 56 against the rows with NDF
+       seen at the output)
 
 Each new run for TO-1 to TO-5, and the network run's check of an NDF in
 LOP, fails on the RTL of release 1.3 and passes on the mended RTL, and the
@@ -495,7 +507,10 @@ the RTL of clean-signoff-8 with H3 bytes of 00 on seven AU-4s and passes
 on the mended RTL (runs/clean-signoff-9.rst). The workload run's pulse
 train fails on the RTL of clean-signoff-9, where ``LOP`` of channel 2 reads
 0x3330 during the pulses and channel 0 latches OOF, and passes on the mended
-RTL (runs/clean-signoff-10.rst).
+RTL (runs/clean-signoff-10.rst). The ndf_failure run fails on the RTL of
+clean-signoff-11, where counter 56 reads 112, 115, 123 and 110 for 120, 126,
+126 and 115 rows sent on channels 0 to 3, and passes on the mended RTL
+(runs/clean-signoff-12.rst).
 
 Found while these defects were mended, and not mended:
 

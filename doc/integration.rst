@@ -568,27 +568,27 @@ or stale view stops the target. For each level it holds the GDS, the
 netlist, the abstract LEF with the antenna data of each signal pin, the
 timing model and parasitics for each corner, and the budgeted constraints of
 both modes. ``make handoff`` alone takes release 1.3's top, and ``make
-signoff`` hands off release 1.4, whose top comes from the ECO's folder
-(``TOP_DIR=build/dmap_top_eco``). The files keep the name ``dmap_top``, and
-the ``MANIFEST`` names the ECO's database and the targets that wrote each
-view (``make eco`` and ``make eco-views``). ``make rule-report ODB=FILE``
+signoff`` hands off release 1.4, whose top comes from the patched top's
+folder (``TOP_DIR=build/dmap_top_eco``). The files keep the name
+``dmap_top``, and the ``MANIFEST`` names that database and the target that
+wrote each view (``make top-eco``). ``make rule-report ODB=FILE``
 runs the rule script on a routed database of the chip with the same rules.
 
 Release 1.4 (in progress)
 -------------------------
 
 Release 1.4 adds ``LOP_LATCH`` and ``ALARM_ENABLE`` to each channel (register
-map, channel registers) as a functional ECO on release 1.3's routed top
-(runs/eco-1.rst). What the chip sees change:
+map, channel registers). The top with the patch is synthesized from the
+patched RTL and laid out in full with the top's scripts, beside the same
+partition as release 1.3's top. What the chip sees change:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - change
-   * - ports, pins, outline, abstract
-     - none; every start cell keeps its place (the sign-off's frozen check,
-       eco-1e)
+   * - ports, pins, outline
+     - none; the floorplan script places the same pins on the same outline
    * - register map
      - 0x118 and 0x11C + 0x40k, unused in release 1.3, hold the new
        registers; ``ALARM_ENABLE`` resets to 0x1F, which keeps release 1.3's
@@ -601,13 +601,10 @@ map, channel registers) as a functional ECO on release 1.3's routed top
      - ``ahb_hrdata[15:0]`` and ``ahb_irq`` come from the new cones, and
        their values change with the new layout
    * - cells
-     - 152 registers on ``ahb_clk`` in the top's ``ahb_clk`` scan chain, the
-       changed cones in the east channel beside each partition, repair and
-       antenna cells; new nets may run on TopMetal1 over the partitions,
-       between the supply straps
-
-The ECO database is not signed off yet, and no view of it is handed off;
-the hand-off stays release 1.3's.
+     - the new registers on ``ahb_clk``, stitched into the top's scan
+       chains by placement, and the top's placement, tree and routing made
+       again for the patched netlist, so the abstract's obstructions and
+       every timing arc's value change
 
 Open items
 ----------

@@ -9,11 +9,11 @@ Release 1.4 (in progress)
 -------------------------
 
 Release 1.4 adds the loss-of-pointer interrupt: ``LOP_LATCH`` and
-``ALARM_ENABLE`` in each channel (register map). The frozen RTL and testbench
-of release 1.3 stay as they are; the change is a patch in eco/ that make
-applies to a copy, and the layout is a functional ECO on release 1.3's
-routed top (``make eco``, signoff/dmap_top_eco.toml). It is not signed off
-(runs/eco-1.rst, runs/eco-2.rst).
+``ALARM_ENABLE`` in each channel (register map). The change is a patch in
+eco/ that make applies to a copy of rtl/ and tb/, so that ``dmap_top`` is
+still built from rtl/ alone. The patched top is synthesized from that copy and laid
+out in full with the top's scripts (``make top-eco``,
+signoff/dmap_top_eco.toml), beside the same partition as ``dmap_top``.
 
 RTL freeze
 ----------
