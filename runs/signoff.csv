@@ -22,16 +22,34 @@ dmap_top,bench_cycles,509723
 dmap_top,bench_fp_latency_cycles,5
 dmap_top,bench_workload_from_ns,1.2094e+06
 dmap_top,bench_workload_to_ns,1.45921e+06
-dmap_top,cell_area_um2,310295
+dmap_top,cell_area_um2,311790
 dmap_top,core_area_um2,9.86459e+06
 dmap_top,die_area_um2,1.00792e+07
-dmap_top,excepted_endpoints,4166
+dmap_top,excepted_endpoints,4168
 dmap_top,exceptions,28
-dmap_top,hold_slack_ns,0.133182
+dmap_top,hold_slack_ns,0.105181
 dmap_top,max_delays_ns,49.2495
 dmap_top,period_ns,9.645
-dmap_top,power_mw,208.087
-dmap_top,setup_slack_ns,0.362005
+dmap_top,power_mw,207.244
+dmap_top,setup_slack_ns,0.462148
 dmap_top,synth_cells,9870
-dmap_top,timed_endpoints,13339
-dmap_top,wire_length_um,1.67408e+06
+dmap_top,timed_endpoints,13340
+dmap_top,wire_length_um,1.67673e+06
+dmap_top_eco,bench_channel_bytes_per_cycle,3
+dmap_top_eco,bench_cycles,509977
+dmap_top_eco,bench_fp_latency_cycles,5
+dmap_top_eco,bench_workload_from_ns,1.2087e+06
+dmap_top_eco,bench_workload_to_ns,1.45947e+06
+dmap_top_eco,cell_area_um2,323762
+dmap_top_eco,core_area_um2,9.86459e+06
+dmap_top_eco,die_area_um2,1.00792e+07
+dmap_top_eco,excepted_endpoints,4470
+dmap_top_eco,exceptions,28
+dmap_top_eco,hold_slack_ns,0.099867
+dmap_top_eco,max_delays_ns,49.2495
+dmap_top_eco,period_ns,9.645
+dmap_top_eco,power_mw,207.333
+dmap_top_eco,setup_slack_ns,0.702991
+dmap_top_eco,synth_cells,10388
+dmap_top_eco,timed_endpoints,14250
+dmap_top_eco,wire_length_um,1.77696e+06
