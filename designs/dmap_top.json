@@ -77,7 +77,8 @@
       "+test=alignment",
       "+test=pointers",
       "+test=decrement",
-      "+test=ndf_failure"
+      "+test=ndf_failure",
+      "+test=ndf_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -105,6 +105,8 @@ module dmap_top_tb;
   int fp_skip = 0;
   int fp_jump = 0;
   int fp_move_cycle = -1;
+  int fp_pulse_cycle = -1;
+  realtime fp_pulse_time = 0;
   int sys_cycle = 0;
 
   always @(posedge sys_clk) begin
@@ -120,6 +122,8 @@ module dmap_top_tb;
         xc_fp <= 0;
       end else begin
         xc_fp <= 1;
+        fp_pulse_cycle = sys_cycle;
+        fp_pulse_time = $realtime;
       end
     end else begin
       xc_fp <= 0;
@@ -2073,6 +2077,153 @@ module dmap_top_tb;
     end
   endtask
 
+  // ndf_restart: a chain of displaced pulses that cut the pointer rows of new pointers with NDF.
+  // The first pulse restarts steady traffic, and each later one falls in the frame that the one
+  // before started, with the new frame's first A1 in place of output word W, from 4286 to 4345
+  // in turn. The H1 bytes leave in words 4320 to 4325 and the H2 bytes in 4336 to 4341, so the
+  // rows are cut before H1, between H1 and H2, and after H2. An AU-4 sends its new pointer in
+  // that frame when its first J1 after the restart is read before the pointer row, and the
+  // source pointers spread the J1s over the frame, so about a quarter of the AU-4s do so at
+  // every pulse. Counter 56 must count the pointers with NDF whose H1 and H2 both went out.
+  localparam int RESTART_FIRST_WORD = 4286;
+  localparam int RESTART_LAST_WORD = 4345;
+  localparam int RESTART_START_WORD = 9000;
+
+  // A J1 that the source sends after the pulse is fresh and is read 64 words (1,024 cycles)
+  // later, so it is read before the pointer row when sent less than 3,296 cycles after the
+  // pulse. The bands leave up to 150 cycles for the latency of the input side.
+  localparam int DUE_LEAD_FROM = 200;
+  localparam int DUE_LEAD_TO = 3100;
+  localparam int LATE_LEAD_FROM = 3350;
+  localparam int LATE_LEAD_TO = 12800;
+
+  // cycles from a pulse to the first J1 that the source sends after it
+  function automatic int j1_lead(int k, int n, realtime pulse);
+    int lead;
+    lead = int'((u_source.j1_time[k][n] - pulse) / 1ns / sys_period) % FRAME_WORDS;
+    return (lead < 0) ? lead + FRAME_WORDS : lead;
+  endfunction
+
+  // 1 when the AU-4 must send its new pointer in the first frame, 0 when it must not, -1 when
+  // the lead is too close to call
+  function automatic int first_frame_ndf(int lead);
+    if (lead >= DUE_LEAD_FROM && lead <= DUE_LEAD_TO) return 1;
+    if (lead >= LATE_LEAD_FROM && lead <= LATE_LEAD_TO) return 0;
+    return -1;
+  endfunction
+
+  task automatic test_ndf_restart();
+    int rows_before [4][16];
+    int between_before [4][16];
+    int whole_before [4][16];
+    int restarts;
+    int pulses;
+    int lead;
+    int expected;
+    int rows;
+    int due;
+    int before_h1;
+    int between;
+    int whole;
+    int total_before_h1;
+    int total_between;
+    int total_whole;
+    bit ndf_h1;
+    realtime frame_pulse;
+    logic [7:0] h1;
+    logic [31:0] value;
+    setup_channel(0, 0, 4'b0000, 0, 3, 0.0, 4, 8, 59);
+    setup_channel(1, 1, 4'b0000, 0, 5, 0.0, 4, 8, 59);
+    setup_channel(2, 0, 4'b0000, 0, 1, 0.0, 4, 8, 59);
+    setup_channel(3, 1, 4'b0000, 0, 6, 0.0, 4, 8, 59);
+    u_source.start_lane = 2;
+    start_traffic();
+    wait_locked(lock_frames, "start");
+    expect_clean_alarms("steady traffic");
+    snapshot();
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 16; n++) begin
+        rows_before[k][n] = u_monitor.ndf_rows[k][n];
+        between_before[k][n] = u_monitor.cut_ndf_h1[k][n];
+        whole_before[k][n] = u_monitor.cut_ndf_whole[k][n];
+      end
+
+    // first restart, in steady traffic
+    restarts = u_monitor.restarts;
+    fp_move_cycle = fp_pulse_cycle + FRAME_WORDS + RESTART_START_WORD;
+    while (fp_pulse_cycle != fp_move_cycle) @(posedge sys_clk);
+    pulses = 1;
+    frame_pulse = fp_pulse_time;
+    total_before_h1 = 0;
+    total_between = 0;
+    total_whole = 0;
+
+    // one restart at each W, in the frame that the last one started
+    for (int word = RESTART_FIRST_WORD; word <= RESTART_LAST_WORD; word++) begin
+      fp_move_cycle = fp_pulse_cycle + word;
+      while (fp_pulse_cycle != fp_move_cycle) @(posedge sys_clk);
+      pulses++;
+      sys_cycles(60);
+      if (u_monitor.restarts != restarts + pulses || u_monitor.restart_word != word)
+        fail($sformatf("pulse for W = %0d: %0d restarts, the last in place of word %0d", word, u_monitor.restarts - restarts,
+                       u_monitor.restart_word));
+
+      // the cut rows against the J1 leads
+      due = 0;
+      before_h1 = 0;
+      between = 0;
+      whole = 0;
+      for (int k = 0; k < 4; k++)
+        for (int n = 0; n < 16; n++) begin
+          lead = j1_lead(k, n, frame_pulse);
+          expected = first_frame_ndf(lead);
+          between += u_monitor.cut_ndf_h1[k][n] - between_before[k][n];
+          whole += u_monitor.cut_ndf_whole[k][n] - whole_before[k][n];
+          between_before[k][n] = u_monitor.cut_ndf_h1[k][n];
+          whole_before[k][n] = u_monitor.cut_ndf_whole[k][n];
+          if (word > 3 * ROW_WORDS + n / 3) begin
+            h1 = u_monitor.pointer_bytes[k][n][0];
+            ndf_h1 = h1[7:2] == 6'b100110;
+            if (!ndf_h1 && h1 != 8'hFF)
+              fail($sformatf("W = %0d: channel %0d AU-4 %0d sent H1 %02h after a restart", word, k, n, h1));
+            else if (expected >= 0 && ndf_h1 != (expected == 1))
+              fail($sformatf("W = %0d: channel %0d AU-4 %0d sent H1 %02h with its J1 %0d cycles after the pulse", word, k, n,
+                             h1, lead));
+            if (ndf_h1) due++;
+          end else if (expected == 1) begin
+            due++;
+            before_h1++;
+          end
+        end
+      note($sformatf("W = %0d: %0d rows with NDF due, cut before H1 %0d, between H1 and H2 %0d, after H2 %0d", word, due,
+                     before_h1, between, whole));
+      if (due == 0) fail($sformatf("W = %0d: the pulse cut no row with NDF due", word));
+      total_before_h1 += before_h1;
+      total_between += between;
+      total_whole += whole;
+      frame_pulse = fp_pulse_time;
+    end
+    note($sformatf("%0d pulses; rows with NDF cut before H1 %0d, between H1 and H2 %0d, after H2 %0d", pulses, total_before_h1,
+                   total_between, total_whole));
+    if (total_before_h1 == 0 || total_between == 0 || total_whole == 0)
+      fail("the pulses did not cut rows with NDF before H1, between H1 and H2, and after H2");
+
+    // back to steady traffic, with a new pointer on every AU-4
+    wait_locked(5, "after the last restart");
+    snapshot();
+    for (int k = 0; k < 4; k++) begin
+      rows = 0;
+      for (int n = 0; n < 16; n++) rows += u_monitor.ndf_rows[k][n] - rows_before[k][n];
+      read_count(k, EV_NDF_TX, value);
+      note($sformatf("channel %0d: counter 56 reads %0d for %0d pointers with NDF sent", k, value, rows));
+      if (value != 32'(rows)) fail($sformatf("channel %0d: counter 56 is %0d, but %0d pointers with NDF were sent", k, value, rows));
+      expect_count(k, EV_RECENTRE, 16 * pulses, "recentres, one on every AU-4 at each restart");
+      for (int i = EV_B1; i <= EV_AIS_RX; i++) expect_count(k, i, 0, "received failures");
+      expect_count(k, EV_OVERFLOW, 0, "event overflow");
+    end
+    expect_clean_alarms("after the restarts");
+  endtask
+
   initial begin
     int watchdog_frames;
     if (!$value$plusargs("period_ns=%f", sys_period)) sys_period = 9.645;
@@ -2089,6 +2240,7 @@ module dmap_top_tb;
     case (test_name)
       "workload": watchdog_frames = 44;
       "network": watchdog_frames = 36;
+      "ndf_restart": watchdog_frames = 40;
       default: watchdog_frames = 30;
     endcase
     void'($value$plusargs("watchdog_frames=%d", watchdog_frames));
@@ -2109,6 +2261,7 @@ module dmap_top_tb;
       "pointers": test_pointers();
       "decrement": test_decrement();
       "ndf_failure": test_ndf_failure();
+      "ndf_restart": test_ndf_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_monitor.errors + u_ahb.errors;

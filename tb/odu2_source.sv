@@ -60,6 +60,7 @@ module odu2_source
   int stm_frames [4];
   int pointer_cycle [4];
   realtime pattern_time [4];
+  realtime j1_time [4][16];
   int sent_njo_gaps [4];
   int njo_gap_frame [4];
   int cycle = 0;
@@ -198,6 +199,7 @@ module odu2_source
         ais_left[k][n] = 0;
         lop_left[k][n] = 0;
         last_adjust[k][n] = -100;
+        j1_time[k][n] = 0;
         resume_keep[k][n] = 0;
         vc4_frame[16 * k + n] = 0;
       end
@@ -219,6 +221,7 @@ module odu2_source
     i = seq_index[k][g];
     if (i == 0) begin
       value = j1_value(s);
+      j1_time[k][g] = $realtime;
       seq_state[k][g] = sequence_seed(s, vc4_frame[s]);
     end else if (i <= 4) begin
       value = 8'(vc4_frame[s] >> (8 * (4 - i)));

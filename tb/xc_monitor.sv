@@ -57,6 +57,11 @@ module xc_monitor
   // pointer rows with NDF enabled sent by each first member, followed or not
   int ndf_rows [4][16];
 
+  // rows that a restart cut: NDF H1 sent without its H2, and NDF H1 and H2 both sent
+  int cut_ndf_h1 [4][16];
+  int cut_ndf_whole [4][16];
+  int restart_word = -1;
+
   // first AU-AIS of each stream after expect_recentre: word, frame and the kind of the row before it
   int onset_word [4][16];
   int onset_frame [4][16];
@@ -142,6 +147,8 @@ module xc_monitor
         last_h1[k][n] = 8'h00;
         last_h2[k][n] = 8'h00;
         ndf_rows[k][n] = 0;
+        cut_ndf_h1[k][n] = 0;
+        cut_ndf_whole[k][n] = 0;
         for (int i = 0; i < 6; i++) pointer_bytes[k][n][i] = 8'h00;
         for (int i = 0; i < 3; i++) begin
           h3_bytes[k][n][i] = 8'h00;
@@ -602,6 +609,26 @@ module xc_monitor
     end
   endfunction
 
+  // A restart in place of word W ends the row there. A pointer counts once its H2 byte has
+  // left, so rows that went past their H2 but not past evaluate_pointers are counted here.
+  function automatic void cut_row(int k, int word);
+    int h1_word;
+    logic [7:0] h1;
+    for (int g = 0; g < 16; g++) begin
+      if (!is_first(k, g)) continue;
+      h1_word = 3 * ROW_WORDS + g / 3;
+      if (word <= h1_word || word > 3 * ROW_WORDS + 31) continue;
+      h1 = pointer_bytes[k][g][0];
+      if (h1[7:2] != 6'b100110) continue;
+      if (word <= h1_word + 16) begin
+        cut_ndf_h1[k][g]++;
+      end else if (int'({h1[1:0], pointer_bytes[k][g][3]}) < UNITS) begin
+        cut_ndf_whole[k][g]++;
+        ndf_rows[k][g]++;
+      end
+    end
+  endfunction
+
   function automatic void frame_end(int k);
     if (!dirty[k]) clean_frames[k]++;
     if (window_left > 0 && window_frames > 0 && !dirty[k]) window_clean[k]++;
@@ -703,6 +730,8 @@ module xc_monitor
         if (found[k]) begin
           if (synced[k] && position[k] != 0) begin
             restart = 1;
+            cut_row(k, position[k]);
+            restart_word = position[k];
             if (at - last_pulse > 12) fail($sformatf("channel %0d: frame restarted at word %0d without xc_fp", k, position[k]));
           end
           position[k] = 0;
