@@ -487,17 +487,25 @@ passes after it.
      - ``+test=workload``, ``control_sys_reset_train`` (1,620 pulses of
        ``sys_rst_n`` over five frames, a BMP client with JC 01)
    * - TO-12
-     - Counter 56 missed a new pointer with NDF enabled when the AU-4
-       failed (LOP, AU-AIS, LOF, a stall, ``ENABLE`` cleared or an end
-       stop) between the AU-AIS snapshot of the row's H1 round and the
-       head's state update. The row went out whole with NDF, while the
-       update raised the event only for an AU-4 that had not failed.
-     - The state update raises the NDF event for every head in NEWPTR
-       whose H1 round went out without AU-AIS, failed or not.
+     - Counter 56 did not follow the pointers with NDF enabled that the
+       output sent. It missed a new pointer when the AU-4 failed (LOP,
+       AU-AIS, LOF, a stall, ``ENABLE`` cleared or an end stop) between the
+       AU-AIS snapshot of the row's H1 round and the head's state update,
+       although the row went out whole with NDF. It counted a new pointer
+       at that state update, 23 to 33 cycles before the H2 byte left, so a
+       frame pulse elsewhere in that time, which discards the row, left it
+       counted.
+     - A new pointer with NDF is counted when the output loads its H2 byte,
+       for every head in NEWPTR whose H1 round went out without AU-AIS,
+       failed or not. A frame pulse elsewhere drops every pointer not yet
+       counted, and a head that the pulse's hold stops in its H1 round
+       counts none.
      - ``+test=ndf_failure`` (every AU-4 of the four channels loses its
        pointer on the eighth NDF in a row, the failure meeting each AU-4 at
-       another cycle of its H1 round; counter 56 against the rows with NDF
-       seen at the output)
+       another cycle of its H1 round) and ``+test=ndf_restart`` (a second
+       frame pulse elsewhere at each word around the pointer row that
+       carries the new pointers after a first one); both compare counter 56
+       with the pointers with NDF seen at the output
 
 Each new run for TO-1 to TO-5, and the network run's check of an NDF in
 LOP, fails on the RTL of release 1.3 and passes on the mended RTL, and the
@@ -510,7 +518,10 @@ train fails on the RTL of clean-signoff-9, where ``LOP`` of channel 2 reads
 RTL (runs/clean-signoff-10.rst). The ndf_failure run fails on the RTL of
 clean-signoff-11, where counter 56 reads 112, 115, 123 and 110 for 120, 126,
 126 and 115 rows sent on channels 0 to 3, and passes on the mended RTL
-(runs/clean-signoff-12.rst).
+(runs/clean-signoff-12.rst). The ndf_restart run fails on the RTL of
+clean-signoff-12, where counter 56 reads 170, 171, 170 and 167 for 46, 45,
+40 and 42 pointers with NDF sent, and passes on the mended RTL
+(runs/clean-signoff-13.rst).
 
 Found while these defects were mended, and not mended:
 

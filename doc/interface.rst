@@ -373,7 +373,8 @@ Each channel has 64 counters of 32 bits, which saturate at 2^32 - 1.
        64 words behind the writer, so a restart during a recentre counts
        again
    * - 56
-     - generated pointer with NDF enabled, any AU-4 or group
+     - generated pointer with NDF enabled, counted when its H2 byte is sent,
+       any AU-4 or group
    * - 57
      - channel event queue overflow (events lost)
    * - 58

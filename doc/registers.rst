@@ -553,10 +553,10 @@ The counters and the snapshot keep their values over ``ahb_rst_n`` and
 Bench reach
 -----------
 
-The testbench of ``dmap_top`` has eight runs, ``+test=workload``,
+The testbench of ``dmap_top`` has nine runs, ``+test=workload``,
 ``+test=network``, ``+test=alarms``, ``+test=framing``,
-``+test=alignment``, ``+test=pointers``, ``+test=decrement`` and
-``+test=ndf_failure``. The table names, for each register,
+``+test=alignment``, ``+test=pointers``, ``+test=decrement``,
+``+test=ndf_failure`` and ``+test=ndf_restart``. The table names, for each register,
 the run and the task of the testbench that reads or writes it and compares
 what it reads. Every register access of the testbench also checks the
 response and, except for a ``COUNT`` read, that it had no wait state.
@@ -677,10 +677,13 @@ response and, except for a ``COUNT`` read, that it had no wait state.
    * - ``COUNT`` events 52 to 56
      - workload: ``control_counts``, ``control_odu_reset``,
        ``control_sys_reset``; network; alarms: ``test_alarms``,
-       ``control_ahb_reset``; ndf_failure: ``test_ndf_failure``
+       ``control_ahb_reset``; ndf_failure: ``test_ndf_failure``;
+       ndf_restart: ``test_ndf_restart``
      - received NDF, LOP and AU-AIS entered, recentres and generated NDF;
        generated NDF against the pointers with NDF sent when LOP reaches
-       the generator in the H1 round of a new pointer
+       the generator in the H1 round of a new pointer, and when a frame
+       pulse elsewhere cuts the pointer row of new pointers before, between
+       or after their H1 and H2 bytes
    * - ``COUNT`` events 59 to 63
      - workload: ``control_counts``
      - 0
