@@ -409,10 +409,18 @@ include scripts/eco.mk
 # level, the project's own checks on release 1.3's top and again on the
 # patched one, and the hand-off folder of release 1.4. Each whole run records its
 # figures in runs/signoff.csv, which is committed with the run's record.
-# Every step is listed in the summary, which fails when any step fails. The
-# steps call make through SUBMAKE rather than $(MAKE), so that make -n
-# signoff lists them without starting the build.
+# Every step is listed in the summary, which fails when any step fails.
+#
+# The steps run side by side, SIGNOFF_JOBS at a time, each step after the
+# steps that it reads: the partition is built alone with
+# SIGNOFF_CHANNEL_THREADS, and a top's whole run starts after the
+# partition's, since its LVS reads the partition's verdict. The steps call
+# make through SUBMAKE rather than $(MAKE), so that make -n signoff lists
+# them without starting the build, and with -j1, so that a step's own make
+# runs as it does alone.
 SUBMAKE = $(MAKE)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHANNEL_THREADS ?= 12
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/make-signoff
 SIGNOFF_CHECKS := check-rules check-antenna-gds check-x check-rdc check-scan check-flat-timing check-clock check-ir check-models check-models-faults
 
@@ -425,39 +433,78 @@ ECO_CHECK_SETTINGS = TOP_DIR=$(ECO_DIR) TOP_SIGNOFF_DIR=$(BUILD_ROOT)/signoff/dm
   XCHECK_RTL_FILES="$(eco_design_files)" RDC_RTL_FILES="$(eco_design_files)" CHECKS_DIR=$(BUILD_ROOT)/checks-eco \
   LAYOUT_CHECKS_DIR=$(BUILD_ROOT)/checks2-eco
 
-SIGNOFF_STEPS := build build-eco signoff-dmap_channel signoff-dmap_top signoff-dmap_top_eco \
+# in the order in which they are started when ready
+SIGNOFF_STEPS := build-channel signoff-dmap_channel build build-eco signoff-dmap_top signoff-dmap_top_eco \
   $(SIGNOFF_CHECKS) $(addsuffix -eco,$(ECO_CHECKS)) handoff
 
-# One step, with its log in SIGNOFF_DIR. A step with a third argument also
-# needs that line in its log, since a sign-off run exits 0 on SIGNOFF OPEN.
-# A step is not run, and fails, after a failed build step that it needs,
-# which is build unless a fourth argument names another.
-signoff_step = log=$(SIGNOFF_DIR)/$(1).log; started=$$(date +%s); \
-  if grep -q '^FAIL $(or $(4),build)[ ,]' $(SIGNOFF_DIR)/summary.txt; then \
-    verdict="FAIL $(1), not run after the failed $(or $(4),build)"; \
+signoff_run = signoff run signoff/$(1).toml --out $(BUILD_ROOT)/signoff/$(1) -j $(THREADS) --record
+
+# each step's command, the line that its log must hold (a sign-off run
+# exits 0 on SIGNOFF OPEN), the build step without which it is not run,
+# and the steps that it waits for
+step_command_build-channel = $(SUBMAKE) -j1 channel THREADS=$(SIGNOFF_CHANNEL_THREADS)
+step_command_build = $(SUBMAKE) -j1 top
+step_command_build-eco = $(SUBMAKE) -j1 top-eco
+step_command_handoff = $(SUBMAKE) -j1 handoff TOP_DIR=$(ECO_DIR)
+$(foreach level,dmap_channel dmap_top dmap_top_eco,$(eval step_command_signoff-$(level) = $$(call signoff_run,$(level))))
+$(foreach level,dmap_channel dmap_top dmap_top_eco,$(eval step_expect_signoff-$(level) = ^SIGNOFF PASS))
+$(foreach check,$(SIGNOFF_CHECKS),$(eval step_command_$(check) = $$(SUBMAKE) -j1 $(check)))
+$(foreach check,$(ECO_CHECKS),$(eval step_command_$(check)-eco = $$(SUBMAKE) -j1 $(check) $$(ECO_CHECK_SETTINGS)))
+
+# the partition's GDS is the one that check-antenna-gds reads
+step_command_check-antenna-gds-eco = $(SUBMAKE) -j1 check-antenna-gds $(ECO_CHECK_SETTINGS) CHECK_LEVELS=dmap_top
+
+step_needs_build = build-channel
+step_needs_build-eco = build-channel
+step_needs_signoff-dmap_channel = build-channel
+step_needs_signoff-dmap_top = build
+step_needs_signoff-dmap_top_eco = build-eco
+step_needs_check-rdc = build-channel
+step_needs_check-models-faults = build-channel
+step_needs_handoff = build-eco
+$(foreach check,$(filter-out check-rdc check-models-faults,$(SIGNOFF_CHECKS)),$(eval step_needs_$(check) = build))
+$(foreach check,$(ECO_CHECKS),$(eval step_needs_$(check)-eco = build-eco))
+
+step_after_signoff-dmap_top = signoff-dmap_channel
+step_after_signoff-dmap_top_eco = signoff-dmap_channel
+step_after_check-ir = signoff-dmap_channel signoff-dmap_top
+step_after_check-models = signoff-dmap_channel signoff-dmap_top
+step_after_check-models-faults = signoff-dmap_channel
+step_after_check-ir-eco = signoff-dmap_channel signoff-dmap_top_eco
+step_after_check-models-eco = signoff-dmap_channel signoff-dmap_top_eco
+step_after_handoff = build
+
+# One step, with its log in SIGNOFF_DIR and its verdict, and the PASS and
+# FAIL lines of its log, in NAME.verdict. A step is not run, and fails,
+# after a failed build step that it needs.
+signoff_step = log=$(SIGNOFF_DIR)/$(1).log; verdict_file=$(SIGNOFF_DIR)/$(1).verdict; started=$$(date +%s); \
+  echo "start $(1)"; \
+  if [ -n "$(4)" ] && ! grep -q '^PASS $(4) ' $(SIGNOFF_DIR)/$(4).verdict; then \
+    verdict="FAIL $(1), not run after the failed $(4)"; \
   elif $(2) > $$log 2>&1 $(if $(3),&& grep -q '$(3)' $$log); then \
     verdict="PASS $(1) ($$(( $$(date +%s) - started )) s)"; \
   else \
     verdict="FAIL $(1) ($$(( $$(date +%s) - started )) s), see $$log"; \
   fi; \
-  echo "$$verdict"; echo "$$verdict" >> $(SIGNOFF_DIR)/summary.txt; \
-  grep -h '^SIGNOFF \|^PASS\|^FAIL' $$log 2>/dev/null | sed 's/^/  /' >> $(SIGNOFF_DIR)/summary.txt || true
+  echo "$$verdict"; echo "$$verdict" > $$verdict_file.partial; \
+  grep -h '^SIGNOFF \|^PASS\|^FAIL' $$log 2>/dev/null | sed 's/^/  /' >> $$verdict_file.partial || true; \
+  mv $$verdict_file.partial $$verdict_file
 
-signoff_run = signoff run signoff/$(1).toml --out $(BUILD_ROOT)/signoff/$(1) -j $(THREADS) --record
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(SIGNOFF_DIR)/$(step).verdict: \
+  $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .verdict,$(step_needs_$(step)) $(step_after_$(step))))))
 
-.PHONY: signoff
+$(SIGNOFF_DIR)/%.verdict:
+	@$(call signoff_step,$*,$(step_command_$*),$(step_expect_$*),$(step_needs_$*))
+
+.PHONY: signoff signoff-steps
+signoff-steps: $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .verdict,$(SIGNOFF_STEPS)))
+
 signoff:
 	@[ "$(BUILD_ROOT)" = build ] || { echo "make signoff: the sign-off configurations name build/, not $(BUILD_ROOT)"; exit 1; }
-	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_DIR)/summary.txt
-	@$(call signoff_step,build,$(SUBMAKE) all)
-	@$(call signoff_step,build-eco,$(SUBMAKE) top-eco)
-	@$(call signoff_step,signoff-dmap_channel,$(call signoff_run,dmap_channel),^SIGNOFF PASS)
-	@$(call signoff_step,signoff-dmap_top,$(call signoff_run,dmap_top),^SIGNOFF PASS)
-	@$(call signoff_step,signoff-dmap_top_eco,$(call signoff_run,dmap_top_eco),^SIGNOFF PASS,build-eco)
-	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(SUBMAKE) $(check));)
-	@$(foreach check,$(ECO_CHECKS),$(call signoff_step,$(check)-eco,$(SUBMAKE) $(check) $(ECO_CHECK_SETTINGS),,build-eco);)
-	@$(call signoff_step,handoff,$(SUBMAKE) handoff TOP_DIR=$(ECO_DIR),,build-eco)
-	@echo "make signoff summary"; sed 's/^/  /' $(SIGNOFF_DIR)/summary.txt; \
-	  passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/summary.txt || true); \
+	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR)
+	@$(SUBMAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps; \
+	  cd $(SIGNOFF_DIR) && cat $(addsuffix .verdict,$(SIGNOFF_STEPS)) > summary.txt 2>/dev/null; \
+	  echo "make signoff summary"; sed 's/^/  /' summary.txt; \
+	  passed=$$(grep -c '^PASS' summary.txt || true); \
 	  echo "make signoff: $$passed of $(words $(SIGNOFF_STEPS)) steps passed"; \
 	  [ "$$passed" -eq $(words $(SIGNOFF_STEPS)) ]
