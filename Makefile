@@ -465,6 +465,9 @@ step_needs_handoff = build-eco
 $(foreach check,$(filter-out check-rdc check-models-faults,$(SIGNOFF_CHECKS)),$(eval step_needs_$(check) = build))
 $(foreach check,$(ECO_CHECKS),$(eval step_needs_$(check)-eco = build-eco))
 
+# Both tops' builds make the partition's rules again, and two makes at once
+# clash on its input hashes, so the patched top is built after the top.
+step_after_build-eco = build
 step_after_signoff-dmap_top = signoff-dmap_channel
 step_after_signoff-dmap_top_eco = signoff-dmap_channel
 step_after_check-ir = signoff-dmap_channel signoff-dmap_top
