@@ -138,3 +138,47 @@ dmap_channel                  0        813 s, 3 threads
 dmap_top                      0        1,642 s, 3 threads
 dmap_top_eco (patched top)    0        1,597 s, 3 threads
 ============================  =======  ================
+
+Sign-off of the tops
+--------------------
+
+Each top's whole run started after the partition's had passed (the first
+attempts, started beside the partition's run, failed at LVS, which reads
+the partition's verdict when it starts).
+
+``dmap_top``: SIGNOFF PASS, 30 groups passed. Setup +0.462 ns, hold
++0.105 ns, power 207.24 mW, cell area 311,790 um2, 9,870 cells after
+synthesis.
+
+``dmap_top_eco`` (the top with release 1.4's patch): the whole run ended
+and recorded setup +0.703 ns, hold +0.100 ns, power 207.33 mW and 10,388
+cells after synthesis in runs/signoff.csv; its verdict line was not read
+before the machine was replaced, so this record does not count it as
+signed off.
+
+Own checks on both tops (``THREADS=2``, the ``-eco`` settings for the
+patched top):
+
+=====================  ======================================  ======================================
+check                  ``dmap_top``                            patched top
+=====================  ======================================  ======================================
+check-rules            clean                                   clean
+check-x                8 of 8 (RTL, synthesis, final)          8 of 8
+check-rdc              0 unsafe (22,994 flop bits)             0 unsafe (23,146 flop bits)
+check-scan             4 of 4 and 19 of 19 (24,590 flops)      19 of 19
+check-flat-timing      setup +0.462 ns, hold +0.079 ns         setup +0.703 ns, hold +0.079 ns
+frame pulse spread     2.934 to 3.101 ns (0.167 ns)            2.975 to 3.117 ns (0.143 ns)
+check-clock            insertion 2.720 ns, skew 0.386 ns       insertion 2.644 ns, skew 0.265 ns
+clock models           18 paths within 0.001 ns                18 paths within 0.001 ns
+check-ir               VDD 0.405%, VSS 0.390% (both levels)    not run
+check-models           655 port checks x 6 pass                not run
+=====================  ======================================  ======================================
+
+``make handoff TOP_DIR=build/dmap_top_eco`` wrote 22 files. A dry run of
+``.ci/run`` on a clean clone of 60049dc passed 19 steps in 132 minutes
+beside the layout runs.
+
+The issue that counter 56 also counted new pointers with NDF whose row a
+frame pulse elsewhere discarded was found after this layout; its mend
+changes the partition, so this layout is not the one handed off
+(runs/clean-signoff-13.rst).

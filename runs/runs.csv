@@ -80,3 +80,6 @@ clean-signoff-10,806f814 (make all THREADS=12; whole runs of both levels with --
 clean-signoff-10,806f814 (make all THREADS=12; whole runs of both levels with --record at a5ef0f2's bench and the own checks),dmap_top,final,0.362,0.000,0.133,0,0,310295,9870
 clean-signoff-11,1e98d51 (make channel THREADS=12 from the tree stage; strict GDS antenna check 0 markers; whole sign-off run not finished),dmap_channel,route,1.024,0.000,-0.095,0,0,,
 clean-signoff-11,1e98d51 (make top THREADS=5 with that partition; not signed off),dmap_top,route,0.193,0.000,-0.004,0,0,,
+clean-signoff-12,60049dc (make channel THREADS=12; make top and make top-eco THREADS=5; whole runs with --record; strict GDS antenna check 0 markers),dmap_channel,final,0.949,0.000,0.072,0,0,606717,22735
+clean-signoff-12,60049dc (as above),dmap_top,final,0.462,0.000,0.105,0,0,311790,9870
+clean-signoff-12,60049dc (as above; verdict of the whole run not read),dmap_top_eco,final,0.703,0.000,0.100,0,0,323762,10388
