@@ -178,7 +178,7 @@ check-models           655 port checks x 6 pass                not run
 ``.ci/run`` on a clean clone of 60049dc passed 19 steps in 132 minutes
 beside the layout runs.
 
-The issue that counter 56 also counted new pointers with NDF whose row a
+The defect that counter 56 also counted new pointers with NDF whose row a
 frame pulse elsewhere discarded was found after this layout; its mend
 changes the partition, so this layout is not the one handed off
 (runs/clean-signoff-13.rst).
