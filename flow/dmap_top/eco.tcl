@@ -32,6 +32,14 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || [llength $markers] > 0 || $
   if {[split_wide_clock_nets] > 0} {
     apply_clock_rule
   }
+  # A net whose driver or loads repair changes loses its extracted
+  # parasitics, and with no estimate behind them the timer took it as a
+  # bare wire load: the patched top's AHB read path read +0.754 ns after
+  # repair and -0.150 ns at sign-off. Placement estimates now stand in for
+  # the changed nets, and every other net keeps its extracted figures.
+  estimate_parasitics -placement
+  read_corner_spefs $build/route
+
   # The ECO and the antenna sessions after it reroute long wires, so slew
   # and capacitance are repaired with 15% to spare: with the slew limit
   # alone, a 2.5 ns edge on the AHB read path (a sg13g2_a221oi_1 on a long
