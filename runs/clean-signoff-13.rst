@@ -1,5 +1,5 @@
 clean-signoff-13: counter 56 counts a pointer once its H2 byte is sent
-=====================================================================
+======================================================================
 
 A frame pulse elsewhere restarts the output frame at once, and the rows
 staged for the round in flight are never sent. The pointer generator
