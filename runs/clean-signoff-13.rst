@@ -156,20 +156,22 @@ Whole runs
 ===========================  =============  =============  ==============
 figure                       dmap_channel   dmap_top       dmap_top_eco
 ===========================  =============  =============  ==============
-verdict                      SIGNOFF PASS   SIGNOFF PASS   not ended
-groups passed                29             30             22 so far
-setup (ns, func slow)        +1.038         +0.720         (slack passed)
-hold (ns, func fast)         +0.042         +0.111         (slack passed)
-clock slew (ps)              93.9           148.5          not read
-IR drop, worst rail          0.126%         0.291%         not run yet
-power (mW)                   45.47          208.31         (power passed)
-lines and branches           98.5%, 97.2%   98.5%, 97.1%   not run yet
-mutants, control logic       90%, 90%       90%, 90%       not run yet
-longest group                7,942 s        8,285 s        not ended
+verdict                      SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
+groups passed                29             30             30
+setup (ns, func slow)        +1.038         +0.720         +0.642
+hold (ns, func fast)         +0.042         +0.111         +0.121
+clock slew (ps)              93.9           148.5          94.2
+IR drop, worst rail          0.126%         0.291%         0.291%
+power (mW)                   45.47          208.31         208.39
+lines and branches           98.5%, 97.2%   98.5%, 97.1%   98.6%, 97.5%
+mutants, control logic       90%, 90%       90%, 90%       90%, 90%
+longest group                7,942 s        8,285 s        11,211 s
 ===========================  =============  =============  ==============
 
-DRC found 0 markers and LVS was clean at each level that ended. The
-bench's nine runs took 112 s in the partition's run and 126 s at the top.
+DRC found 0 markers and LVS was clean at every level. The
+bench's nine runs took 112 s in the partition's run, 126 s at the top
+and 138 s at the patched top. Surviving mutants at the patched top are
+those of the top.
 Surviving mutants: partition 13, 22, 29, 93 and 95, top 10, 23, 24, 91
 and 95. Partition 29 is ``!acknowledge_sync`` stuck at 1 in the
 configuration load condition of ``channel_status``, the class of
@@ -193,8 +195,8 @@ check-flat-timing      setup +0.720 ns, hold +0.042 ns        setup +0.642 ns, h
 frame pulse            2.928 to 3.117 ns (spread 0.189 ns)    2.972 to 3.181 ns (spread 0.209 ns)
 check-clock            insertion 2.752 ns, skew 0.420 ns      insertion 2.694 ns, skew 0.335 ns
 clock models           18 paths within 0.001 ns               18 paths within 0.001 ns
-check-ir               VDD 0.417%, VSS 0.389%                 not run
-check-models           296 and 655 port checks x 6 pass       not run
+check-ir               VDD 0.417%, VSS 0.389%                 VDD 0.417%, VSS 0.389%
+check-models           296 and 655 port checks x 6 pass       296 and 663 port checks x 6 pass
 =====================  =====================================  =====================================
 
 From the ``make signoff`` run at 67948d0: check-rdc 0 unsafe crossings
@@ -208,7 +210,3 @@ placement buffer ``place5075`` near the east edge at 200.3 (Ant.b on
 Metal4); the check lets a figure up to 220 stand. The top built at
 67948d0 showed the same four. ``make handoff TOP_DIR=build/dmap_top_eco``
 wrote its 22 files.
-
-The patched top's whole run had not ended when this record was
-committed (22 groups passed, none failed; DRC, coverage, mutants, gatesim,
-rtl and ir still to come), so the patched top is not signed off here.

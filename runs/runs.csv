@@ -85,4 +85,4 @@ clean-signoff-12,60049dc (as above),dmap_top,final,0.462,0.000,0.105,0,0,311790,
 clean-signoff-12,60049dc (as above; verdict of the whole run not read),dmap_top_eco,final,0.703,0.000,0.100,0,0,323762,10388
 clean-signoff-13,67948d0 (make signoff THREADS=5 SIGNOFF_JOBS=4 on a clean clone; whole run with --record),dmap_channel,final,1.038,0.000,0.042,0,0,608381,22613
 clean-signoff-13,630cda2 (final stage built again with the ECO round's estimate; whole run with --record),dmap_top,final,0.720,0.000,0.111,0,0,311930,9870
-clean-signoff-13,630cda2 (as dmap_top; flat timing of check-flat-timing; whole run not ended),dmap_top_eco,final,0.642,0.000,0.042,0,,,10394
+clean-signoff-13,630cda2 (as dmap_top),dmap_top_eco,final,0.642,0.000,0.121,0,0,324335,10388

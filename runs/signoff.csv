@@ -40,16 +40,16 @@ dmap_top_eco,bench_cycles,509977
 dmap_top_eco,bench_fp_latency_cycles,5
 dmap_top_eco,bench_workload_from_ns,1.2087e+06
 dmap_top_eco,bench_workload_to_ns,1.45947e+06
-dmap_top_eco,cell_area_um2,323762
+dmap_top_eco,cell_area_um2,324335
 dmap_top_eco,core_area_um2,9.86459e+06
 dmap_top_eco,die_area_um2,1.00792e+07
-dmap_top_eco,excepted_endpoints,4470
+dmap_top_eco,excepted_endpoints,4460
 dmap_top_eco,exceptions,28
-dmap_top_eco,hold_slack_ns,0.099867
+dmap_top_eco,hold_slack_ns,0.120593
 dmap_top_eco,max_delays_ns,49.2495
 dmap_top_eco,period_ns,9.645
-dmap_top_eco,power_mw,207.333
-dmap_top_eco,setup_slack_ns,0.702991
+dmap_top_eco,power_mw,208.39
+dmap_top_eco,setup_slack_ns,0.641847
 dmap_top_eco,synth_cells,10388
-dmap_top_eco,timed_endpoints,14250
-dmap_top_eco,wire_length_um,1.77696e+06
+dmap_top_eco,timed_endpoints,14246
+dmap_top_eco,wire_length_um,1.76909e+06
